@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviews that had only the
+requirements and the plan, and once more later on the same inputs. Each
+finding below was shown with a failing case. The table keeps the finding, its
+severity, the change it made and the testbench run or layout run that covers
+it. Runs are named by their ``+test`` value in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Misses from ``link_w`` bound for a stalled ``link_e`` fill its queue.
+       The next miss holds the default route forever, the lookup stops and
+       core-to-core traffic stops with it.
+     - serious
+     - The wait rule applies to every entry aimed at a link queue, the
+       default route's included, and its drops are counted in ``WAIT_DROPS``.
+     - ``wait``
+   * - DR-2
+     - A core reset alone restarts ``AGE`` at 0, or at 1 after a false edge
+       when ``age_tick`` is high at release, so fresh link packets are seen
+       two ages behind and dropped.
+     - serious
+     - ``AGE`` is writable, the first synchronized ``age_tick`` level after a
+       reset is the reference, and core packets are stamped with the current
+       age when admitted.
+     - ``age``, ``core_reset``
+   * - DR-3
+     - Dealing populations alternately leaves one walker idle when counts are
+       unequal (6 and 2 give 1.33 entries a cycle).
+     - serious
+     - Each population goes to the walker with less pending work.
+     - ``workload``
+   * - DR-4
+     - A two-entry population prefetch queue gives 1.33 entries a cycle on
+       runs of count-1 and link populations, because a freed slot is refilled
+       three cycles later.
+     - serious
+     - At least three entries per walker, derived from the fetch loop in the
+       plan.
+     - ``workload``
+   * - DR-5
+     - Axon and sparse stacks placed in the spine cover the population banks'
+       pin rows, leaving under 15 um for about 85 nets per bank.
+     - serious
+     - The spine holds logic only. Axon banks sit back to back with the upper
+       population row, sparse banks with the lower row, each facing its band.
+     - first floorplan and global placement (congestion map)
+   * - DR-6
+     - The size limit of 60,000 cells lets a netlist of 90,000 cells pass
+       against an estimate of 30,000.
+     - serious
+     - No change to the limit, which is a ceiling for the netlist. The placed
+       cell count is measured by the project's own script and sets
+       ``OUT_DEPTH``.
+     - cell count at every placement run
+   * - DR-7
+     - SRAM input hold of up to 1.05 ns at the slow corner needs two delay
+       cells on each of 480 SRAM inputs in the crowded pin rows.
+     - minor
+     - SRAM clock pins are clocked about 0.5 ns ahead of their registers; the
+       remaining hold cells are counted in the size.
+     - hold at both corners after the clock tree
+   * - DR-8
+     - A read acknowledged just before a core reset returns 0, because the
+       reset clears the read-data register.
+     - minor
+     - The read-data holding register has no reset. An access already
+       acknowledged may complete during the reset.
+     - ``core_reset``
+   * - DR-9
+     - An asynchronous reset changes SRAM address bits inside their hold
+       window just after a write edge.
+     - minor
+     - Registers that drive SRAM address and data have no reset, and SRAM
+       enables come from registers cleared on a clock edge. See also DR-19.
+     - ``core_reset``
+   * - DR-10
+     - Low words of entries n and m written in turn, then the high word of n
+       commits the low word of m. A reset between the two writes has no
+       defined outcome.
+     - minor
+     - The staging register keeps the entry number and commits only on a
+       match. A core reset empties it.
+     - ``tables``, ``core_reset``
+   * - DR-11
+     - The wait was counted against a credit that lags the queue, and with
+       ``WAIT`` = 0 an entry was dropped while the queue had room.
+     - minor
+     - The wait counts only cycles in which the queue's full flag is set.
+       ``WAIT`` is 16 bits, and ``WAIT`` = 0 drops in the first such cycle.
+       See also DR-20.
+     - ``wait``
+   * - DR-12
+     - In the ECO revision, an entry for a disabled core that waits for a
+       credit keeps the router stopped.
+     - minor
+     - Entries for a disabled core are dropped without the credit test. The
+       base revision keeps slack on the walker's step loop for that input.
+       See also DR-18.
+     - ECO revision testbench (not built yet)
+   * - DR-13
+     - The credit round trip is five to six cycles, not about four, so a
+       shallow queue cannot sustain one entry a cycle.
+     - minor
+     - The plan derives the round trip and bypasses the returned pop into the
+       credit test.
+     - ``workload`` on all eight outputs
+   * - DR-14
+     - Count-1 sparse lists that all start in one sparse bank give one entry a
+       cycle.
+     - minor
+     - One-target lists are written as strided populations of count 1, and
+       every sparse list starts at an even index.
+     - ``workload``
+   * - DR-15
+     - A register access and a walker read the same single-port sparse bank
+       in one cycle.
+     - minor
+     - A sparse arbiter per bank serves the register port first.
+     - ``tables``
+   * - DR-16
+     - The latency limit held or failed depending on whether it ended at
+       ``out_valid`` or at the transfer.
+     - minor
+     - Latency runs from the input transfer to the first output transfer with
+       outputs ready.
+     - ``latency``
+   * - DR-17
+     - A core that never drains stops the whole router.
+     - minor
+     - None in the base revision: core entries wait without limit by
+       requirement. The ECO's disable mask is the remedy.
+     - ``stuck_core``
+   * - DR-18
+     - Core 2 stops draining and both walkers wait on it with their disable
+       flags recorded as 0. Setting the mask then frees nothing, because the
+       flag was written only at population load.
+     - serious
+     - The ECO walker updates its disable flag every cycle from the mask and
+       the target of its current population.
+     - ECO revision testbench (not built yet)
+   * - DR-19
+     - ``rst_core_n`` falls just before an edge during a table write. Flops
+       that select the SRAM address clear at once and the unreset address
+       register samples changing bits, while the enable may still capture the
+       write.
+     - serious
+     - Reset assertion is synchronized as well as release. A flag from the
+       synchronizer blocks SRAM enables one cycle before the logic resets.
+       Only the port handshake outputs use the raw pin.
+     - ``core_reset``; recovery and removal in static timing
+   * - DR-20
+     - With ``OUT_DEPTH`` = 8 and ``WAIT`` = 0, a link that stalls for three
+       cycles leaves the queue half full, yet the next entry finds no credit
+       and is dropped.
+     - serious
+     - A registered full flag from each link queue qualifies the wait count
+       and the drop. Credits keep controlling issue.
+     - ``wait``
+   * - DR-21
+     - Both walkers expand three-target sparse lists. A two-word prefetch
+       buffer leaves one empty issue slot every four cycles, so the router
+       gives 1.5 entries a cycle.
+     - serious
+     - The sparse prefetch buffer holds four words and fetches ahead across
+       population boundaries.
+     - ``workload`` with three-target lists on both walkers

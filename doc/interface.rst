@@ -1,0 +1,456 @@
+Interface
+=========
+
+Wellington-RTR (``spike_router``) routes 40-bit spike packets between four
+neuron cores and four chip links. This page is the behaviour that you can see
+at the ports and registers. It is complete enough to write a testbench from,
+and the reference model in ``model/`` follows it.
+
+Ports
+-----
+
+Every data port is a valid/ready interface on ``clk_core``. A transfer happens
+on a rising edge of ``clk_core`` when valid and ready are both high. An output
+keeps valid high and its data stable until the transfer. No ready depends
+combinationally on the valid of the same port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 8.5 ns
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register-port clock, 40 ns, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core-domain reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``age_tick``
+     - in
+     - 1
+     - async
+     - global age toggle; each edge starts a new age
+   * - ``core<i>_in_valid``, ``_in_data``, ``_in_ready``
+     - in, in, out
+     - 1, 40, 1
+     - ``clk_core``
+     - packets from neuron core i (i = 0 to 3)
+   * - ``core<i>_out_valid``, ``_out_data``, ``_out_ready``
+     - out, out, in
+     - 1, 40, 1
+     - ``clk_core``
+     - entries to neuron core i
+   * - ``link_<d>_in_valid``, ``_in_data``, ``_in_ready``
+     - in, in, out
+     - 1, 40, 1
+     - ``clk_core``
+     - packets from chip link d (d = n, s, e, w)
+   * - ``link_<d>_out_valid``, ``_out_data``, ``_out_ready``
+     - out, out, in
+     - 1, 40, 1
+     - ``clk_core``
+     - packets to chip link d
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1, 1
+     - ``clk_reg``
+     - register request and its direction (1 = write)
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable and test mode; both 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - scan chains, stitched by the flow; ``scan_out`` is 0 in the RTL
+
+Port numbers
+~~~~~~~~~~~~
+
+Tables and the model number the ports as follows. The opposite link is used
+by the default route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Port
+     - Opposite
+   * - 0 to 3
+     - ``core0`` to ``core3``
+     - none
+   * - 4
+     - ``link_n``
+     - 5 (``link_s``)
+   * - 5
+     - ``link_s``
+     - 4 (``link_n``)
+   * - 6
+     - ``link_e``
+     - 7 (``link_w``)
+   * - 7
+     - ``link_w``
+     - 6 (``link_e``)
+
+Packets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [39:34]
+     - header, carried unchanged
+   * - [33:32]
+     - age
+   * - [31:0]
+     - source key
+
+An entry sent to a core has the packet's header (as admitted, so with its age),
+the target axon in bits [31:16] and key bits [15:0] in bits [15:0]. An entry
+sent to a link is the admitted packet itself.
+
+Routing
+-------
+
+Admission
+~~~~~~~~~
+
+Each input port has a FIFO of four packets. ``<port>_in_ready`` is high when
+the FIFO has room, ``CONTROL.enable`` is 1 and the core domain is out of reset.
+A round-robin arbiter takes at most one packet a cycle from the FIFO heads.
+
+- A packet from a core gets the current age (register ``AGE``) in bits [33:32].
+- A packet from a link keeps its age. It is dropped and counted in
+  ``AGE_DROPS`` when it is two or more ages behind, that is when
+  (``AGE`` - age) mod 4 is 2 or 3.
+- Every packet that is not dropped for age is counted in ``ADMITTED`` and
+  looked up.
+
+Clearing ``CONTROL.enable`` stops new transfers at the inputs only. Packets
+already inside the block are routed and delivered as usual.
+
+Lookup
+~~~~~~
+
+The axon table has 1,024 entries, indexed by key bits [9:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Axon entry field
+   * - [31]
+     - valid
+   * - [30:19]
+     - tag, compared with key bits [21:10]
+   * - [18:8]
+     - population pointer
+   * - [7:0]
+     - population count
+
+A key hits when the entry is valid, its tag equals key bits [21:10] and
+``KEY_PREFIX`` equals key bits [31:22]. A hit selects the ``count``
+population entries from ``pointer`` upwards, wrapping at 2,048. A hit with a
+count of 0 is dropped and counted in ``UNROUTED_DROPS``.
+
+A miss from a link is forwarded unchanged to the opposite link (the default
+route). A miss from a core is dropped and counted in ``UNROUTED_DROPS``.
+
+Populations
+~~~~~~~~~~~
+
+The population table has 2,048 entries of 64 bits, written as a low and a
+high word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - low
+     - [15:0]
+     - base axon (strided) or first target index (sparse)
+   * - low
+     - [31:16]
+     - stride (strided)
+   * - high
+     - [15:0]
+     - count of targets
+   * - high
+     - [18:16]
+     - target port number
+   * - high
+     - [19]
+     - kind: 0 strided, 1 sparse
+   * - high
+     - [31:20]
+     - reserved, written 0
+
+A population whose target port is a link (4 to 7) produces one entry, the
+packet, whatever its kind and count. A population whose target is a core
+produces ``count`` entries, none for a count of 0.
+
+- Strided: target k is (base + k x stride) mod 65,536, for k = 0 to count - 1.
+- Sparse: target k is the sparse-list target at index (first + k) mod 2,048.
+
+The sparse list holds 2,048 targets of 16 bits in 1,024 words. Target index t
+is in word t / 2, bits [15:0] for an even t and bits [31:16] for an odd t.
+
+Order
+~~~~~
+
+The entries of one population leave its port in order of k. Entries of
+different populations, of different packets and of the default route may
+interleave on a port in any order.
+
+Output queues and the wait rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output has a queue of ``OUT_DEPTH`` entries (8). Each entry counted in
+``ISSUED`` has been written into a queue and leaves through its port.
+
+Entries aimed at a core queue wait for room without limit. A core that never
+drains therefore stops the router until it drains again.
+
+An entry aimed at a link queue, from a population or from the default route,
+is dropped and counted in ``WAIT_DROPS`` when it has spent more than ``WAIT``
+cycles blocked at a full queue. A cycle counts when the entry cannot be issued
+for lack of room and the queue's full flag is set. The full flag is the
+queue's occupancy registered once, so it lags the queue by one cycle. An entry
+is dropped in the first counting cycle in which it has already waited ``WAIT``
+counting cycles. With ``WAIT`` = 0 it is dropped in the first counting cycle.
+A link queue that is not full never causes a drop.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted in rising ``clk_core`` edges from the input transfer to the
+first output transfer of that packet, with every output ready and no other
+traffic. It is at most 12 for every population kind and input port: 12 for a
+sparse population, 10 for a strided or link population and 8 for a link miss.
+
+Two entries a cycle are sustained when every output is ready, packets bring
+at least two entries each on average, the two walkers' current populations
+aim at different queues, and the sparse lists follow the layout rule:
+
+- every sparse list starts at an even target index, and
+- a one-target list is written as a strided population of count 1.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The register port is a four-phase handshake on ``clk_reg``.
+
+1. The requester drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and
+   raises ``reg_req``. It holds all four until ``reg_ack`` is high.
+2. The block performs the access once and raises ``reg_ack``. After a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``. A new request may start in the next cycle.
+
+Every address is acknowledged. An unmapped address reads 0 and ignores writes.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000 to 0x03FF
+     - axon table
+     - R/W
+     - none
+     - entry i at 0x0000 + i
+   * - 0x1000 to 0x1FFF
+     - population table
+     - R/W
+     - none
+     - entry n: low word at 0x1000 + 2n, high word at 0x1000 + 2n + 1
+   * - 0x2000 to 0x23FF
+     - sparse list
+     - R/W
+     - none
+     - word w at 0x2000 + w
+   * - 0x4000
+     - ``CONTROL``
+     - R/W
+     - 0
+     - bit 0: enable
+   * - 0x4001
+     - ``WAIT``
+     - R/W
+     - 0x0010
+     - bits [15:0]: wait limit in cycles
+   * - 0x4002
+     - ``KEY_PREFIX``
+     - R/W
+     - 0
+     - bits [9:0]: key bits [31:22] of every routed key
+   * - 0x4003
+     - ``AGE``
+     - R/W
+     - 0
+     - bits [1:0]: current age
+   * - 0x4004
+     - ``CORE_DISABLE``
+     - R
+     - 0
+     - reserved for the core-disable mask; reads 0, ignores writes
+   * - 0x4008
+     - ``ADMITTED``
+     - R, W clears
+     - 0
+     - packets admitted
+   * - 0x4009
+     - ``ISSUED``
+     - R, W clears
+     - 0
+     - entries written into output queues
+   * - 0x400A
+     - ``AGE_DROPS``
+     - R, W clears
+     - 0
+     - link packets dropped for age
+   * - 0x400B
+     - ``WAIT_DROPS``
+     - R, W clears
+     - 0
+     - link entries dropped by the wait rule
+   * - 0x400C
+     - ``UNROUTED_DROPS``
+     - R, W clears
+     - 0
+     - misses from cores and hits with a population count of 0
+
+Unused register bits read 0. Counters are 32 bits and saturate at
+0xFFFFFFFF. A write of any value clears a counter.
+
+Population writes
+~~~~~~~~~~~~~~~~~
+
+A low-word write does not reach the table. It is held in a staging register
+together with its entry number, replacing any earlier staged word. A
+high-word write to entry n commits the staged low word and the written high
+word to entry n, and empties the staging register, only when the staging
+register holds a low word for the same entry n. Otherwise the high-word write
+is ignored and the entry keeps its old content. A core reset empties the
+staging register. Reads of either word return the table's content, never the
+staged word.
+
+Age
+~~~
+
+``age_tick`` is synchronized into ``clk_core``. Each change of its
+synchronized level advances ``AGE`` by one, modulo 4. After a core reset the
+first synchronized level is taken as the reference, so a high ``age_tick`` at
+reset release is not an edge. A write to ``AGE`` takes effect in the next
+cycle. When the write and an edge fall in the same cycle, the written value
+wins and the edge is lost.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - table write and a lookup of the same entry
+     - a lookup that reads the table after the write's cycle sees the new
+       content; packets already past the table keep the old one. Which packets
+       those are is not visible at the ports, so write tables while
+       ``CONTROL.enable`` is 0 and the block is idle, or accept either outcome
+   * - register access and a walker on one sparse bank
+     - the register access is served first and the walker reads in the next
+       cycle, so it sees a word written in that cycle
+   * - register access to the axon or population table during traffic
+     - the access takes its bank for one cycle and the lookup or population
+       fetch waits one cycle; no packet is lost
+   * - two walkers and the default route on one output queue
+     - round robin per queue; each waiting source is served within three
+       cycles while the queue has room; their order on the port is free
+   * - counter clear and an event in the same cycle
+     - the counter is cleared and the event is counted, so it reads 1
+   * - two low-word population writes before a high-word write
+     - the second replaces the first; see Population writes
+   * - ``AGE`` write and an ``age_tick`` edge in the same cycle
+     - the written value wins
+
+Resets
+------
+
+Each reset is asserted and released synchronously inside its own domain,
+two to three cycles of that domain's clock after the pin changes. The handshake
+outputs of a domain go low at once while its reset pin is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_core_n``
+     - every ``*_in_ready`` and ``*_out_valid`` is low while the pin is low.
+       FIFOs, walkers, queues and the pipeline are emptied, counters,
+       ``CONTROL``, ``WAIT``, ``KEY_PREFIX``, ``AGE`` and the population
+       staging register return to their reset values. A register access in
+       progress waits and completes after the reset ends; an access whose
+       acknowledge was already crossing may complete during the reset with its
+       read data intact. Table contents are kept.
+   * - ``rst_reg_n``
+     - ``reg_ack`` is low while the pin is low and the register port returns
+       to idle. An access in progress may or may not take effect. Routing is
+       not disturbed. The first request after the reset is accepted once the
+       core side has finished any access that was in progress.
+
+Both clocks must run while a reset pin is low, for at least four cycles of
+the domain's clock, so that the reset reaches the logic.

@@ -1,0 +1,420 @@
+Wellington-RTR plan
+===================
+
+Wellington-RTR is the multicast spike router of a four-core neuromorphic chip.
+It takes 40-bit spike packets from four neuron cores and four chip links,
+looks up each packet's source key in its tables and sends one entry to every
+destination that the tables list for that source. The block is built flat as
+one level, ``spike_router``, in IHP SG13G2 at 117.6 MHz (8.5 ns) at the slow
+corner (1.08 V, 125 C). Its ports, registers and routing rules are specified
+in :doc:`interface`. This page is the implementation plan: units, pipeline,
+clocking, resets, floorplan, power and budgets.
+
+Source-keyed multicast, the packet format, the default route and the wait and
+age drop rules follow "Evaluation of a Large-Scale SpiNNaker System" (section
+II for routing and the default route, section III for the wait before a drop
+and for a wait of zero, section IV for tagging a packet with the age in which
+it is injected).
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - core clock ``clk_core``
+     - 8.5 ns, setup at the slow corner with 5% OCV
+   * - register clock ``clk_reg``
+     - 40 ns, asynchronous
+   * - uncertainty
+     - 0.25 ns setup, 0.05 ns hold
+   * - hold
+     - met at the slow and fast corners
+   * - core port budget
+     - 3.4 ns outside, input and output
+   * - link port budget
+     - 4.25 ns outside, input and output
+   * - register port budget
+     - 18 ns outside, input and output, on ``clk_reg``
+   * - throughput
+     - 2.0 entries a cycle sustained (``FIGURE entries_per_cycle``)
+   * - latency
+     - at most 12 cycles, sparse lists included (``FIGURE latency_cycles``)
+   * - size
+     - about 30,000 placed cells; ``OUT_DEPTH`` 6 to 12 sets it
+   * - starting utilization
+     - 52%, which fixes the outline at RTL freeze
+   * - static IR drop
+     - at most 3% per rail
+   * - modes
+     - ``func``; ``shift`` with both clocks at 40 ns; full scan
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - ``input_fifo``
+     - 8
+     - four-entry FIFO at its port's edge
+   * - ``input_arbiter``
+     - 1
+     - round robin over the FIFO heads, one packet a cycle; age stamp and
+       age drop
+   * - ``age_counter``
+     - 1
+     - synchronizes ``age_tick`` and keeps ``AGE``
+   * - ``axon_lookup``
+     - 1
+     - two axon banks, tag compare, hit or miss
+   * - ``population_fetch``
+     - 1
+     - four population banks; deals populations to the walkers
+   * - ``fanout_walker``
+     - 2
+     - expands one population at a time, one entry a cycle
+   * - ``sparse_arbiter``
+     - 1
+     - two sparse banks, shared by both walkers and the register port
+   * - ``crossbar``
+     - 1
+     - per-queue round robin, credit counters, wait rule, transport
+       registers
+   * - ``output_queue``
+     - 8
+     - ``OUT_DEPTH`` entries at its port's edge
+   * - ``reg_port``
+     - 1
+     - ``clk_reg`` front end of the register port
+   * - ``reg_file``
+     - 1
+     - registers, counters and table access on ``clk_core``
+   * - ``sram_512x32``, ``sram_512x64``
+     - 4, 4
+     - wrappers of the SRAM macros (BIST inactive, ``A_DLY`` high, mask high)
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+     - wrappers of the integrated clock gate (``sg13g2_slgcp_1``), the
+       two-flop synchronizer and the reset synchronizer
+
+Pipeline
+--------
+
+Latency is counted in ``clk_core`` edges from the input transfer (edge 0) to
+the first output transfer, with every output ready. Every SRAM's read data is
+captured in flops next to its pins, and the next stage's logic runs from those
+flops, because the macro's clock-to-output leaves little of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Sparse population
+     - Strided or link population
+     - Link miss
+   * - 1
+     - FIFO head
+     - FIFO head
+     - FIFO head
+   * - 2
+     - arbitration, age check
+     - arbitration, age check
+     - arbitration, age check
+   * - 3
+     - axon address at the bank
+     - axon address at the bank
+     - axon address at the bank
+   * - 4
+     - axon data captured
+     - axon data captured
+     - axon data captured
+   * - 5
+     - population address
+     - population address
+     - default-route register
+   * - 6
+     - population data captured
+     - population data captured
+     - transport register
+   * - 7
+     - walker load, sparse address
+     - walker issue
+     - queue write
+   * - 8
+     - sparse data captured
+     - transport register
+     - output transfer
+   * - 9
+     - walker issue
+     - queue write
+     -
+   * - 10
+     - transport register
+     - output transfer
+     -
+   * - 11
+     - queue write, ``out_valid``
+     -
+     -
+   * - 12
+     - output transfer
+     -
+     -
+
+The limit of 12 is met by the sparse path with no margin.
+
+Walkers and dealing
+-------------------
+
+A population is dealt to the walker with less pending work: the entries left
+in its current population plus the counts waiting in its prefetch queue. A
+link population counts as one entry. Dealing alternately fails on unequal
+counts (DR-3 in :doc:`design_review`).
+
+Each walker has a population prefetch queue. A slot that a walker frees at
+edge t is seen by the fetch at t + 1, whose population data is captured at
+t + 2 and dealt into the slot at t + 3. A walker that expands count-1 or link
+populations takes a new population every cycle, so three slots are needed to
+keep it busy, and the queue holds at least three.
+
+The walker's step loop is fixed to one cycle: the next-target add, the
+count-zero test and the credit test of the addressed queue, with the crossbar
+grant. The loop keeps slack for one more flop-driven input, which the ECO
+revision uses.
+
+Sparse lists are read through the sparse arbiter into a prefetch buffer of
+four words per walker, which fetches ahead across population boundaries. A
+freed word slot is addressed one cycle later, its data is captured the cycle
+after and issued the cycle after that. Four words cover that loop for lists of
+every length, odd lengths included (DR-21). The sparse banks are interleaved
+on word address bit 0, so a walker that needs at most one word per two entries
+and starts every list on an even target index leaves the other bank's cycles
+to the other walker. This is the layout rule of :doc:`interface`.
+
+Crossbar, credits and the wait rule
+-----------------------------------
+
+The crossbar holds one credit counter per output queue, next to the walkers,
+so the walker's full test is local. A credit is taken when an entry is issued.
+The entry reaches its queue at an edge of the block through one transport
+register, and the queue returns a registered pop pulse, which the crossbar
+adds back to the counter and also bypasses into the credit test of the same
+cycle.
+
+The credit round trip, for a sparse entry issued at edge 9 and an output that
+is always ready, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 9
+     - credit taken, entry issued
+   * - 10
+     - transport register
+   * - 11
+     - queue write
+   * - 12
+     - output transfer (pop)
+   * - 13
+     - pop pulse registered
+   * - 14
+     - credit usable again through the bypass
+
+A credit is therefore busy for five cycles, and a queue that takes one entry a
+cycle needs at least five credits. Every ``OUT_DEPTH`` from 6 to 12 sustains
+one entry a cycle with at least one credit to spare.
+
+The wait rule of :doc:`interface` counts a cycle only when an entry finds no
+credit and the queue's registered full flag is set. A link that stalls for a
+few cycles therefore never causes a drop while its queue has room, however
+the credits lag (DR-11, DR-20). Core queues have no wait limit, so a core that
+never drains stops the router until it drains (DR-17).
+
+Throughput
+----------
+
+Two entries a cycle are sustained when both walkers are busy and address
+different queues, and each queue takes one entry a cycle. This needs the
+dealing by pending work, the population prefetch, the sparse prefetch and
+queues at least as deep as the credit round trip. The input arbiter admits
+one packet a cycle, so the packets must bring at least two entries each on
+average.
+
+Register port
+-------------
+
+``reg_port`` runs on ``clk_reg``. It captures the address, direction and write
+data of a request into holding registers without reset and raises a request
+level. The level crosses into ``clk_core`` through a two-flop synchronizer.
+``reg_file`` performs the access once, loads a read-data holding register
+without reset and raises an acknowledge level, which crosses back through a
+two-flop synchronizer. Address, data and read data are qualified by the
+synchronized levels and are never sampled while they change. A register
+access to a table takes its bank for one cycle and stalls the lookup or the
+population fetch for that cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk_core``
+     - 8.5 ns (40 ns in ``shift``)
+     - everything except ``reg_port``
+   * - ``clk_reg``
+     - 40 ns
+     - ``reg_port``
+
+The two clocks are asynchronous. Only the request and acknowledge levels
+cross, and ``age_tick`` crosses into ``clk_core`` through a two-flop
+synchronizer.
+
+Each reset pin goes through a three-stage ``reset_sync`` in its own domain,
+which synchronizes assertion as well as release. The second stage blocks
+every SRAM enable and the third resets the logic one cycle later, so no
+register that drives an SRAM input changes between clock edges (DR-9, DR-19).
+Registers that drive SRAM address and write data have no reset. The raw pins
+only force the handshake outputs low (``*_in_ready``, ``*_out_valid`` and
+``reg_ack``), so no port accepts a transfer while the logic behind it is in
+reset. In test mode the synchronizers pass the pins straight through. Both
+clocks must run while a reset is asserted.
+
+Test
+----
+
+Every flip-flop is a scan flop. Eight chains are stitched by location after
+the first global placement: seven on ``clk_core`` and one on ``clk_reg``. No
+chain ends on a synchronizer's first stage. ``scan_en`` selects shift and
+drives the clock gates' test enable, and ``test_mode`` bypasses the reset
+synchronizers. The scan ports stand in the RTL with ``scan_out`` tied low and
+are connected by the flow. SRAM BIST ports are tied inactive.
+
+Floorplan
+---------
+
+The outline is a rectangle 4:3 wide. Its size is set from the scan-inserted
+netlist: the standard-cell area plus the macro area (0.919 mm2) over the core
+area less the keep-out must be 52%. With a core width W and height 3W/4, and
+a keep-out of side W/5, the free core area is 0.71 W2. For 0.50 to 0.60 mm2 of
+standard cells this gives W = 1.96 to 2.03 mm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - Height
+     - Content
+   * - south
+     - W/5 (0.39 to 0.41 mm)
+     - link FIFOs and queues west of the keep-out, link pins on the south
+       edge; sparse banks 0 and 1 side by side at the west end, back to back
+       with the lower population row, pins facing south
+   * - lower population row
+     - 0.19 mm
+     - population banks 2 and 3 against the side edges, pins facing north
+       (MX), a centre channel of 0.39 to 0.46 mm between them; bank 3 stands
+       over the keep-out
+   * - spine
+     - 0.30 mm
+     - arbiter, lookup, population capture registers along both pin rows,
+       walkers, crossbar and credits at the centre, register file and
+       register-port front end at the west end
+   * - upper population row
+     - 0.19 mm
+     - population banks 0 and 1, pins facing south (R0), the same channel
+   * - north
+     - the rest (0.40 to 0.42 mm)
+     - core FIFOs and queues, core pins on the north edge, core 0 to 3 from
+       west to east; axon banks 0 and 1 side by side at the west end, back to
+       back with the upper population row, pins facing north
+
+The keep-out is a square at the south-east corner, of side one fifth of the
+die width, for the chip's process and temperature monitor. It has a placement
+blockage, a routing blockage on every layer that the block uses, and no power
+grid, because the monitor's analog supply enters there.
+
+All north-south traffic passes the centre channel on Metal2 and Metal4. The
+channel has a placement density limit to keep room for buffers. The
+walkers' issue logic sits beside the population banks with room for the ECO.
+
+Pins: core ports on the north edge in the order of :doc:`integration`; link
+ports on the south edge west of the keep-out; register port, clocks, resets,
+``age_tick`` and scan ports on the west edge at the spine's height. Signals use
+Metal1 to Metal5. TopMetal2 belongs to the chip's top level.
+
+Power grid
+----------
+
+The grid has Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1
+vertical straps, which are the block's supply pins. Metal5 straps cross each
+SRAM's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to
+``VSS``). Static IR drop must be at most 3% per rail (36 mV at 1.2 V).
+
+Clock distribution
+------------------
+
+The ``clk_core`` tree has its root at the centre of the spine, fed from the
+west pin. The SRAM clock pins are taken from a higher level of the tree,
+about 0.5 ns ahead of the registers around them. This adds 0.5 ns to the read
+path and to the hold margin of every SRAM input, at the cost of 0.5 ns of
+setup on the SRAM input paths, which have about 5 ns to spare (DR-7). Skew
+among registers is planned at 0.20 ns at most and insertion delay at 1.5 ns at
+most. Clock gates sit on every FIFO and queue entry and on every enabled
+register group.
+
+Budgets at the slow corner
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - register to register
+     - 8.5 ns less 0.25 ns uncertainty and 5% derate: about 7.8 ns
+   * - SRAM read
+     - clock-to-output 6.38 to 6.50 ns, up to 6.82 ns with derate; about
+       1.2 ns left for setup, wire and skew, 1.7 ns with the early SRAM clock
+   * - SRAM inputs
+     - hold up to 1.05 ns at the slow corner and 0.41 ns at the fast corner
+   * - core ports
+     - 3.4 ns outside, about 4.8 ns inside
+   * - link ports
+     - 4.25 ns outside, about 4.0 ns inside
+   * - register port
+     - 18 ns outside, about 21.7 ns inside, on ``clk_reg``
+   * - scan shift
+     - 40 ns; hold is the concern
+
+Size
+----
+
+The size is counted on the placed database after placement repair, without
+fill, decap or tap cells. ``OUT_DEPTH`` is the parameter that moves it most.
+It is set within 6 to 12 to come nearest 30,000 placed cells. The sign-off
+limit of 60,000 cells is a ceiling for the synthesized netlist (DR-6).
+
+ECO readiness
+-------------
+
+The ECO revision adds a 4-bit ``CORE_DISABLE`` register at the reserved
+address 0x4004. A walker entry aimed at a disabled core is dropped into
+``WAIT_DROPS`` instead of being issued, without waiting for a credit. Each
+walker keeps a flag that says whether the target core of its current
+population is disabled. The flag is updated every cycle from the mask and the
+current or loading population's target, so setting the mask also frees a
+walker that is already waiting on a stuck core (DR-12, DR-18). The flag adds
+one flop-driven input to the step loop. The placement density beside the
+walkers is kept low enough to take up to 300 added or moved cells.
