@@ -293,6 +293,10 @@ The register port is a four-phase handshake on ``clk_reg``.
 3. The requester lowers ``reg_req``.
 4. The block lowers ``reg_ack``. A new request may start in the next cycle.
 
+An access takes about four ``clk_reg`` cycles from the edge that samples
+``reg_req`` to ``reg_ack``, and ``reg_ack`` falls three to four cycles after
+``reg_req`` falls. The testbench must not depend on these counts.
+
 Every address is acknowledged. An unmapped address reads 0 and ignores writes.
 
 Register map
@@ -443,9 +447,12 @@ outputs of a domain go low at once while its reset pin is low.
        FIFOs, walkers, queues and the pipeline are emptied, counters,
        ``CONTROL``, ``WAIT``, ``KEY_PREFIX``, ``AGE`` and the population
        staging register return to their reset values. A register access in
-       progress waits and completes after the reset ends; an access whose
-       acknowledge was already crossing may complete during the reset with its
-       read data intact. Table contents are kept.
+       progress waits and is performed after the reset ends. An access that
+       was performed but whose acknowledge had not reached the register side
+       is performed again after the reset, so a write can take effect twice
+       (a ``CONTROL`` write, for example, sets ``enable`` again). An access
+       whose acknowledge was already crossing may complete during the reset
+       with its read data intact. Table contents are kept.
    * - ``rst_reg_n``
      - ``reg_ack`` is low while the pin is low and the register port returns
        to idle. An access in progress may or may not take effect. Routing is
