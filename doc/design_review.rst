@@ -111,8 +111,9 @@ it. Runs are named by their ``+test`` value in the testbench.
      - The credit round trip is five to six cycles, not about four, so a
        shallow queue cannot sustain one entry a cycle.
      - minor
-     - The plan derives the round trip and bypasses the returned pop into the
-       credit test.
+     - The credit is tested at the grant, after the walker's entry register,
+       and the returned pop is bypassed into the test. The plan derives a
+       round trip of three cycles, below every depth from 6 to 12.
      - ``workload`` on all eight outputs
    * - DR-14
      - Count-1 sparse lists that all start in one sparse bank give one entry a

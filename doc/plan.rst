@@ -183,10 +183,25 @@ t + 2 and dealt into the slot at t + 3. A walker that expands count-1 or link
 populations takes a new population every cycle, so three slots are needed to
 keep it busy, and the queue holds at least three.
 
+Each walker is a chain of three registers: the prefetch queue of three
+populations, a cursor that holds the next target (a running sum for strided
+populations, the next index for sparse ones) and the entries left, and an
+entry register that is offered to the crossbar. The prefetch queue holds
+populations only while the cursor is busy, so the first entry of a strided or
+link population comes straight from the deal and is offered at edge 7.
+
 The walker's step loop is fixed to one cycle: the next-target add, the
 count-zero test and the credit test of the addressed queue, with the crossbar
-grant. The loop keeps slack for one more flop-driven input, which the ECO
-revision uses.
+grant. It runs from the entry register's port number through the crossbar's
+credit test and grant back to the reload of the entry register. The loop
+keeps slack for one more flop-driven input, which the ECO revision uses.
+
+Dealing keeps the difference of the two walkers' pending work in one
+register, exact up to the previous edge. A pair of reads from different
+banks goes one to each walker, the larger count to the walker with less work.
+A single read goes to the walker with less work. Dealing with a comparison one
+deal out of date fell to 1.45 entries a cycle on mixed counts, so the exact
+form is needed.
 
 Sparse lists are read through the sparse arbiter into a prefetch buffer of
 four words per walker, which fetches ahead across population boundaries. A
@@ -207,30 +222,30 @@ register, and the queue returns a registered pop pulse, which the crossbar
 adds back to the counter and also bypasses into the credit test of the same
 cycle.
 
-The credit round trip, for a sparse entry issued at edge 9 and an output that
-is always ready, is:
+The credit test sits after the walker's entry register, in the cycle in
+which the crossbar grants the queue. The grant takes the credit and loads the
+transport register. For an output that is always ready the round trip is:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Event
-   * - 9
-     - credit taken, entry issued
-   * - 10
-     - transport register
-   * - 11
+   * - T
+     - grant, credit taken, transport register loaded
+   * - T + 1
      - queue write
-   * - 12
-     - output transfer (pop)
-   * - 13
-     - pop pulse registered
-   * - 14
-     - credit usable again through the bypass
+   * - T + 2
+     - output transfer, pop pulse registered
+   * - T + 3
+     - credit granted again through the bypass
 
-A credit is therefore busy for five cycles, and a queue that takes one entry a
-cycle needs at least five credits. Every ``OUT_DEPTH`` from 6 to 12 sustains
-one entry a cycle with at least one credit to spare.
+A credit is therefore busy for three cycles, and a queue that takes one entry
+a cycle needs at least three credits. Every ``OUT_DEPTH`` from 6 to 12
+sustains one entry a cycle with at least three credits to spare. The review's
+estimate of five to six cycles (DR-13) counted the credit at the walker's
+issue edge. The short loop comes from testing the credit after the entry
+register instead.
 
 The wait rule of :doc:`interface` counts a cycle only when an entry finds no
 credit and the queue's registered full flag is set. A link that stalls for a
@@ -369,7 +384,12 @@ The ``clk_core`` tree has its root at the centre of the spine, fed from the
 west pin. The SRAM clock pins are taken from a higher level of the tree,
 about 0.5 ns ahead of the registers around them. This adds 0.5 ns to the read
 path and to the hold margin of every SRAM input, at the cost of 0.5 ns of
-setup on the SRAM input paths, which have about 5 ns to spare (DR-7). Skew
+setup on the SRAM input paths (DR-7). Note that these paths have far less
+than the 5 ns of spare time that the first estimate gave: to meet the latency
+of 12 cycles, each bank's address and enable are decoded in the cycle before
+the macro samples them, and the sparse address had only 0.7 ns of slack in the
+first synthesis. The offset is therefore chosen after the first clock tree
+from the measured setup and hold slack of those pins. Skew
 among registers is planned at 0.20 ns at most and insertion delay at 1.5 ns at
 most. Clock gates sit on every FIFO and queue entry and on every enabled
 register group.
