@@ -1,0 +1,42 @@
+# Floorplan and placement with laypnr
+
+PNR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
+PNR_THREADS := 4
+LAYPNR := laypnr -no_splash -exit -threads $(PNR_THREADS)
+PNR_ENV := PNR_DIR=$(PNR) NETLIST=$(PNR_NETLIST)
+PNR_SDC := $(wildcard constraints/*.sdc)
+
+.PHONY: floorplan place picture check_floorplan
+
+# Floorplan, scan swap, pins and grid
+$(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl))
+$(BUILD)/stamps/pnr_floorplan.sha: $(PNR_NETLIST)
+
+$(PNR)/1_floorplan.odb: $(BUILD)/stamps/pnr_floorplan.sha
+	@mkdir -p $(PNR)/logs
+	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/1_floorplan.log flow/floorplan.tcl
+
+# Global placement and scan stitching
+$(eval $(call content_stamp,pnr_global_place,$(PNR_SDC) flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl))
+
+$(PNR)/2_scan_place.odb: $(PNR)/1_floorplan.odb $(BUILD)/stamps/pnr_global_place.sha
+	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/2_scan_place.log flow/global_place.tcl
+
+# Repair, legalization and reports
+$(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/settings.tcl flow/place.tcl flow/place_timing.tcl))
+
+$(PNR)/3_place.odb: $(PNR)/2_scan_place.odb $(BUILD)/stamps/pnr_place.sha
+	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/3_place.log flow/place.tcl
+	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/3_place_timing.log flow/place_timing.tcl
+
+# Picture of the placed design
+$(PNR)/3_place.png: $(PNR)/3_place.odb flow/picture.tcl
+	PNR_DIR=$(PNR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(PNR_THREADS) flow/picture.tcl
+
+floorplan: $(PNR)/1_floorplan.odb
+place: $(PNR)/3_place.odb
+picture: $(PNR)/3_place.png
+
+check_floorplan: $(PNR)/3_place.odb
+	python3 flow/check_floorplan.py --def $(PNR)/3_place.def --floorplan $(PNR)/1_floorplan.def
