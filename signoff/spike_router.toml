@@ -26,3 +26,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low"
+
+# Shift-mode budgets of the functional ports, and the scan ports
+[[timing.port]]
+name = "core*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
