@@ -248,7 +248,7 @@ interleave on a port in any order.
 Output queues and the wait rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every output has a queue of ``OUT_DEPTH`` entries (8). Each entry counted in
+Every output has a queue of ``OUT_DEPTH`` entries (9). Each entry counted in
 ``ISSUED`` has been written into a queue and leaves through its port.
 
 Entries aimed at a core queue wait for room without limit. A core that never

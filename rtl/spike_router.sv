@@ -1,7 +1,7 @@
 // Spike router top level
 
 module spike_router #(
-    parameter int OUT_DEPTH = 8
+    parameter int OUT_DEPTH = 9
 ) (
     // clocks, resets, age
     input  logic        clk_core,
