@@ -15,7 +15,9 @@ set threads 4
 # Kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Take the flow platform's technology LEF, which sign-off also reads, so that
+# the grid's TopVia1 arrays use a via rule that both know (viagen56).
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
