@@ -24,3 +24,46 @@ endef
 FORCE:
 
 include tools/*.mk
+
+# Reference model and generated cases
+.PHONY: model-check cases cases-check
+model-check:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+cases-check:
+	@rm -rf $(BUILD)/cases
+	python3 model/make_cases.py --output $(BUILD)/cases
+	diff -r $(BUILD)/cases tests/cases
+	@echo "cases-check: tests/cases equal the generator's output"
+
+# Sign-off of the sources, and of the placed design's constraints
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: signoff-sources signoff-early size-report
+signoff-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_sources
+
+signoff-early: $(BUILD)/pnr/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
+
+size-report: $(BUILD)/pnr/3_place.odb
+	python3 flow/count_cells.py --def $(BUILD)/pnr/3_place.def
+
+# Integration run, the test command of the README
+.PHONY: ci
+ci:
+	$(MAKE) model-check
+	$(MAKE) cases-check
+	$(MAKE) signoff-sources
+	$(MAKE) place
+	$(MAKE) check_place
+	$(MAKE) check_floorplan
+	$(MAKE) size-report
+	$(MAKE) equiv
+	$(MAKE) signoff-early
+	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/pnr/place.v
+	$(MAKE) scan-check
+	@echo "ci: every step passed"
