@@ -23,7 +23,7 @@ xcheck:
 	@echo "xcheck: RTL from design.json"
 	$(POPPY_SIM) --cache $(CHECKS_DIR)/xcheck_rtl/cache --top xcheck_tb $(CHECKS_MODELS) \
 	  $(RTL_FILES) tests/xcheck_tb.sv 2>&1 | tee $(CHECKS_DIR)/xcheck_rtl/sim.log
-	@if [ ! -f $(XCHECK_NETLIST) ]; then echo "xcheck: no $(XCHECK_NETLIST), netlist run left out"; exit 0; fi; \
+	@if [ ! -f $(XCHECK_NETLIST) ]; then echo "xcheck: FAIL, no $(XCHECK_NETLIST) to simulate"; exit 1; fi; \
 	  echo "xcheck: netlist $(XCHECK_NETLIST)"; \
 	  $(POPPY_SIM) --cache $(CHECKS_DIR)/xcheck_netlist/cache --top xcheck_tb $(CHECKS_MODELS) \
 	    $(XCHECK_NETLIST) tests/xcheck_tb.sv 2>&1 | tee $(CHECKS_DIR)/xcheck_netlist/sim.log

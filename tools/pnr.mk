@@ -7,7 +7,7 @@ LAYPNR := laypnr -no_splash -exit -threads $(PNR_THREADS)
 PNR_ENV := PNR_DIR=$(PNR) NETLIST=$(PNR_NETLIST)
 PNR_SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan place picture check_floorplan
+.PHONY: floorplan place picture check_floorplan check_place
 
 # Floorplan, scan swap, pins and grid
 $(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl))
@@ -40,3 +40,12 @@ picture: $(PNR)/3_place.png
 
 check_floorplan: $(PNR)/3_place.odb
 	python3 flow/check_floorplan.py --def $(PNR)/3_place.def --floorplan $(PNR)/1_floorplan.def
+
+# Integration checks of the placement, once for each constraint file
+check_place: $(PNR)/3_place.odb
+	@for sdc in constraints/func.sdc constraints/shift.sdc constraints/flow.sdc; do \
+	  echo "check_place: $$sdc"; \
+	  CHECK_SDC=$$sdc $(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/check_place_$$(basename $$sdc .sdc).log flow/check_place.tcl \
+	    | grep '^check_place\|passed' || exit 1; \
+	  tail -1 $(PNR)/logs/check_place_$$(basename $$sdc .sdc).log | grep -q ' 0 failed' || exit 1; \
+	done
