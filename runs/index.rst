@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the slow corner with 5%
+derate and 0.25 ns setup uncertainty; before the clock tree the clocks are
+ideal. Overflow is the global router's count of tracks over capacity. Area is
+the standard-cell area without fill. The commit is the flow's, and the
+netlist was synthesized from the RTL at that commit unless the row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - place-depth8
+     - f13f6fa
+     - placement
+     - +0.179
+     - 0
+     - not timed
+     - 28 (estimate)
+     - not run
+     - 28,709
+     - not recorded
+   * - place-depth9-explore
+     - f13f6fa, ``OUT_DEPTH`` 9
+     - placement
+     - -0.557
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - 29,656
+     - 712,941
+   * - place-depth10-explore
+     - f13f6fa, ``OUT_DEPTH`` 10
+     - placement
+     - +0.015
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 30,633
+     - not recorded
+   * - place-depth9
+     - 21e2945
+     - placement
+     - +0.213
+     - 0
+     - not timed
+     - 47 (estimate)
+     - not run
+     - 29,532
+     - 708,491
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   out_depth
+   flow_constraints
+   bench_first_signoff
