@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -262,6 +263,33 @@ def build_workload():
     # inputs, so packets taken one after the other never share a queue.
     port_sets = ((0, 1, 4, 5), (2, 3, 6, 7))
 
+    # The two halves keep the walkers off each other's queues only while the
+    # walkers are at most one packet apart. The dealing balances work, not
+    # queues, and with packets of different counts mixed at random one walker
+    # ran up to four packets ahead of the other in simulation. No choice of
+    # queues can cover that, because every packet has two core populations
+    # and there are four core queues. The case is therefore sent in phases in
+    # which the walkers keep step:
+    #
+    # 1. Unequal packets (a strided 6 and a strided 2) from reset. The dealing
+    #    gives the 6 to each walker in turn, so they stay within one packet.
+    #    This phase must come first and hold no other shape. Sparse lists in
+    #    it, or a start after another phase with full prefetch queues, gave
+    #    the 6 to one walker several times in a row.
+    # 2. A run of count-1 strided and link populations, which also brings the
+    #    walkers level.
+    # 3. Balanced packets (two three-target lists, or 8 and 8), which give
+    #    both walkers equal work, so only one packet's populations are current
+    #    together. It opens with strided populations, because after the
+    #    count-1 run no population waits in the prefetch queues and a sparse
+    #    list dealt to an idle walker waits for its first word.
+    phases = (
+        (25, ["unequal"]),
+        (25, ["single"]),
+        (2, ["large strided"]),
+        (23, ["large", "three"]),
+    )
+
     def targets(count):
         return [rng.getrandbits(16) for _ in range(count)]
 
@@ -278,15 +306,15 @@ def build_workload():
             link_x, link_y = link_y, link_x
         return {
             "unequal": [strided(core_a, 6), strided(core_b, 2)],
-            "unequal sparse": [sparse_list(core_a, 6), strided(core_b, 2)],
-            "large": [sparse_list(core_a, 8), strided(core_b, 8)],
-            "three": [sparse_list(core_a, 3), sparse_list(core_b, 3), strided_population(link_x, 0, 0, 1)],
             "single": [
                 strided(core_a, 1),
                 strided_population(link_x, 0, 0, 1),
                 strided(core_b, 1),
                 strided_population(link_y, 0, 0, 1),
             ],
+            "large strided": [strided(core_a, 8), strided(core_b, 8)],
+            "large": [sparse_list(core_a, 8), strided(core_b, 8)],
+            "three": [sparse_list(core_a, 3), sparse_list(core_b, 3)],
         }
 
     # Write four axon entries of every shape for each set
@@ -300,17 +328,25 @@ def build_workload():
                 tables.axon[index] = axon_entry(rng.getrandbits(12), pointer, len(population_list))
                 entries.setdefault((set_number, shape), []).append(index)
 
-    # Send mixed rounds, a run of single-entry populations, then mixed rounds
-    mixed = ["unequal", "unequal sparse", "large", "three"]
+    # Send the phases in rounds of one packet per input
     stimulus = []
-    for round_number in range(75):
-        for port in range(8):
-            shape = "single" if 25 <= round_number < 50 else rng.choice(mixed)
-            index = rng.choice(entries[(port % 2, shape)])
-            age = rng.getrandbits(2) if port in CORE_PORTS else link_age(registers, rng.choice([0, 1]))
-            stimulus.append((port, make_packet(rng.getrandbits(6), age, hit_key(registers, tables, index))))
+    for rounds, shape_choices in phases:
+        for _ in range(rounds):
+            for port in range(8):
+                index = rng.choice(entries[(port % 2, rng.choice(shape_choices))])
+                age = rng.getrandbits(2) if port in CORE_PORTS else link_age(registers, rng.choice([0, 1]))
+                stimulus.append((port, make_packet(rng.getrandbits(6), age, hit_key(registers, tables, index))))
 
     return tables, registers, stimulus
+
+
+def packet_populations(tables, registers, packet):
+    pointer, count = lookup(tables, registers.key_prefix, packet & 0xFFFFFFFF)
+    return [population_fields(*tables.population[(pointer + offset) % POPULATION_ENTRIES]) for offset in range(count)]
+
+
+def population_work(fields):
+    return 1 if fields["port"] in LINK_PORTS else fields["count"]
 
 
 def check_workload(tables, registers, stimulus, result):
@@ -321,15 +357,41 @@ def check_workload(tables, registers, stimulus, result):
 
     # Check the sparse layout rule on every referenced population
     sparse_counts = set()
+    shapes = []
     for _, packet in stimulus:
-        pointer, count = lookup(tables, registers.key_prefix, packet & 0xFFFFFFFF)
-        for offset in range(count):
-            fields = population_fields(*tables.population[(pointer + offset) % POPULATION_ENTRIES])
+        fields_list = packet_populations(tables, registers, packet)
+        for fields in fields_list:
             if fields["kind"] == KIND_SPARSE and fields["port"] in CORE_PORTS:
                 require(fields["start"] % 2 == 0, "workload sparse list starts at an odd index")
                 require(fields["count"] >= 2, "workload sparse list has one target")
                 sparse_counts.add(fields["count"])
+        ports = [fields["port"] for fields in fields_list]
+        require(len(set(ports)) == len(ports), "workload packet aims two populations at one queue")
+        shapes.append(fields_list)
     require(3 in sparse_counts, "workload case has no three-target sparse list")
+
+    # Check the phases that keep the walkers in step
+    def is_unequal(fields_list):
+        counts = [fields["count"] for fields in fields_list]
+        return counts == [6, 2] and all(fields["kind"] != KIND_SPARSE for fields in fields_list)
+
+    def is_single(fields_list):
+        return all(population_work(fields) == 1 for fields in fields_list)
+
+    def is_balanced(fields_list):
+        work = [population_work(fields) for fields in fields_list]
+        return len(work) % 2 == 0 and all(work[k] == work[k + 1] for k in range(0, len(work), 2))
+
+    # Ask for at least eight rounds of each run
+    unequal = sum(1 for _ in itertools.takewhile(is_unequal, shapes))
+    require(unequal >= 8 * 8, "workload case does not open with a run of unequal packets")
+    rest = shapes[unequal:]
+    require(all(is_balanced(fields_list) for fields_list in rest), "workload packet after the first phase is not balanced")
+    single = sum(1 for _ in itertools.takewhile(is_single, rest))
+    require(single >= 8 * 8, "workload case has no run of count-1 and link populations")
+    opening = rest[single:single + 2 * 8]
+    require(all(fields["kind"] != KIND_SPARSE for fields_list in opening for fields in fields_list),
+            "workload sparse list right after the count-1 run")
 
 
 # Latency case
