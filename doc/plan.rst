@@ -199,9 +199,16 @@ keeps slack for one more flop-driven input, which the ECO revision uses.
 Dealing keeps the difference of the two walkers' pending work in one
 register, exact up to the previous edge. A pair of reads from different
 banks goes one to each walker, the larger count to the walker with less work.
-A single read goes to the walker with less work. Dealing with a comparison one
-deal out of date fell to 1.45 entries a cycle on mixed counts, so the exact
-form is needed.
+A single read goes to the walker with less work, or to the other walker when
+that one has less work at the deal and at least two free prefetch slots.
+Dealing with a comparison one deal out of date fell to 1.45 entries a cycle on
+mixed counts, so the exact form is needed.
+
+Dealing by pending work does not look at target queues. Packets whose
+populations differ in total work let one walker run ahead of the other, and
+their populations then meet on one queue, where the crossbar serves one walker
+a cycle. The throughput condition of :doc:`interface` excludes that case, and
+the workload case is laid out to meet it.
 
 Sparse lists are read through the sparse arbiter into a prefetch buffer of
 four words per walker, which fetches ahead across population boundaries. A

@@ -71,3 +71,4 @@ Records
    out_depth
    flow_constraints
    bench_first_signoff
+   throughput
