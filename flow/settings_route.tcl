@@ -1,0 +1,61 @@
+# Back-end settings
+
+# Threads
+set route_threads 6
+if {[info exists ::env(ROUTE_THREADS)]} { set route_threads $::env(ROUTE_THREADS) }
+
+# Corners
+# Only the slow corner is read in the front half. Here the fast corner joins it,
+# so that hold is repaired at both.
+set fast_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typical_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  lappend typical_libs $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Ports
+set port_buffer sg13g2_buf_2
+
+# Clock tree
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.20
+set cts_small_clock_buffer sg13g2_buf_8
+
+# SRAM clock offset
+set sram_clock_pin A_CLK
+set sram_offset_max 0.5
+set sram_setup_reserve 0.1
+set sram_tap_radius 400.0
+
+# Clock targets
+set plan_skew 0.20
+set plan_insertion 1.5
+
+# Repair
+set setup_margin 0.0
+set hold_margin 0.1
+set rebuffer_chain_length 4
+
+# Global route
+set route_layers Metal1-Metal5
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_wns_limit -0.3
+
+# Antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Detailed route
+set route_seed 0
+
+# Fill
+# Plain fill only, because the decap cells break M1.b in the kit's deck.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Views
+set view_dir build/views
+if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
