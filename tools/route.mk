@@ -1,0 +1,85 @@
+# Clock tree, routing, fill, GDS and views with laypnr
+
+PNR ?= $(BUILD)/pnr
+VIEWS ?= $(BUILD)/views
+ROUTE_THREADS := 6
+ROUTE_LAYPNR := laypnr -no_splash -exit -threads $(ROUTE_THREADS)
+ROUTE_ENV := PNR_DIR=$(PNR) ROUTE_THREADS=$(ROUTE_THREADS) VIEW_DIR=$(VIEWS) ROUTED_REPAIR=tools/routed_repair.tcl ROUTABILITY=tools/routability.tcl
+ROUTE_SDC := $(wildcard constraints/*.sdc)
+ROUTE_SETTINGS := flow/settings.tcl flow/settings_route.tcl
+ROUTE_PYTHON := $(or $(PYTHON_EXE),python3)
+VIEW_CORNERS := slow typ fast
+
+# Kit views for the GDS merge
+ROUTE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ROUTE_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+ROUTE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(ROUTE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(ROUTE_SRAMS),$(ROUTE_KIT)/sg13g2_sram/lef/$(sram).lef)
+ROUTE_GDS = $(ROUTE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(ROUTE_SRAMS),$(ROUTE_KIT)/sg13g2_sram/gds/$(sram).gds)
+ROUTE_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+ROUTE_EMPTY := RM_IHPSG13_1P_BITKIT_.*
+
+.PHONY: cts route final gds views check_clock check_clock_final
+
+# Clock tree and repair
+$(eval $(call content_stamp,route_cts,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/cts.tcl))
+
+$(PNR)/4_cts.odb: $(PNR)/3_place.odb $(BUILD)/stamps/route_cts.sha
+	@mkdir -p $(PNR)/logs
+	$(ROUTE_ENV) $(ROUTE_LAYPNR) -log $(PNR)/logs/4_cts.log flow/cts.tcl
+	@test -s $@
+
+# Global route, antennas and detailed route
+$(eval $(call content_stamp,route_route,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/route.tcl tools/routed_repair.tcl tools/routability.tcl))
+
+$(PNR)/5_route.odb: $(PNR)/4_cts.odb $(BUILD)/stamps/route_route.sha
+	$(ROUTE_ENV) $(ROUTE_LAYPNR) -log $(PNR)/logs/5_route.log flow/route.tcl
+	@test -s $@
+
+# Fill and final database
+# Sign-off reads the layout under the names final.def and final.gds.
+$(eval $(call content_stamp,route_final,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/finish.tcl))
+
+$(PNR)/6_final.odb: $(PNR)/5_route.odb $(BUILD)/stamps/route_final.sha
+	$(ROUTE_ENV) $(ROUTE_LAYPNR) -log $(PNR)/logs/6_final.log flow/finish.tcl
+	@test -s $@
+	cp $(PNR)/6_final.def $(PNR)/final.def
+
+# GDS merge
+$(eval $(call content_stamp,route_gds,flow/gds.py))
+
+$(PNR)/6_final.gds: $(PNR)/6_final.odb $(BUILD)/stamps/route_gds.sha
+	$(ROUTE_PYTHON) flow/gds.py --def $(PNR)/6_final.def $(addprefix --lef ,$(ROUTE_LEFS)) \
+	  $(addprefix --gds ,$(ROUTE_GDS)) --map $(ROUTE_MAP) --allow-empty '$(ROUTE_EMPTY)' --out $@ \
+	  2>&1 | grep -v '^Warning: No mapping' | tee $(PNR)/logs/6_final_gds.log
+	cp $@ $(PNR)/final.gds
+
+# Views, one session a corner
+$(eval $(call content_stamp,route_views,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/views.tcl))
+
+$(VIEWS)/spike_router_%.lib: $(PNR)/6_final.odb $(BUILD)/stamps/route_views.sha
+	@mkdir -p $(VIEWS) $(PNR)/logs
+	VIEW_CORNER=$* $(ROUTE_ENV) $(ROUTE_LAYPNR) -log $(PNR)/logs/views_$*.log flow/views.tcl
+	@test -s $@
+
+# Run the corners one after another to stay within the thread budget
+$(VIEWS)/spike_router_typ.lib: | $(VIEWS)/spike_router_slow.lib
+$(VIEWS)/spike_router_fast.lib: | $(VIEWS)/spike_router_typ.lib
+
+$(VIEWS)/spike_router.gds: $(PNR)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Clock skew and insertion against the plan
+check_clock: $(PNR)/4_cts.odb
+	$(ROUTE_ENV) CLOCK_DB=$(PNR)/4_cts.odb $(ROUTE_LAYPNR) -log $(PNR)/logs/clock_4_cts.log flow/report_clock.tcl
+
+check_clock_final: $(PNR)/6_final.odb
+	$(ROUTE_ENV) CLOCK_DB=$(PNR)/6_final.odb $(ROUTE_LAYPNR) -log $(PNR)/logs/clock_6_final.log flow/report_clock.tcl
+
+cts: $(PNR)/4_cts.odb
+route: $(PNR)/5_route.odb
+final: $(PNR)/6_final.odb
+gds: $(PNR)/6_final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spike_router_$(corner).lib) $(VIEWS)/spike_router.gds
