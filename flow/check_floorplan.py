@@ -4,6 +4,7 @@
 import argparse
 import csv
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -268,7 +269,8 @@ die_height = (die[3] - die[1]) / units
 margin_x = number("core_margin_x")
 margin_y = number("core_margin_y")
 core_area = (die_width - 2 * margin_x) * (die_height - 2 * margin_y)
-keepout_side = die_width * number("keepout_fraction")
+site_width = number("site_width")
+keepout_side = math.ceil(die_width * number("keepout_fraction") / site_width - 1e-9) * site_width
 keepout_box = (die[2] - round(keepout_side * units), die[1], die[2], die[1] + round(keepout_side * units))
 keepout_in_core = (keepout_side - margin_x) * (keepout_side - margin_y)
 

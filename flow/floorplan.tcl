@@ -52,7 +52,9 @@ set core_width [expr {round(($high - 2 * $core_margin_x) / $site_width) * $site_
 set core_height [expr {round(($high * $aspect_height / $aspect_width - 2 * $core_margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-set keepout_side [expr {$die_width * $keepout_fraction}]
+# Round the keep-out up to whole sites, because a side off the manufacturing
+# grid leaves the grid's straps and rails ending off grid at its edge.
+set keepout_side [expr {ceil($die_width * $keepout_fraction / $site_width) * $site_width}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
