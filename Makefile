@@ -72,9 +72,10 @@ ci:
 # Every check runs even after a failure, and the target fails if any did.
 .PHONY: signoff
 signoff:
-	$(MAKE) final gds views check_clock_final
+	$(MAKE) final gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) check_clock_final || status=1; \
 	$(MAKE) check_floorplan size-report || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/pnr/6_final.v || status=1; \
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/pnr/6_final.v SCAN_LISTING=$(BUILD)/pnr/reports/scan_chains.csv || status=1; \

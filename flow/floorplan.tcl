@@ -50,6 +50,13 @@ while {$high - $low > 0.01} {
 }
 set core_width [expr {round(($high - 2 * $core_margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($high * $aspect_height / $aspect_width - 2 * $core_margin_y) / $row_height) * $row_height}]
+
+# Keep the outline frozen at RTL freeze, and report what the netlist would ask for
+puts [format "floorplan: the netlist asks for a core of %.2f x %.2f um" $core_width $core_height]
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+  puts [format "floorplan: frozen core %.2f x %.2f um" $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 # Round the keep-out up to whole sites, because a side off the manufacturing

@@ -36,6 +36,8 @@ set aspect_height 3
 set core_margin_x 10.08
 set core_margin_y 11.34
 set keepout_fraction 0.2
+# Core frozen at RTL freeze from 659,832 um2 of scan-inserted cells at 52%
+set frozen_core {2071.68 1546.02}
 set spine_height 300.0
 set macro_back_gap 3.78
 set macro_side_gap 4.8

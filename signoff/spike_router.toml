@@ -89,3 +89,8 @@ reason = "test_mode takes the resets straight from the pins, which stay high whi
 # block of over 10,000 cells is checked without them at a release as well.
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["core2_in_data[32]", "core3_in_data[32]"]
+reason = "a core packet's age field is replaced by the current age when it is admitted, so the incoming age bits are never used"
