@@ -62,6 +62,37 @@ otherwise.
      - 29,532
      - 708,491
 
+   * - route-1
+     - 7807eac
+     - GDS
+     - +0.898
+     - 0
+     - +0.100 (fast)
+     - 34
+     - 22 (router)
+     - 33,384
+     - 772,668
+   * - signoff-1
+     - 7807eac
+     - whole sign-off
+     - +1.031
+     - 0
+     - +0.103 (fast)
+     - not applicable
+     - 44 (deck)
+     - 33,384
+     - 772,668
+   * - route-2
+     - 1f6ebac
+     - GDS
+     - see signoff-2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Records
 -------
 
@@ -72,3 +103,5 @@ Records
    flow_constraints
    bench_first_signoff
    throughput
+   first_route
+   first_signoff
