@@ -44,7 +44,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: signoff-sources signoff-early size-report
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_sources
 
 signoff-early: $(BUILD)/pnr/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early

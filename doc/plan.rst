@@ -329,8 +329,28 @@ Floorplan
 The outline is a rectangle 4:3 wide. Its size is set from the scan-inserted
 netlist: the standard-cell area plus the macro area (0.919 mm2) over the core
 area less the keep-out must be 52%. With a core width W and height 3W/4, and
-a keep-out of side W/5, the free core area is 0.71 W2. For 0.50 to 0.60 mm2 of
-standard cells this gives W = 1.96 to 2.03 mm.
+a keep-out of side W/5, the free core area is 0.71 W2. The first estimate of
+0.50 to 0.60 mm2 of standard cells gave W = 1.96 to 2.03 mm. The netlist at
+RTL freeze measured 0.660 mm2 of standard cells with scan flops, which gives
+the outline below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At RTL freeze
+   * - standard cells, scan inserted
+     - 659,832 um2
+   * - macros
+     - 919,289 um2
+   * - core
+     - 2071.68 x 1546.02 um (core margins 10.08 um and 11.34 um)
+   * - die
+     - 2091.84 x 1568.70 um, 3.281 mm2
+   * - keep-out side
+     - 418.56 um (one fifth of the die width, rounded up to whole sites)
+   * - starting utilization
+     - 52.0%
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +399,22 @@ Metal1 to Metal5. TopMetal2 belongs to the chip's top level.
 Power grid
 ----------
 
-The grid has Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1
-vertical straps, which are the block's supply pins. Metal5 straps cross each
-SRAM's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to
-``VSS``). Static IR drop must be at most 3% per rail (36 mV at 1.2 V).
+The grid has Metal1 follow-pin rails and TopMetal1 vertical straps 3 um wide
+at a pitch of 75 um, joined by via stacks. The TopMetal1 straps are the
+block's supply pins. Over each SRAM, Metal5 straps 2 um wide at a pitch of
+24 um cross the macro's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to
+``VDD``, ``VSS!`` to ``VSS``) and join the TopMetal1 straps. Metal5 stays
+free for signals over the logic. Static IR drop must be at most 3% per rail
+(36 mV at 1.2 V).
+
+The pitch follows from a short estimate. The block draws about 50 mW at
+1.08 V, half of it in the SRAMs. A dense patch of flops and clock gates takes
+about 0.2 uA per um of Metal1 rail, so a rail (0.44 um wide, 0.31 ohm/um)
+between straps 75 um apart drops i r p2 / 8, about 0.04 mV, and four times
+that beside a macro where it is fed from one end. The via stack adds about
+0.1 mV. The placement stage's own analysis at a flat 20% activity read 0.95%
+with straps 100 um apart and 0.6% at 75 um, which leaves room for the top
+level's share of the limit.
 
 Clock distribution
 ------------------
@@ -445,3 +477,13 @@ current or loading population's target, so setting the mask also frees a
 walker that is already waiting on a stuck core (DR-12, DR-18). The flag adds
 one flop-driven input to the step loop. The placement density beside the
 walkers is kept low enough to take up to 300 added or moved cells.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ffad9a8, its last change, with
+``OUT_DEPTH`` = 9, the depth between 6 and 12 whose placed size comes
+nearest 30,000 cells (29,532 cells placed). The outline in the floorplan
+table above is fixed in ``flow/settings.tcl`` from then on, and coverage
+joins the integration run. A later change to the RTL needs a reason from a
+report, a review or a failing test, recorded in ``runs/``.
