@@ -49,7 +49,9 @@
       "+test=wait",
       "+test=stuck_core",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=queue_stalls",
+      "+test=control"
     ]
   },
   "spec": "doc/interface.rst",

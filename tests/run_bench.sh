@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-BUILD_DIR=build/bench
+BUILD_DIR=${BUILD_DIR:-build/bench}
 THREADS=${THREADS:-4}
 PERIOD_NS=${PERIOD_NS:-8.5}
 RUN_SECONDS=${RUN_SECONDS:-120}
