@@ -1,0 +1,94 @@
+# Wellington-RTR
+
+Wellington-RTR (`spike_router`) is the multicast spike router of a four-core
+neuromorphic chip. It takes 40-bit spike packets from four neuron cores and
+four chip links, looks up each packet's source key in an axon table, a
+population table and a sparse list held in eight SRAMs, and sends one entry to
+every destination that the tables list. It is a flat hard block in IHP SG13G2
+at 8.5 ns (slow corner, 1.08 V, 125 C), with full scan and clock gating.
+
+![Placed spike_router](doc/layout.png)
+
+The picture shows the routed block: axon banks at the north-west, the two
+population rows with the centre channel between them, the sparse banks at the
+south-west, and the empty keep-out at the south-east corner.
+
+## Status
+
+Not signed off. The layout is routed and has passed every sign-off check but
+five in its first whole run; the open items are listed in `signoff/pending`
+and below. Figures come from the whole sign-off run signoff-1 on the layout
+of commit 7807eac, unless the row names another run (see
+[runs/index.rst](runs/index.rst)).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, setup at slow corner with 5% OCV | 8.5 ns | +1.031 ns slack (`func`), +1.655 ns (`shift`) | signoff-1 |
+| hold at slow and fast corners | met | +0.103 ns at the fast corner | signoff-1 |
+| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met; worst port output setup +1.197 ns | signoff-1 |
+| throughput | 2.0 entries a cycle | 2.000 | bench, commit 4a88b04 |
+| latency | at most 12 cycles | 12 (sparse), 10 (strided, link), 8 (link miss) | bench, commit d025f6c |
+| size | about 30,000 cells | 29,532 placed after placement repair; 33,384 after clock tree and hold repair | place-depth9, signoff-1 |
+| `OUT_DEPTH` | 6 to 12 | 9 | [runs/out_depth.rst](runs/out_depth.rst) |
+| starting utilization | 52% | 52.0% (core 2071.68 x 1546.02 um, die 2091.84 x 1568.70 um) | floorplan at RTL freeze |
+| static IR drop per rail | at most 3% | 0.07% (0.85 mV) at 13.06 mW on the workload | signoff-1 |
+| clock skew among registers (plan) | at most 0.20 ns | 0.188 ns slow, 0.106 ns fast | route-1 |
+| clock insertion delay (plan) | at most 1.5 ns | **1.758 ns at the slow corner, open** | route-1 |
+| DRC | no marker | **44 off-grid TopMetal1 markers at the keep-out edge, fixed in the next layout** | signoff-1 |
+| LVS, routing, antennas | clean | clean | signoff-1 |
+| coverage | 90% of lines and branches | 98.9% and 97.4% | signoff-1 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench at commit 5d358c1 |
+
+Open:
+
+- The insertion delay of `clk_core` misses the plan's 1.5 ns at the slow
+  corner; with the library's fanout limit of 8 on clock nets the tree needs
+  8 to 10 levels. Port skew and slack pass.
+- signoff-1 failed gatesim (a bench variable left unset at start), structure
+  (the unused age bits of core inputs), crossings (not yet declared), drc
+  (the keep-out edge off the grid) and parasitics (one net the extractor could
+  not follow). Each has a fix in the flow or the bench, and the next whole run
+  is signoff-2.
+- The functional ECO (core-disable mask) is not built yet.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| [doc/plan.rst](doc/plan.rst) | specification of the implementation: units, pipeline, clocks, resets, floorplan, power, budgets |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, routing rules and concurrency outcomes, complete enough to verify from |
+| [doc/integration.rst](doc/integration.rst) | what the chip's top level provides and receives |
+| [doc/design_review.rst](doc/design_review.rst) | review findings DR-1 to DR-21 and the tests that cover them |
+| [runs/index.rst](runs/index.rst) | table of layout and sign-off runs, and a record of each run that decided something |
+| [tools/README.rst](tools/README.rst) | the EDA tools, their versions and which one runs each step |
+
+## Using it
+
+You need the IHP SG13G2 PDK under `$PDK_ROOT`, the flow platform under
+`$FLOW_HOME`, Python 3, Verilator, OpenROAD, KLayout, the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+and the `signoff` command, which is the project's sign-off.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It checks the reference model and the generated cases, runs `signoff` on the
+sources (lock, design, the ten testbench runs and mutants), synthesizes and
+places the design, checks the placement against its constraints and the
+floorplan targets, counts the placed cells, proves the placed netlist equal to
+the RTL, runs `signoff --early` on the placed DEF, and runs the reset X check
+and the scan shift check.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth` | `build/synth/spike_router.v` and its reports |
+| `make place` | floorplan, scan, placement in `build/pnr/` |
+| `make final` | clock tree, routing, fill and GDS in `build/pnr/` |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views/` |
+| `make signoff` | every stage from a clean checkout, then the whole `signoff` run and the project's own checks |
+| `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
+
+`build/` holds every result and is not committed.
