@@ -30,5 +30,5 @@ specification:
      - two stalls of three cycles, which fill the queue only part way
 
 With these fixes all ten runs passed (``signoff run --only bench``, 118 s).
-The workload measured 1.89 entries a cycle against the target of 2.0, which
-is open.
+The workload measured 1.89 entries a cycle against the target of 2.0. The
+cause and the fix are in :doc:`throughput`.
