@@ -82,16 +82,16 @@ otherwise.
      - 44 (deck)
      - 33,384
      - 772,668
-   * - route-2
+   * - signoff-2
      - 1f6ebac
-     - GDS
-     - see signoff-2
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - whole sign-off, SIGNOFF PASS
+     - +1.004
+     - 0
+     - +0.107 (fast)
+     - not applicable
+     - 0
+     - 32,755
+     - 768,302
 
 Records
 -------
@@ -105,3 +105,4 @@ Records
    throughput
    first_route
    first_signoff
+   second_signoff
