@@ -15,41 +15,40 @@ south-west, and the empty keep-out at the south-east corner.
 
 ## Status
 
-Not signed off. The layout is routed and has passed every sign-off check but
-five in its first whole run; the open items are listed in `signoff/pending`
-and below. Figures come from the whole sign-off run signoff-1 on the layout
-of commit 7807eac, unless the row names another run (see
-[runs/index.rst](runs/index.rst)).
+The sign-off command passes: run signoff-2 gave `SIGNOFF PASS` (29 checks)
+on the layout of commit 1f6ebac with the configuration of commit cbe1d34.
+The block is not yet signed off as a whole, because one of the project's own
+checks is open: the insertion delay of `clk_core` misses the plan's 1.5 ns
+(`signoff/pending`). Figures are from signoff-2 unless the row names another
+run (see [runs/index.rst](runs/index.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow corner with 5% OCV | 8.5 ns | +1.031 ns slack (`func`), +1.655 ns (`shift`) | signoff-1 |
-| hold at slow and fast corners | met | +0.103 ns at the fast corner | signoff-1 |
-| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met; worst port output setup +1.197 ns | signoff-1 |
-| throughput | 2.0 entries a cycle | 2.000 | bench, commit 4a88b04 |
-| latency | at most 12 cycles | 12 (sparse), 10 (strided, link), 8 (link miss) | bench, commit d025f6c |
-| size | about 30,000 cells | 29,532 placed after placement repair; 33,384 after clock tree and hold repair | place-depth9, signoff-1 |
+| core clock, setup at slow corner with 5% OCV | 8.5 ns | +1.004 ns slack (`func`), +1.768 ns (`shift`) | signoff-2 |
+| hold at slow and fast corners | met | +0.107 ns at the fast corner | signoff-2 |
+| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met; port skew 0.077 ns | signoff-2 |
+| throughput | 2.0 entries a cycle | 2.000 | signoff-2 |
+| latency | at most 12 cycles | 12 (sparse), 10 (strided, link), 8 (link miss) | signoff-2 |
+| size | about 30,000 cells | 29,532 placed after placement repair; 32,755 after clock tree and hold repair | place-depth9, signoff-2 |
 | `OUT_DEPTH` | 6 to 12 | 9 | [runs/out_depth.rst](runs/out_depth.rst) |
 | starting utilization | 52% | 52.0% (core 2071.68 x 1546.02 um, die 2091.84 x 1568.70 um) | floorplan at RTL freeze |
-| static IR drop per rail | at most 3% | 0.07% (0.85 mV) at 13.06 mW on the workload | signoff-1 |
-| clock skew among registers (plan) | at most 0.20 ns | 0.188 ns slow, 0.106 ns fast | route-1 |
-| clock insertion delay (plan) | at most 1.5 ns | **1.758 ns at the slow corner, open** | route-1 |
-| DRC | no marker | **44 off-grid TopMetal1 markers at the keep-out edge, fixed in the next layout** | signoff-1 |
-| LVS, routing, antennas | clean | clean | signoff-1 |
-| coverage | 90% of lines and branches | 98.9% and 97.4% | signoff-1 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench at commit 5d358c1 |
+| static IR drop per rail | at most 3% | 0.11% (1.29 mV) at 13.83 mW on the workload | signoff-2 |
+| clock skew among registers (plan) | at most 0.20 ns | 0.145 ns slow, 0.079 ns fast | route of signoff-2 |
+| clock insertion delay (plan) | at most 1.5 ns | **1.707 ns at the slow corner, open** | route of signoff-2 |
+| DRC, LVS, routing, antennas | clean | clean | signoff-2 |
+| coverage | 90% of lines and branches | 100% and 98.9% | signoff-2 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench of commit 5d358c1 |
 
 Open:
 
 - The insertion delay of `clk_core` misses the plan's 1.5 ns at the slow
-  corner; with the library's fanout limit of 8 on clock nets the tree needs
-  8 to 10 levels. Port skew and slack pass.
-- signoff-1 failed gatesim (a bench variable left unset at start), structure
-  (the unused age bits of core inputs), crossings (not yet declared), drc
-  (the keep-out edge off the grid) and parasitics (one net the extractor could
-  not follow). Each has a fix in the flow or the bench, and the next whole run
-  is signoff-2.
-- The functional ECO (core-disable mask) is not built yet.
+  corner. With the library's fanout limit of 8 on clock nets the tree needs
+  8 to 10 levels for 8,062 registers and 169 clock gates. Skew, port skew and
+  every slack pass.
+- The two bench runs added after signoff-2 (`queue_stalls`, `control`) have
+  passed the bench, coverage and mutant checks but not yet the gate-level
+  runs of a whole sign-off.
+- The functional ECO (core-disable mask, second revision) is not built yet.
 
 ## Documents
 
