@@ -25,10 +25,17 @@ Hand-off views
        ``spike_router_fast.lib``
    * - netlist
      - ``spike_router.v``
-   * - parasitics
-     - ``spike_router_<corner>.spef``
+   * - parasitics, one file a corner
+     - ``spike_router_slow.spef``, ``spike_router_typ.spef``,
+       ``spike_router_fast.spef``
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``func.sdc``, ``shift.sdc`` and ``common.sdc``, which both source
+   * - constraints the timing views were written with
+     - ``spike_router_model_<corner>.sdc``, without driving cells
+
+The three parasitic files come from one nominal extraction, because the
+kit's extraction rules have a single corner. Sign-off scales them for its
+slow and fast corners itself.
 
 Each timing view is written in a session of its own with one corner loaded,
 because a session with several corners gives the fast view the slow corner's
@@ -38,7 +45,7 @@ Pins
 ----
 
 Core ports are on the north edge, core 0 to 3 from west to east, in the order
-of ``flow/pin_order.tcl``. Link ports are on the south edge, west of the
+of ``flow/pin_order.csv``. Link ports are on the south edge, west of the
 keep-out. The register port, clocks, resets, ``age_tick`` and the scan ports
 are on the west edge at the spine's height. Signal pins use Metal2 to Metal5.
 The supply pins ``VDD`` and ``VSS`` are the TopMetal1 vertical straps.
