@@ -34,8 +34,9 @@ Hand-off views
      - ``spike_router_model_<corner>.sdc``, without driving cells
 
 The three parasitic files come from one nominal extraction, because the
-kit's extraction rules have a single corner. Sign-off scales them for its
-slow and fast corners itself.
+kit's extraction rules have a single corner. Sign-off extracts its own and
+takes 1.12 and 0.88 times the nominal capacitance at the slow and fast
+corners, so a top level that needs corner parasitics should do the same.
 
 Each timing view is written in a session of its own with one corner loaded,
 because a session with several corners gives the fast view the slow corner's
