@@ -92,6 +92,16 @@ otherwise.
      - 0
      - 32,755
      - 768,302
+   * - signoff-3
+     - 236e789
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +1.004
+     - 0
+     - +0.107 (fast)
+     - not applicable
+     - 0
+     - 32,755
+     - 768,302
 
 Records
 -------

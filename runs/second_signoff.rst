@@ -57,6 +57,50 @@ in ``signoff/pending``; the command itself judges clock slew and port skew,
 which pass (53 ps, 0.077 ns).
 
 The bench of this run had ten runs. The two runs added afterwards
-(``queue_stalls`` and ``control``, commit 5d358c1) passed ``signoff run
---only bench,coverage,mutants`` on their own; the gate-level check of those
-two runs waits for the next whole run.
+(``queue_stalls`` and ``control``, commit 5d358c1) are covered by signoff-3.
+
+Clean rebuild
+-------------
+
+Run signoff-3 was ``make signoff`` in a fresh clone of commit 236e789, with an
+empty home folder: synthesis, every layout stage, the views, the whole
+sign-off and the project's own checks, in 27 minutes. The layout came out
+identical in every recorded figure (same cell count, area, slack, power and
+wire length), so the flow repeats exactly from committed files::
+
+  PASS  gatesim      24 of 24 items passed, 324 s
+  PASS  mutants      2 of 2 items passed, 241 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS spike_router: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks then gave: floorplan 23 passed, size 5 passed (29,433 cells
+after placement repair), reset X check 19 and 19 passed on the RTL and the
+routed netlist, scan shift 9 passed, and the clock check failed on the
+insertion delay alone::
+
+  report_clock: clk_core at the slow corner, 8062 registers, skew 0.145 ns (plan 0.20), insertion 1.707 ns (plan 1.50): FAIL
+
+Mutants reached 30 of 30 and 20 of 20, coverage 100% of lines and 98.9% of
+branches.
+
+Clock insertion delay
+---------------------
+
+The latest register at the slow corner is a sparse capture flop behind a
+clock gate::
+
+  clk_core (in)                  0.105
+  clkbuf_0_clk_core (buf_16)     0.206
+  clkbuf_1_0_0_clk_core          0.194
+  clkbuf_3_0_0_clk_core          0.197   fanout 1
+  clkbuf_4_0_0_clk_core          0.092   fanout 1
+  clkbuf_5_0_0_clk_core          0.090   fanout 1
+  clkbuf_6_0__f_clk_core         0.091   fanout 1
+  clkbuf_leaf_36_clk_core        0.138
+  u_capture_gate (slgcp_1)       0.220
+  clkbuf_0__00460_               0.150
+  clkbuf_leaf_3__00460_          0.116   1.600 at the clock pin
+
+Three buffers of fanout 1 in the tree's middle levels cost about 0.27 ns, and
+the clock gate with the two levels behind it about 0.49 ns. Collapsing the
+single-fanout chains is the next attempt; it was not made in this run.
