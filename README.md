@@ -15,39 +15,37 @@ south-west, and the empty keep-out at the south-east corner.
 
 ## Status
 
-The sign-off command passes: run signoff-2 gave `SIGNOFF PASS` (29 checks)
-on the layout of commit 1f6ebac with the configuration of commit cbe1d34.
-The block is not yet signed off as a whole, because one of the project's own
-checks is open: the insertion delay of `clk_core` misses the plan's 1.5 ns
-(`signoff/pending`). Figures are from signoff-2 unless the row names another
-run (see [runs/index.rst](runs/index.rst)).
+The sign-off command passes: `make signoff` in a fresh clone of commit
+236e789 (run signoff-3) rebuilt every stage and gave `SIGNOFF PASS` with 30
+checks. The block is not yet signed off as a whole, because one of the
+project's own checks is open: the insertion delay of `clk_core` misses the
+plan's 1.5 ns (`signoff/pending`). Figures are from signoff-3 unless the row
+names another run (see [runs/index.rst](runs/index.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow corner with 5% OCV | 8.5 ns | +1.004 ns slack (`func`), +1.768 ns (`shift`) | signoff-2 |
-| hold at slow and fast corners | met | +0.107 ns at the fast corner | signoff-2 |
-| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met; port skew 0.077 ns | signoff-2 |
-| throughput | 2.0 entries a cycle | 2.000 | signoff-2 |
-| latency | at most 12 cycles | 12 (sparse), 10 (strided, link), 8 (link miss) | signoff-2 |
-| size | about 30,000 cells | 29,532 placed after placement repair; 32,755 after clock tree and hold repair | place-depth9, signoff-2 |
+| core clock, setup at slow corner with 5% OCV | 8.5 ns | +1.004 ns slack (`func`), +1.768 ns (`shift`) | signoff-3 |
+| hold at slow and fast corners | met | +0.107 ns at the fast corner | signoff-3 |
+| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met; port skew 0.077 ns | signoff-3 |
+| throughput | 2.0 entries a cycle | 2.000 | signoff-3 |
+| latency | at most 12 cycles | 12 (sparse), 10 (strided, link), 8 (link miss) | signoff-3 |
+| size | about 30,000 cells | 29,433 placed after placement repair; 32,755 after clock tree and hold repair | signoff-3 |
 | `OUT_DEPTH` | 6 to 12 | 9 | [runs/out_depth.rst](runs/out_depth.rst) |
 | starting utilization | 52% | 52.0% (core 2071.68 x 1546.02 um, die 2091.84 x 1568.70 um) | floorplan at RTL freeze |
-| static IR drop per rail | at most 3% | 0.11% (1.29 mV) at 13.83 mW on the workload | signoff-2 |
-| clock skew among registers (plan) | at most 0.20 ns | 0.145 ns slow, 0.079 ns fast | route of signoff-2 |
-| clock insertion delay (plan) | at most 1.5 ns | **1.707 ns at the slow corner, open** | route of signoff-2 |
-| DRC, LVS, routing, antennas | clean | clean | signoff-2 |
-| coverage | 90% of lines and branches | 100% and 98.9% | signoff-2 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench of commit 5d358c1 |
+| static IR drop per rail | at most 3% | 0.11% (1.29 mV) at 13.83 mW on the workload | signoff-3 |
+| clock skew among registers (plan) | at most 0.20 ns | 0.145 ns slow, 0.079 ns fast | signoff-3 |
+| clock insertion delay (plan) | at most 1.5 ns | **1.707 ns at the slow corner, open** | signoff-3 |
+| DRC, LVS, routing, antennas | clean | clean | signoff-3 |
+| coverage | 90% of lines and branches | 100% and 98.9% | signoff-3 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff-3 |
 
 Open:
 
 - The insertion delay of `clk_core` misses the plan's 1.5 ns at the slow
-  corner. With the library's fanout limit of 8 on clock nets the tree needs
-  8 to 10 levels for 8,062 registers and 169 clock gates. Skew, port skew and
-  every slack pass.
-- The two bench runs added after signoff-2 (`queue_stalls`, `control`) have
-  passed the bench, coverage and mutant checks but not yet the gate-level
-  runs of a whole sign-off.
+  corner (1.707 ns). Three single-fanout buffers in the tree's middle levels
+  cost about 0.27 ns and the clock gates with their two levels about 0.49 ns;
+  collapsing the single-fanout chains is the next attempt. Skew, port skew
+  and every slack pass.
 - The functional ECO (core-disable mask, second revision) is not built yet.
 
 ## Documents
