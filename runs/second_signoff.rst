@@ -102,5 +102,28 @@ clock gate::
   clkbuf_leaf_3__00460_          0.116   1.600 at the clock pin
 
 Three buffers of fanout 1 in the tree's middle levels cost about 0.27 ns, and
-the clock gate with the two levels behind it about 0.49 ns. Collapsing the
-single-fanout chains is the next attempt; it was not made in this run.
+the clock gate with the two levels behind it about 0.49 ns.
+
+An attempt on a scratch copy of the clock-tree stage removed every tree
+buffer whose input net had no other load and was driven by another tree
+buffer (47 buffers), and moved its loads to its input net. Timed with
+estimated wires after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``, slow corner
+     - Tree as built
+     - Chains collapsed
+   * - insertion delay
+     - 1.783 ns
+     - 1.763 ns
+   * - skew
+     - 0.139 ns
+     - 0.498 ns
+
+The chains exist only on some branches, where the builder used them to
+balance shorter branches against longer ones, so removing them shortened the
+early branches and left the latest registers where they were. The attempt
+was not kept. The remaining lever is the depth behind the clock gates, which
+the fanout limit of 8 sets.

@@ -43,9 +43,9 @@ Open:
 
 - The insertion delay of `clk_core` misses the plan's 1.5 ns at the slow
   corner (1.707 ns). Three single-fanout buffers in the tree's middle levels
-  cost about 0.27 ns and the clock gates with their two levels about 0.49 ns;
-  collapsing the single-fanout chains is the next attempt. Skew, port skew
-  and every slack pass.
+  cost about 0.27 ns and the clock gates with their two levels about 0.49 ns.
+  Collapsing those chains raised skew to 0.498 ns for 0.02 ns less insertion
+  and was not kept. Skew, port skew and every slack pass.
 - The functional ECO (core-disable mask, second revision) is not built yet.
 
 ## Documents
