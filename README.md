@@ -87,5 +87,8 @@ Other targets:
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views/` |
 | `make signoff` | every stage from a clean checkout, then the whole `signoff` run and the project's own checks |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
+| `tests/run_bench.sh` | builds the testbench in Verilator and runs its twelve runs |
+| `make bench-sim` | the same runs in the four-state simulator |
+| `make xcheck`, `make scan-check` | the reset X check and the scan shift check |
 
 `build/` holds every result and is not committed.
