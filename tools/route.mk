@@ -20,7 +20,7 @@ ROUTE_GDS = $(ROUTE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 ROUTE_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 ROUTE_EMPTY := RM_IHPSG13_1P_BITKIT_.*
 
-.PHONY: cts route final gds views check_clock check_clock_final
+.PHONY: cts route final gds views check_clock check_clock_final clock_power clock_power_final
 
 # Clock tree and repair
 $(eval $(call content_stamp,route_cts,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/cts.tcl))
@@ -86,6 +86,15 @@ check_clock: $(PNR)/4_cts.odb
 
 check_clock_final: $(PNR)/6_final.odb
 	$(ROUTE_ENV) CLOCK_DB=$(PNR)/6_final.odb $(ROUTE_LAYPNR) -log $(PNR)/logs/clock_6_final.log flow/report_clock.tcl
+
+# Clock power on the workload's gate activity, typical corner
+# CLOCK_SPEF and CLOCK_ACTIVITY, when given, take extracted parasitics and the
+# activity of every pin (as the sign-off power check writes it).
+clock_power: $(PNR)/4_cts.odb flow/gate_activity.csv
+	$(ROUTE_ENV) CLOCK_DB=$(PNR)/4_cts.odb $(ROUTE_LAYPNR) -log $(PNR)/logs/clock_power_4_cts.log flow/clock_power.tcl
+
+clock_power_final: $(PNR)/6_final.odb flow/gate_activity.csv
+	$(ROUTE_ENV) CLOCK_DB=$(PNR)/6_final.odb $(ROUTE_LAYPNR) -log $(PNR)/logs/clock_power_6_final.log flow/clock_power.tcl
 
 cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
