@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviews that had only the
-requirements and the plan, once more later on the same inputs, and its ECO
-revision (DR-22 to DR-31) before the ECO was built. Each
+requirements and the plan, once more later on the same inputs, its ECO
+revision (DR-22 to DR-31) before the ECO was built, and its low-power clock
+distribution (DR-32 to DR-41) before that tree was routed. Each
 finding below was shown with a failing case. The table keeps the finding, its
 severity, the change it made and the testbench run or layout run that covers
 it. Runs are named by their ``+test`` value in the testbench.
@@ -256,3 +257,92 @@ it. Runs are named by their ``+test`` value in the testbench.
        unchanged by the ECO. It stays untested in simulation and is compared
        by the equivalence proofs only.
      - equivalence of the ECO netlist (``equiv``, ``rtl``)
+   * - DR-32
+     - The farthest registers (north-east input FIFO, about 2.4 mm of route
+       from the west pin) sit seven cells deep. At 0.2 ns a cell and 0.15 ns
+       of long wire that is about 1.55 ns, over the 1.5 ns limit.
+     - serious
+     - The root drives the groups of all three bands directly where they
+       number eight or fewer, which saves the band level, and branch buffers
+       stay ``sg13g2_buf_16`` except over short spans. Insertion at the slow
+       corner is 1.45 ns at the tree stage.
+     - run clock-4 (tree stage), sign-off ``clocks`` in signoff-6
+   * - DR-33
+     - Delay steps of about 0.2 ns leave branches up to 0.1 ns either side
+       of the target, which takes the whole 0.20 ns skew limit.
+     - minor
+     - Delays round down, never past the latest branch. The rest is trimmed
+       by one small delay buffer over early leaves and by sizing the leaves
+       and the buffers over them in steps of about 0.05 ns.
+     - run clock-4 (skew 0.170 ns at the tree stage), sign-off ``clocks``
+       in signoff-6
+   * - DR-34
+     - The sparse banks' address path has little slack, so their SRAMs may
+       take no offset, and then every short path into their inputs needs
+       about 0.7 ns of hold delay.
+     - minor
+     - None needed in the plan. Each SRAM's offset is chosen from the
+       measured setup slack of its own pins, less a 0.1 ns reserve, so a bank
+       with no spare setup gets no offset, and hold repair covers the rest
+       at both corners.
+     - ``reports/4_cts_sram_clock.txt`` of run clock-4, sign-off ``slack``
+       in signoff-6
+   * - DR-35
+     - A gate copy can serve registers on both sides of a macro row, and its
+       wire then detours about 1 mm through the centre channel. The first
+       built tree had 12 such copies of 286.
+     - minor
+     - Each gate's registers are split by band before they are split into
+       copies, so no copy spans two bands (0 of 292 in the chosen tree).
+     - run clock-4
+   * - DR-36
+     - Ungated registers sit one cell nearer the gate feed than gated ones,
+       so they come about 0.25 ns early, and a delay shared high in the tree
+       leaves hold between a gated and an ungated neighbour short at the
+       fast corner.
+     - minor
+     - The ungated leaves hang under buffers of their own at the gate
+       copies' level, and each such buffer that comes early is delayed in
+       place. Hold is repaired at both corners after the tree.
+     - run clock-4, sign-off ``slack`` (hold, both corners) in signoff-6
+   * - DR-37
+     - Gate enables see the clock three cells ahead of their registers, so
+       every enable path loses that time, the walker's step loop included,
+       which the ECO lengthens.
+     - minor
+     - None in the plan. The loop is timed again on the new tree, before and
+       after the ECO.
+     - ECO stage and sign-off ``slack`` in signoff-6
+   * - DR-38
+     - Scan chains are stitched before the tree, so about 1,000 hops cross
+       clock branches and may miss hold at the fast corner in shift.
+     - minor
+     - None needed. The shift mode's hold is repaired in the flow and timed
+       at both corners by sign-off. Reordering the chains after the tree
+       would change the placement that the ECO keeps.
+     - sign-off ``slack`` in shift, signoff-6
+   * - DR-39
+     - In shift every gate is open and the whole tree switches at 25 MHz
+       (about 2.9 mW), while the SRAMs still clock with random enables.
+     - note
+     - None in this revision, whose RTL, which drives the SRAM enables, is
+       frozen. Power and drop in shift were not analysed, since sign-off
+       runs the workload in the functional mode. The grid was sized for
+       50 mW.
+     - not covered
+   * - DR-40
+     - The ECO's new flops need ungated leaves with room near the walkers and
+       the register file. A stretched leaf moves its other registers by 0.05
+       to 0.08 ns, and a repair of setup alone can leave hold short.
+     - minor
+     - The ECO stage hangs each new flop on the nearest ungated leaf with
+       room, splits far loads with buffers, and repairs setup and hold at both
+       corners on the patched nets.
+     - ECO stage, ``frozen`` and ``slack`` of the ECO revision in signoff-6
+   * - DR-41
+     - Splicing the ECO's flops into the shortest chains sends them away from
+       the spine centre, with up to 2 mm of scan wire each.
+     - note
+     - Kept, because equal chain lengths set the test time. The scan wire is
+       timed in shift like any other path.
+     - scan shift and ``slack`` in shift of the ECO revision, signoff-6

@@ -419,24 +419,48 @@ level's share of the limit.
 Clock distribution
 ------------------
 
-The ``clk_core`` tree is built by script from the registers' places. A
-large buffer at the west pin drives the root, which stands at the west edge
-of the centre channel in the spine, so that every branch runs away from the
-pin. Below the root the tree has three bands, south, spine and north, split
-at the macro rows, because the north and south bands reach the spine only
-through the centre channel. Each band is built top down with at most eight
-equal groups under each buffer, and each buffer stands at the corner of its
-sinks' area nearest its driver.
+The ``clk_core`` tree is built by script from the registers' places, and
+its structure follows from where the clock power goes on the workload.
 
 Most registers sit behind clock gates (7,466 of 8,062 behind 175 gates of 27
-to 92 registers). A tree built by the stock builder put every gate six levels
-down with two more levels behind it, which gave 1.71 ns of insertion delay.
-Each gate is therefore copied so that every copy clocks at most eight
-registers within 100 um and stands beside them. A gated branch then ends one
-buffer level behind its gate copy, as an ungated branch ends behind its leaf
-buffer. Early branches are delayed by buffers of about 0.12 ns each, placed
-as high in the tree as they allow, in rounds timed on placement estimates
-that are corrected once by a global route.
+to 92 registers), and on the workload the gates pass few clock edges: the
+median gate passes 0.4% of them, 145 of the 175 pass under 1%, and only the
+crossbar's head gate passes all. Whatever lies behind a gate therefore costs
+almost no power, while every cell above the gates, each gate's clock pin and
+each ungated leaf switches at every edge. The tree is built to keep that
+always-switching part small:
+
+1. A gate is copied only where its registers spread beyond what one copy can
+   serve: a copy clocks at most 64 registers within 250 um and within one
+   band, through one buffer beside it and leaves of at most eight registers
+   below that buffer. So every gated register sits three levels below the
+   net that feeds its gate copy, in about 290 gate cells instead of one copy
+   for every eight registers.
+2. The ungated registers sit on leaves of at most eight registers within
+   150 um, and the leaves under buffers of at most eight leaves within
+   300 um, so that they tap the tree at the same level as the gate copies.
+3. Above these sinks the tree is built top down in three bands, south,
+   spine and north, split at the macro rows, because the north and south
+   bands reach the spine only through the centre channel. Each buffer drives
+   at most eight equal groups and stands at the corner of its sinks' area
+   nearest its driver. Where the groups under all three bands number eight or
+   fewer, the root drives them directly, which saves a level. The root stands
+   at the west edge of the centre channel in the spine, driven by a large
+   buffer at the west pin, so that every branch runs away from the pin.
+4. Early branches are delayed by small buffers (about 0.25 ns each), placed
+   as high in the tree as they allow, in rounds timed on placement estimates
+   that are corrected once by a global route. Delays high in the tree are
+   few, and a small buffer switches a quarter of the charge of the large
+   buffers that the first built tree used. The rest is trimmed below the
+   gates and leaves' drivers: a buffer over leaves that is early by half a
+   step or more gets one small delay buffer, and the leaves and the buffers
+   over them are then sized one step (about 0.05 ns) at a time towards the
+   latest branch. Behind a gate these cost no power while it is closed. Leaf
+   buffers stay at ``sg13g2_buf_4`` or larger, to hold the registers' clock
+   slew under 150 ps at the typical corner.
+5. Each SRAM clock pin hangs from a tree net through a buffer of its own
+   placed at that net, so that the wire to the macro loads neither the net
+   nor its other loads.
 
 The SRAM clock pins are taken from a higher net of the tree, ahead of the
 registers around them. This adds the offset to the read path and to the hold
@@ -446,15 +470,16 @@ that the first estimate gave: to meet the latency of 12 cycles, each bank's
 address and enable are decoded in the cycle before the macro samples them,
 and the sparse address had only 0.7 ns of slack in the first synthesis. The
 offset is therefore chosen after the tree is built from the measured setup
-and hold slack of those pins, up to 0.5 ns. With the tree above it is 0.20
-to 0.36 ns, because the nets near the SRAMs are full at the fanout limit of
-eight. Skew among registers is planned at 0.20 ns at most and insertion
-delay at 1.5 ns at most. Clock gates sit on every FIFO and queue entry and on
-every enabled register group.
+and hold slack of those pins, up to 0.5 ns. Skew among registers is planned
+at 0.20 ns at most and insertion delay at 1.5 ns at most. Clock gates sit on
+every FIFO and queue entry and on every enabled register group.
 
-The gate copies and delay buffers cost clock power. With every gate closed,
-the tree switches about 16.6 mW at the typical corner by placement estimate,
-against 4.7 mW for the stock builder's tree (run clock-3).
+Power on the workload at the typical corner is planned at 16.0 mW at most.
+Outside its clock tree the block takes 9.06 mW (signoff-4), and the tree may
+take 7 mW, 1.5 times the 4.75 mW of the stock builder's tree, whose
+insertion delay missed the plan; 9.06 plus 7 gives 16.0 mW, rounded down.
+The tree of release 1.0, which copied every gate for each eight registers
+and balanced with large delay buffers, took 15.5 mW of 24.6 mW.
 
 The insertion limit serves the core ports. The top level balances the cores'
 trees against this block's, so on each path across a core port about twice
