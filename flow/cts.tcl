@@ -121,7 +121,7 @@ proc build_branch {pins} {
     set xs [lmap pin $pins { lindex [pin_place $pin] 0 }]
     set ys [lmap pin $pins { lindex [pin_place $pin] 1 }]
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    set master [expr {$span <= $::cts_small_branch_span ? $::cts_leaf_buffer : $::cts_trunk_buffer}]
+    set master [expr {$span <= $::cts_small_branch_span ? $::cts_small_branch_buffer : $::cts_trunk_buffer}]
     return [drive_pins $pins $master clk_core_branch_[incr ::branch_count]]
   }
   set size 1
@@ -131,6 +131,11 @@ proc build_branch {pins} {
 }
 
 # Tell the branch buffers of the clk_core tree
+proc is_sram_load {iterm} {
+  set inst [$iterm getInst]
+  expr {[[$inst getMaster] isBlock] || [string match clk_core_sram_tap_* [$inst getName]]}
+}
+
 proc is_branch {inst} {
   expr {[string match clk_core_branch_* [$inst getName]] || [$inst getName] eq "clk_core_root"}
 }
@@ -193,7 +198,7 @@ proc is_inner_buffer {inst} {
 proc branch_latest {inst} {
   set latest 0.0
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} { continue }
+    if {[$iterm isOutputSignal] || [is_sram_load $iterm]} { continue }
     if {[is_inner_buffer [$iterm getInst]]} {
       set ::below($iterm) [branch_latest [$iterm getInst]]
     } elseif {[info exists ::bias($iterm)]} {
@@ -224,7 +229,7 @@ proc delay_loads {loads target added prefix rounding} {
       odb::dbInst_destroy $child
       odb::dbNet_destroy $output
       incr ::delay_removed
-      set grandchildren [lmap load $grandchildren { if {[[[$load getInst] getMaster] isBlock]} { continue }; set load }]
+      set grandchildren [lmap load $grandchildren { if {[is_sram_load $load]} { continue }; set load }]
       foreach load $grandchildren { if {![info exists ::below($load)]} { set ::below($load) [sink_latest $load] } }
       delay_loads $grandchildren $target [expr {$added - $::cts_delay_step}] $prefix $rounding
       continue
@@ -238,7 +243,7 @@ proc delay_loads {loads target added prefix rounding} {
     if {$count && [info exists ::bias($iterm)]} { set ::bias($pin) $::bias($iterm) }
     if {[is_inner_buffer $child]} {
       set below_child [lmap load [[[$child findITerm X] getNet] getITerms] {
-        if {[$load isOutputSignal] || [[[$load getInst] getMaster] isBlock]} { continue }
+        if {[$load isOutputSignal] || [is_sram_load $load]} { continue }
         set load
       }]
       delay_loads $below_child $target [expr {$added + $count * $::cts_delay_step}] $prefix $rounding
@@ -252,57 +257,6 @@ proc delay_loads {loads target added prefix rounding} {
 # builder's own tree put every clock gate six levels down with two more behind
 # it, which set the insertion delay.
 set core_net [[$block findBTerm clk_core] getNet]
-
-# Split the clock gates
-# Each copy stands at a group of at most cts_gate_size of the gate's registers
-# within cts_gate_span, so that a gated branch ends in one buffer level behind
-# its gate, as an ungated one does behind its leaf.
-set gates {}
-foreach iterm [$core_net getITerms] {
-  if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} { lappend gates [$iterm getInst] }
-}
-set gate_copies 0
-foreach gate $gates {
-  set output [[$gate findITerm GCLK] getNet]
-  set loads [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} { continue }; set iterm }]
-  set index 0
-  foreach group [split_pins $loads $cts_gate_size $cts_gate_span] {
-    set copy $gate
-    if {$index} {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-      set net [odb::dbNet_create $block "[$output getName]_copy$index"]
-      $net setSigType CLOCK
-      foreach pin {CLK GATE SCE} {
-        if {[[$gate findITerm $pin] getNet] ne "NULL"} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-      }
-      [$copy findITerm GCLK] connect $net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr gate_copies
-    }
-    set xs [lmap pin $group { lindex [pin_place $pin] 0 }]
-    set ys [lmap pin $group { lindex [pin_place $pin] 1 }]
-    $copy setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $copy setPlacementStatus PLACED
-    incr index
-  }
-}
-puts "cts: [llength $gates] clk_core clock gates, $gate_copies copies added"
-
-# Put the ungated registers on leaves
-set gate_pins {}
-set free_pins {}
-foreach iterm [$core_net getITerms] {
-  if {[$iterm isOutputSignal]} { continue }
-  if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} { lappend gate_pins $iterm } else { lappend free_pins $iterm }
-}
-set leaf_pins {}
-foreach group [split_pins $free_pins $max_fanout $cts_leaf_span] {
-  lappend leaf_pins [drive_pins $group $cts_leaf_buffer clk_core_leaf_[llength $leaf_pins]]
-}
-puts "cts: [llength $free_pins] ungated registers on [llength $leaf_pins] leaves"
 
 # Find the spine and the macro rows on either side of it
 set die [$block getDieArea]
@@ -324,17 +278,112 @@ foreach inst $srams {
   if {[$box yMin] == $spine_top} { set north_bottom [expr {max($north_bottom, [$box yMax])}] }
 }
 
+# Build a fixed two-level tree over registers: leaves of at most eight
+# registers within the leaf span, and one buffer over the leaves. Every
+# register then sits two buffer levels below the cell that drives the
+# returned input, whatever the size of its group.
+proc build_cluster {pins leaf_master mid_master prefix} {
+  set leaves [lmap group [split_pins $pins $::max_fanout $::cts_leaf_span] {
+    drive_pins $group $leaf_master ${prefix}_leaf_[incr ::cluster_leaf_count]
+  }]
+  drive_pins $leaves $mid_master ${prefix}_mid_[incr ::cluster_mid_count]
+}
+
+# Split pins by band, since a wire between bands runs through the centre channel
+proc band_split {pins} {
+  set bands {{} {} {}}
+  foreach pin $pins {
+    set y [lindex [pin_place $pin] 1]
+    set band [expr {$y < $::south_top ? 0 : ($y > $::north_bottom ? 2 : 1)}]
+    lset bands $band [concat [lindex $bands $band] [list $pin]]
+  }
+  lmap pins $bands { if {![llength $pins]} { continue }; set pins }
+}
+
+# Split the clock gates and build the trees behind them
+# On the workload most gates pass under 1% of the clock edges, so the tree
+# behind a gate costs little, while each gate copy switches with every edge.
+# A gate is therefore copied only where its registers spread beyond what one
+# copy serves: a copy clocks at most cts_gate_size registers within
+# cts_gate_span in one band, through one buffer at the copy and leaves of at
+# most eight registers below it.
+set gates {}
+foreach iterm [$core_net getITerms] {
+  if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} { lappend gates [$iterm getInst] }
+}
+set gate_copies 0
+set cluster_leaf_count 0
+set cluster_mid_count 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} { continue }; set iterm }]
+  set index 0
+  foreach group [concat {*}[lmap pins [band_split $loads] { split_pins $pins $cts_gate_size $cts_gate_span }]] {
+    set copy $gate
+    set net $output
+    if {$index} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        if {[[$gate findITerm $pin] getNet] ne "NULL"} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      }
+      [$copy findITerm GCLK] connect $net
+      incr gate_copies
+    }
+    set mid [build_cluster $group $cts_gated_leaf_buffer $cts_mid_buffer clk_core_gated]
+    $mid connect $net
+    lassign [pin_place $mid] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: [llength $gates] clk_core clock gates, $gate_copies copies added, $cluster_mid_count trees of $cluster_leaf_count leaves behind them"
+
+# Put the ungated registers on leaves, and the leaves under buffers
+# The extra level matches the buffer behind each gate copy, so that ungated
+# and gated branches tap the tree at the same level.
+set gate_pins {}
+set free_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isOutputSignal]} { continue }
+  if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} { lappend gate_pins $iterm } else { lappend free_pins $iterm }
+}
+set leaf_pins {}
+foreach group [split_pins $free_pins $max_fanout $cts_leaf_span] {
+  lappend leaf_pins [drive_pins $group $cts_leaf_buffer clk_core_leaf_[llength $leaf_pins]]
+}
+set mid_pins {}
+foreach group [split_pins $leaf_pins $max_fanout $cts_free_mid_span] {
+  lappend mid_pins [drive_pins $group $cts_mid_buffer clk_core_free_[llength $mid_pins]]
+}
+puts "cts: [llength $free_pins] ungated registers on [llength $leaf_pins] leaves under [llength $mid_pins] buffers"
+
 # Build a branch for each band
 # The north and south bands reach the spine only through the centre channel,
 # so no branch may mix them with the spine.
 set bands {{} {} {}}
-foreach pin [concat $gate_pins $leaf_pins] {
+foreach pin [concat $gate_pins $mid_pins] {
   set y [lindex [pin_place $pin] 1]
   set band [expr {$y < $south_top ? 0 : ($y > $north_bottom ? 2 : 1)}]
   lset bands $band [concat [lindex $bands $band] [list $pin]]
 }
+# A band's top buffer is left out where the root can drive the groups
+# under it of every band within the fanout limit, which saves a level.
+proc band_groups {pins} {
+  if {[llength $pins] <= $::max_fanout} { return [list $pins] }
+  set size 1
+  while {$size * $::max_fanout < [llength $pins]} { set size [expr {$size * $::max_fanout}] }
+  split_pins $pins $size 1e9
+}
 set branch_count 0
-set band_inputs [lmap pins $bands { if {[llength $pins]} { build_branch $pins } else { continue } }]
+set groups [concat {*}[lmap pins $bands { if {[llength $pins]} { band_groups $pins } else { continue } }]]
+if {[llength $groups] <= $max_fanout} {
+  set band_inputs [lmap group $groups { build_branch $group }]
+} else {
+  set band_inputs [lmap pins $bands { if {[llength $pins]} { build_branch $pins } else { continue } }]
+}
 puts "cts: bands of [join [lmap pins $bands { llength $pins }] {, }] gate-level sinks, $branch_count branch buffers"
 
 # Place the root at the channel's west edge in the spine
@@ -360,16 +409,15 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Build the trees behind the clock gates and the clk_reg tree
-# With -clk_nets the builder leaves the nets above these alone, and builds no
-# tree behind a gate whose net is not listed.
-set tree_nets {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { continue }
-  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+# Build the clk_reg tree
+# With -clk_nets the builder leaves the clk_core nets alone, whose trees
+# behind the clock gates were built above.
+set tree_nets [list [[[$block findBTerm clk_reg] getNet] getName]]
+foreach iterm [[[$block findBTerm clk_reg] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
 }
-lappend tree_nets [[[$block findBTerm clk_reg] getNet] getName]
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_gate_root_buffer -no_inverters -no_timing \
+clock_tree_synthesis -buf_list $cts_builder_buffers -root_buf $cts_gate_root_buffer -no_inverters -no_timing \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -clk_nets $tree_nets
 
 # Find the top buffer of a clock's tree
@@ -406,10 +454,11 @@ proc delay_round {round rounding} {
     array unset ::below
     set latest [branch_latest $top]
     if {![info exists ::delay_target($name)]} { set ::delay_target($name) $latest }
+    lassign [dict get $::cts_delay_cells $name] ::cts_delay_buffer ::cts_delay_step
     set added $::delay_count
     set removed $::delay_removed
     set loads [lmap iterm [[[$top findITerm X] getNet] getITerms] {
-      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} { continue }
+      if {[$iterm isOutputSignal] || [is_sram_load $iterm]} { continue }
       set iterm
     }]
     delay_loads $loads $::delay_target($name) 0.0 ${name}_delay $rounding
@@ -544,7 +593,10 @@ proc room {net} {
   expr {$::max_fanout - [llength [$net getITerms]] + 1}
 }
 
-# Hang each SRAM on the nearest leaf with room
+# Hang each SRAM on the nearest leaf with room, through a buffer of its own
+# The buffer stands at the tree net, so that the wire to the SRAM's clock
+# pin does not load the net and its other loads.
+set sram_taps [dict create]
 foreach inst $srams {
   set iterm [$inst findITerm $sram_clock_pin]
   set best ""
@@ -554,22 +606,31 @@ foreach inst $srams {
     lassign [nearest_pin $net $iterm] pin length
     if {$length < $best_distance} {
       set best $net
+      set best_pin $pin
       set best_distance $length
     }
   }
-  $iterm connect $best
+  set name clk_core_sram_tap_[dict size $sram_taps]
+  set tap [drive_pins [list $iterm] $cts_sram_tap_buffer $name]
+  lassign [pin_place $best_pin] x y
+  [$tap getInst] setLocation $x $y
+  $tap connect $best
+  dict set sram_taps $inst $tap
 }
 estimate_parasitics -placement
 
 # Choose each SRAM's clock offset from its slack
 # An earlier SRAM clock gives its read path and the hold of its inputs time,
 # and takes the same from the setup of its inputs, where the bank address is
-# decoded. The offset is what that setup can spare, up to the most the plan allows.
+# decoded. The offset is what that setup can spare, up to the most the plan
+# allows. A net's arrival at the SRAM is taken as the arrival at its nearest
+# pin plus the SRAM's buffer.
 set offset_report [open $result_dir/reports/4_cts_sram_clock.txt w]
 puts $offset_report [format "%-40s %10s %8s %8s %8s %8s %8s %8s  %s" \
   sram neighbours on_leaf target arrival offset setup_ns read_ns net]
 foreach inst $srams {
   set iterm [$inst findITerm $sram_clock_pin]
+  set tap [dict get $sram_taps $inst]
   set clock_pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "is_register_clock"]
   set neighbours [neighbour_arrival $inst]
   set on_leaf [get_property $clock_pin arrival_max_rise]
@@ -578,21 +639,27 @@ foreach inst $srams {
   set target [expr {max($neighbours - $sram_offset_max, $on_leaf - $spare)}]
 
   # Pick the tree net whose arrival comes nearest the target
-  set best [$iterm getNet]
+  set best [$tap getNet]
+  set best_pin ""
   set best_error [expr {abs($on_leaf - $target)}]
   foreach net $tree_nets {
-    if {$net ne [$iterm getNet] && [room $net] < 1} { continue }
+    if {$net ne [$tap getNet] && [room $net] < 1} { continue }
     lassign [nearest_pin $net $iterm] pin length
-    if {$length > $sram_tap_radius || $pin eq $iterm} { continue }
+    if {$length > $sram_tap_radius || $pin eq $tap} { continue }
     set sta_pin [get_pins -of_objects [sta::db_inst_to_sta [$pin getInst]] -filter "lib_pin_name==[[$pin getMTerm] getName]"]
-    set arrival [get_property $sta_pin arrival_max_rise]
+    set arrival [expr {[get_property $sta_pin arrival_max_rise] + $sram_tap_delay}]
     if {abs($arrival - $target) < $best_error} {
       set best $net
+      set best_pin $pin
       set best_error [expr {abs($arrival - $target)}]
     }
   }
-  $iterm disconnect
-  $iterm connect $best
+  if {$best_pin ne ""} {
+    $tap disconnect
+    $tap connect $best
+    lassign [pin_place $best_pin] x y
+    [$tap getInst] setLocation $x $y
+  }
   estimate_parasitics -placement
   set arrival [get_property $clock_pin arrival_max_rise]
   lassign [sram_timing $inst] setup hold read
@@ -605,8 +672,101 @@ foreach inst $srams {
 close $offset_report
 
 # Top up the delays to the nearest step
-delay_round 3 0.5
+delay_round 3 0.0
 estimate_parasitics -placement
+
+# Find the latest register arrival below a buffer
+# Each arrival carries its sink's correction from the global route, as in the
+# delay rounds.
+proc sink_bias {inst} {
+  set input [$inst findITerm A]
+  if {[info exists ::bias($input)]} { return $::bias($input) }
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return 0.0 }
+  set above [$driver getInst]
+  if {[string match sg13g2_*lgcp_* [[$above getMaster] getName]]} {
+    set clock [$above findITerm CLK]
+    return [expr {[info exists ::bias($clock)] ? $::bias($clock) : 0.0}]
+  }
+  if {[[$above getMaster] getName] in $::cts_buffers} { return [sink_bias $above] }
+  return 0.0
+}
+proc group_arrival {inst {bias ""}} {
+  if {$bias eq ""} { set bias [sink_bias $inst] }
+  set latest 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set load [$iterm getInst]
+    set load_bias [expr {[info exists ::bias($iterm)] ? $::bias($iterm) : $bias}]
+    if {[[$load getMaster] getName] in $::cts_buffers} {
+      set arrival [group_arrival $load $load_bias]
+    } else {
+      set arrival [expr {[get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] + $load_bias}]
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+proc is_trimmed {inst} { regexp {^clk_core_(.*leaf|gated_mid|free)_} [$inst getName] }
+proc early_by {inst} { expr {$::delay_target(clk_core) - [group_arrival $inst]} }
+
+# Trim the early and late groups below the delay rounds
+# A delay buffer steps by about 0.25 ns and a size by about 0.05 ns. A buffer
+# over leaves that comes early by half a step or more gets one small delay
+# buffer, which costs no power behind a closed gate. Each sizing pass then
+# makes a leaf or a buffer over leaves one size smaller where its registers
+# come more than the window ahead of the latest, and one size larger where
+# they come after it. A second round delays what is still early.
+proc delay_early {} {
+  set delayed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_trimmed $inst] || [string match *leaf_* [$inst getName]]} { continue }
+    if {[early_by $inst] <= $::cts_delay_min} { continue }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set delay [drive_pins [list $input] $::cts_trim_delay_buffer clk_core_trim_delay_[incr ::trim_delay_count]]
+    $delay connect $net
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts "cts: $delayed buffers over leaves delayed"
+}
+proc size_groups {passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set smaller 0
+    set larger 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_trimmed $inst]} { continue }
+      set name [$inst getName]
+      set sizes [expr {[string match *leaf_* $name] ? $::cts_leaf_sizes : ([string match clk_core_free_* $name] ? $::cts_free_mid_sizes : $::cts_mid_sizes)}]
+      set size [lsearch $sizes [[$inst getMaster] getName]]
+      set early [early_by $inst]
+      if {$early < -$::cts_late_window && $size < [llength $sizes] - 1} {
+        replace_cell [sta::db_inst_to_sta $inst] [lindex $sizes [expr {$size + 1}]]
+        incr larger
+      } elseif {$early > $::cts_trim_window && $size > 0} {
+        replace_cell [sta::db_inst_to_sta $inst] [lindex $sizes [expr {$size - 1}]]
+        incr smaller
+      }
+    }
+    estimate_parasitics -placement
+    puts "cts: sizing pass $pass, $smaller made smaller and $larger larger"
+  }
+}
+set trim_delay_count 0
+foreach round {1 2} {
+  delay_early
+  size_groups 3
+}
+
+# Report the leaves' spread with the global route's correction
+set arrivals [lmap inst [$block getInsts] {
+  if {![string match clk_core_*leaf_* [$inst getName]]} { continue }
+  group_arrival $inst
+}]
+set arrivals [lsort -real $arrivals]
+puts [format "cts: leaves' latest register arrivals %.3f to %.3f ns with the global route's correction" \
+  [lindex $arrivals 0] [lindex $arrivals end]]
 
 # Report the tree before repair
 report_clock_skew > $result_dir/reports/4_cts_skew.txt

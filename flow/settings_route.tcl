@@ -19,25 +19,38 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set port_buffer sg13g2_buf_2
 
 # Clock tree
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_trunk_buffer sg13g2_buf_16
-set cts_leaf_buffer sg13g2_buf_8
+set cts_small_branch_buffer sg13g2_buf_8
+set cts_small_branch_span 200.0
+set cts_mid_buffer sg13g2_buf_8
+set cts_leaf_buffer sg13g2_buf_4
+set cts_gated_leaf_buffer sg13g2_buf_8
+set cts_leaf_span 150.0
+set cts_gate_size 64
+set cts_gate_span 250.0
+set cts_free_mid_span 300.0
 set cts_gate_root_buffer sg13g2_buf_8
+set cts_builder_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.20
 set cts_small_clock_buffer sg13g2_buf_8
-set cts_gate_size 8
-set cts_gate_span 100.0
-set cts_leaf_span 150.0
-set cts_small_branch_span 200.0
-set cts_delay_buffer sg13g2_buf_8
-set cts_delay_step 0.12
+set cts_delay_cells {clk_core {sg13g2_buf_2 0.25} clk_reg {sg13g2_buf_8 0.12}}
+set cts_leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_mid_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_free_mid_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_trim_delay_buffer sg13g2_buf_2
+set cts_delay_min 0.12
+set cts_trim_window 0.06
+set cts_late_window 0.02
 
 # SRAM clock offset
 set sram_clock_pin A_CLK
 set sram_offset_max 0.5
 set sram_setup_reserve 0.1
 set sram_tap_radius 400.0
+set cts_sram_tap_buffer sg13g2_buf_8
+set sram_tap_delay 0.15
 
 # Clock targets
 set plan_skew 0.20
