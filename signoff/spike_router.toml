@@ -13,6 +13,12 @@ gds = "build/pnr/final.gds"
 mode = "func"
 corner = "typ_1p20V_25C"
 
+# Power on the workload: the 9.06 mW outside the clock tree in signoff-4 and a
+# tree of at most 7 mW (doc/plan.rst, clock distribution)
+[[goal]]
+figure = "power_mw"
+max = 16.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

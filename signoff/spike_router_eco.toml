@@ -22,6 +22,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1"]
 reason = "the ECO revision is made on the base revision's routed layout and keeps its ports, pins, outline, clock tree, placed cells and TopMetal1 grid"
 
+# Power on the workload: the 9.06 mW outside the clock tree in signoff-4 and a
+# tree of at most 7 mW (doc/plan.rst, clock distribution)
+[[goal]]
+figure = "power_mw"
+max = 16.0
+
 # Cell budget of the ECO
 [[goal]]
 figure = "cells_added_and_moved"
