@@ -715,7 +715,10 @@ if {$patch_worst < $eco_setup_margin || [llength $misses] || [llength $crowded]}
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { dict set touched [[$iterm getNet] getName] 1 }
     }
   }
-  if {[llength $repair_cells]} { legalize [concat $new_cells $repair_cells] }
+  # Repair may remove cells that the patch added, so they are found again by name
+  if {[llength $repair_cells]} {
+    legalize [lmap name [dict keys $new_names] { set inst [$block findInst $name]; if {$inst eq "NULL"} { continue }; set inst }]
+  }
   global_connect
   clear_wires [dict keys $touched]
   global_route -end_incremental -allow_congestion
