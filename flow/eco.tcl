@@ -661,8 +661,56 @@ proc split_spread_nets {} {
   }
   return $added
 }
+
+# Buffer new loads far from a start cell's output
+# A new gate can also land far from a start cell that drives it, and the old
+# small driver then sees the whole new wire. The far new loads get a buffer
+# beside that driver for each direction.
+proc split_far_new_loads {} {
+  set reach [ord::microns_to_dbu $::eco_split_reach]
+  set master [$::db findMaster $::eco_split_buffer]
+  set groups [dict create]
+  foreach name [lsort [dict keys $::new_names]] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] in $::scan_masters} { continue }
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+      set net [$input getNet]
+      if {[$net getSigType] ne "SIGNAL" || [dict exists $::clock_nets [$net getName]]} { continue }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $::new_names [[$driver getInst] getName]]} { continue }
+      lassign [center [$driver getInst]] dx dy
+      lassign [center $inst] lx ly
+      set ox [expr {$lx - $dx}]
+      set oy [expr {$ly - $dy}]
+      if {abs($ox) + abs($oy) <= $reach} { continue }
+      set side [expr {abs($ox) >= abs($oy) ? ($ox > 0 ? "east" : "west") : ($oy > 0 ? "north" : "south")}]
+      dict lappend groups [list [$net getName] $side] $input
+    }
+  }
+  set added {}
+  dict for {key loads} $groups {
+    lassign $key name side
+    set net [$::block findNet $name]
+    lassign [center [[$net getFirstOutput] getInst]] dx dy
+    set count [llength $added]
+    set buffer [odb::dbInst_create $::block $master "eco_far_$count"]
+    set far_net [odb::dbNet_create $::block "eco_far_net_$count"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    foreach iterm $loads { attach $iterm $far_net }
+    dict set ::touched $name 1
+    dict set ::touched [$far_net getName] 1
+    $buffer setLocation [expr {$dx - [$master getWidth] / 2}] [expr {$dy - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set ::new_names [$buffer getName] 1
+    lappend added $buffer
+    puts "eco: $name buffered at its start driver towards the $side for [llength $loads] new loads"
+  }
+  return $added
+}
 global_route -start_incremental
-set split_buffers [split_spread_nets]
+set split_buffers [concat [split_spread_nets] [split_far_new_loads]]
 if {[llength $split_buffers]} {
   legalize [concat $new_cells $split_buffers]
   global_connect
@@ -680,50 +728,53 @@ set crowded [lmap name [dict keys $touched] {
 }]
 puts "eco: [llength $misses] patched hold ends under the margin [lrange [lmap pin $misses { get_full_name $pin }] 0 4]"
 puts "eco: [llength $crowded] patched nets over the fanout limit [lrange $crowded 0 4]"
-if {$patch_worst < $eco_setup_margin || [llength $misses] || [llength $crowded]} {
-  global_route -start_incremental
-  set held [hold_start]
-  if {[info exists ::env(ECO_REPAIR)]} {
-    source $::env(ECO_REPAIR)
-  } else {
-    repair_design
-    if {$patch_worst < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
-    repair_timing -hold -hold_margin $hold_margin
-  }
-  release_start $held
 
-  # Buffer the hold misses that repair left
-  for {set round 1} {$round <= $eco_hold_rounds && [llength [set misses [hold_misses]]]} {incr round} {
-    foreach pin $misses {
-      insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
-      dict set touched [[[sta::sta_to_db_pin $pin] getNet] getName] 1
-    }
-    estimate_parasitics -global_routing
-  }
+# Repair the patch
+# Its nets are priced here on global routes at nominal RC, while sign-off's
+# slow corner takes 1.12 times the capacitance, so the repair always runs and
+# keeps a margin on slew and load.
+global_route -start_incremental
+set held [hold_start]
+if {[info exists ::env(ECO_REPAIR)]} {
+  source $::env(ECO_REPAIR)
+} else {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  if {$patch_worst < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
+  repair_timing -hold -hold_margin $hold_margin
+}
+release_start $held
 
-  # Place and route what the repair changed
-  set repair_cells {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cell_masters $name]} {
-      lappend repair_cells $inst
-      dict set new_names $name 1
-    } elseif {[dict get $cell_masters $name] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { dict set touched [[$iterm getNet] getName] 1 }
-    }
+# Buffer the hold misses that repair left
+for {set round 1} {$round <= $eco_hold_rounds && [llength [set misses [hold_misses]]]} {incr round} {
+  foreach pin $misses {
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+    dict set touched [[[sta::sta_to_db_pin $pin] getNet] getName] 1
   }
-  # Repair may remove cells that the patch added, so they are found again by name
-  if {[llength $repair_cells]} {
-    legalize [lmap name [dict keys $new_names] { set inst [$block findInst $name]; if {$inst eq "NULL"} { continue }; set inst }]
-  }
-  global_connect
-  clear_wires [dict keys $touched]
-  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
+
+# Place and route what the repair changed
+set repair_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cell_masters $name]} {
+    lappend repair_cells $inst
+    dict set new_names $name 1
+  } elseif {[dict get $cell_masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { dict set touched [[$iterm getNet] getName] 1 }
+  }
+}
+# Repair may remove cells that the patch added, so they are found again by name
+if {[llength $repair_cells]} {
+  legalize [lmap name [dict keys $new_names] { set inst [$block findInst $name]; if {$inst eq "NULL"} { continue }; set inst }]
+}
+global_connect
+clear_wires [dict keys $touched]
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 set repair_added 0
 set repair_resized 0
 foreach inst [$block getInsts] {

@@ -20,6 +20,11 @@ set eco_room_y 7.56
 # patch that differed only in the order of removals ended 0.58 ns apart.
 set eco_setup_margin 0.3
 
+# Slew and load keep 20% in hand, above the 12% of the slow corner's extra
+# capacitance.
+set eco_slew_margin 20
+set eco_cap_margin 20
+
 # A net's loads farther than the reach from a new driver get a buffer of
 # their own.
 set eco_split_reach 150.0
