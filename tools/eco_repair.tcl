@@ -1,7 +1,7 @@
 # Patch repair with laypnr
 
 # Repair slew, load and fanout
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Repair timing in place
 # laypnr's repair otherwise moves cells along late paths and may place a
