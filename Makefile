@@ -99,6 +99,23 @@ signoff-sources:
 eco-signoff-sources: eco-src
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_sources
 
+# Read each hand-off constraint file alone in OpenSTA, with its view's
+# netlist, SPEF and the kit's Liberty files of its corner
+VIEW_CHECK_DIRS ?= $(BUILD)/views $(BUILD)/eco/views
+.PHONY: views-check
+views-check:
+	@status=0; \
+	for dir in $(VIEW_CHECK_DIRS); do for corner in slow typ fast; do for mode in func shift; do \
+	  out=$$(VIEW_DIR=$$dir VIEW_CORNER=$$corner VIEW_MODE=$$mode sta -no_splash -exit flow/read_views.tcl 2>&1) || status=1; \
+	  echo "$$out" | grep '^read_views:' || { echo "views-check: FAIL, no result for $$dir $$mode $$corner"; status=1; }; \
+	  if echo "$$out" | grep -qi '^\(\[\)\?\(warning\|error\)'; then \
+	    echo "$$out" | grep -i '^\(\[\)\?\(warning\|error\)' | head -5; \
+	    echo "views-check: FAIL, $$dir $$mode $$corner printed warnings or errors"; status=1; \
+	  fi; \
+	done; done; done; \
+	if [ $$status = 0 ]; then echo "views-check: every hand-off constraint file read cleanly and met"; fi; \
+	exit $$status
+
 signoff-early: $(BUILD)/pnr/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
 
@@ -163,5 +180,6 @@ signoff:
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/pnr/6_final.v SCAN_LISTING=$(BUILD)/pnr/reports/scan_chains.csv || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/6_final.v || status=1; \
 	if [ $$eco = 0 ]; then $(MAKE) eco-checks || status=1; fi; \
+	if [ $$eco = 0 ]; then $(MAKE) views-check || status=1; else $(MAKE) views-check VIEW_CHECK_DIRS=$(BUILD)/views || status=1; fi; \
 	if [ $$status = 0 ]; then echo "signoff: every run and check passed"; else echo "signoff: FAIL, see above"; fi; \
 	exit $$status

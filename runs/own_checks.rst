@@ -257,3 +257,36 @@ to another gate's enable net was refused, and the netlist as routed passed::
 
   merge_gate_copies: FAIL g_input[0].u_fifo.g_entry[0].u_gate.u_cell_copy1/GATE is driven apart from g_input[0].u_fifo.g_entry[0].u_gate.u_cell/GATE
   merge_gate_copies: 1017 copies of sg13g2_slgcp_1 folded into their originals
+
+Hand-off constraints read alone
+-------------------------------
+
+``make views-check`` reads each revision's hand-off constraint files alone
+in OpenSTA (``flow/read_views.tcl``), with the view's netlist and SPEF and the
+kit's Liberty files of the corner, and fails on a warning or error while
+reading, or on negative slack. A copy of the ECO revision's views with one
+line added to each of two files was refused, and the views as written
+passed::
+
+  echo 'set_input_delay 1.0 -clock [get_clocks {clk_core}] [get_ports {no_such_port}]' >> $COPY/spike_router_func_slow.sdc
+  echo 'set_input_delay 45.0 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {core0_in_data[0]}]' >> $COPY/spike_router_shift_fast.sdc
+  make views-check VIEW_CHECK_DIRS=$COPY
+
+  Warning 366: spike_router_func_slow.sdc line 2370, port 'no_such_port' not found.
+  views-check: FAIL, /tmp/badviews func slow printed warnings or errors
+  read_views: /tmp/badviews shift fast, setup -5.071 ns, hold 0.094 ns: FAIL
+
+Gate activity and clock power
+-----------------------------
+
+``flow/gate_activity.py`` refuses an activity file in which a gate copy
+passes a share of the clock edges other than its gate's, or a gate has no
+clock activity. A copy of the activity of power-1 with one copy's output
+density raised was refused::
+
+  gate_activity: FAIL, g_input[0].u_fifo.g_entry[0].u_gate.u_cell_copy1 passes 0.0043 of edges, its gate 0.0014
+  gate_activity: FAIL, 1 gates without a consistent share, 175 read
+
+The power estimate is not a check and judges nothing. Its
+figure for release 1.0's routed tree (15.485 mW) was compared with the
+sign-off power check's (15.508 mW) on the same layout and activity.
