@@ -265,7 +265,7 @@ it. Runs are named by their ``+test`` value in the testbench.
      - The root drives the groups of all three bands directly where they
        number eight or fewer, which saves the band level, and branch buffers
        stay ``sg13g2_buf_16`` except over short spans. Insertion at the slow
-       corner is 1.45 ns at the tree stage.
+       corner is 1.45 ns at the tree stage and 1.378 ns routed.
      - run clock-4 (tree stage), sign-off ``clocks`` in signoff-6
    * - DR-33
      - Delay steps of about 0.2 ns leave branches up to 0.1 ns either side
@@ -274,8 +274,7 @@ it. Runs are named by their ``+test`` value in the testbench.
      - Delays round down, never past the latest branch. The rest is trimmed
        by one small delay buffer over early leaves and by sizing the leaves
        and the buffers over them in steps of about 0.05 ns.
-     - run clock-4 (skew 0.170 ns at the tree stage), sign-off ``clocks``
-       in signoff-6
+     - run clock-4 (routed skew 0.186 ns at the slow corner), signoff-6
    * - DR-34
      - The sparse banks' address path has little slack, so their SRAMs may
        take no offset, and then every short path into their inputs needs
@@ -284,7 +283,8 @@ it. Runs are named by their ``+test`` value in the testbench.
      - None needed in the plan. Each SRAM's offset is chosen from the
        measured setup slack of its own pins, less a 0.1 ns reserve, so a bank
        with no spare setup gets no offset, and hold repair covers the rest
-       at both corners.
+       at both corners. In clock-4 the sparse banks took 0.42 and 0.43 ns,
+       with 0.69 and 0.54 ns of input setup slack left at the tree stage.
      - ``reports/4_cts_sram_clock.txt`` of run clock-4, sign-off ``slack``
        in signoff-6
    * - DR-35
@@ -311,7 +311,8 @@ it. Runs are named by their ``+test`` value in the testbench.
        which the ECO lengthens.
      - minor
      - None in the plan. The loop is timed again on the new tree, before and
-       after the ECO.
+       after the ECO. The ECO's worst path still ends at the walker's disable
+       flag, now with +0.773 ns (release 1.0: +0.226 ns).
      - ECO stage and sign-off ``slack`` in signoff-6
    * - DR-38
      - Scan chains are stitched before the tree, so about 1,000 hops cross

@@ -71,6 +71,13 @@ Each timing view is written in a session of its own with one corner loaded,
 because a session with several corners gives the fast view the slow corner's
 clock-to-output and hides hold misses at the top level.
 
+The Liberty views hold the block's clock insertion in their port arcs, so
+balance your tree to the latency they give. Release 1.1 rebuilt the
+``clk_core`` tree for power, which moved the insertion delay at the slow
+corner from 1.323 to 1.378 ns and at the fast corner from 0.588 to 0.598 ns
+(signoff-5 and signoff-6, midpoint of the registers' arrivals). The port
+delays of the constraints below moved with it.
+
 Pins
 ----
 
@@ -147,7 +154,7 @@ at the block's clock port. Input delays add that register's clock arrival at
 the corner, and output delays subtract it. The late arrival is taken for
 input ``-max`` and output ``-min`` and the early one otherwise, so no check
 gets easier than in sign-off. The delays at the slow corner, from the base
-revision's views of signoff-4, are:
+revision's views of signoff-6, are:
 
 .. list-table::
    :header-rows: 1
@@ -158,23 +165,27 @@ revision's views of signoff-4, are:
      - Output ``-min`` / ``-max`` (ns)
    * - ``core*``
      - ``clk_core``
-     - 1.150 / 4.717
-     - -1.317 / 2.250
+     - 1.205 / 4.772
+     - -1.372 / 2.195
    * - ``link_*``, ``scan_in[0:6]``, ``scan_out[0:6]``
      - ``clk_core``
-     - 1.150 / 5.567
-     - -1.317 / 3.100
+     - 1.205 / 5.622
+     - -1.372 / 3.045
    * - ``reg_*``
      - ``clk_reg``
-     - 0.711 / 18.814
-     - -0.814 / 17.289
+     - 0.712 / 18.815
+     - -0.815 / 17.288
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_reg``
-     - 0.711 / 5.064
-     - -0.814 / 3.539
+     - 0.712 / 5.065
+     - -0.815 / 3.538
 
-The clock arrival shrinks at the faster corners (``clk_core`` 0.507 to
-0.589 ns at the fast corner), so take each corner's file with that corner's
+The ECO revision's ``clk_core`` delays differ by 4 ps at most. Release 1.1's
+clock tree moved the ``clk_core`` reference arrival from 1.150 to 1.205 ns
+(early) and from 1.317 to 1.372 ns (late) at the slow corner, so its input
+delays grew and its output delays shrank by 0.055 ns against release 1.0.
+The clock arrival shrinks at the faster corners (``clk_core`` 0.532 to
+0.612 ns at the fast corner), so take each corner's file with that corner's
 Liberty files and never one file for all corners.
 
 At the top level, you must add what the block can't know:
@@ -198,31 +209,39 @@ and ``age_tick`` to the outputs count the numeric output delay and are about
 slack in place of 1.95 ns (figures of signoff-3). Input paths time exactly
 as before. Sign-off still times every path with the committed constraints.
 
-The files that ``make views`` wrote from the base revision's layout of
-signoff-4 (commit 230e22a) were read alone in OpenSTA (``sta``) with
-``spike_router.v``, the kit's Liberty files and the SPEF of each corner. No
-file gave an error or warning, and ``report_worst_slack`` found every check
-met:
+``make views-check`` reads every such file of both revisions alone in
+OpenSTA (``sta``), with the view's netlist, the kit's Liberty files and the
+view's SPEF of the corner (``flow/read_views.tcl``). It fails on any warning
+or error while reading and on negative slack. In signoff-6 no file gave a
+warning or error, and every check was met:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Revision and corner
      - ``func`` setup / hold slack (ns)
      - ``shift`` setup / hold slack (ns)
-   * - slow
-     - 1.00 / 0.24
-     - 2.47 / 0.24
-   * - typical
-     - 2.17 / 0.16
-     - 3.60 / 0.16
-   * - fast
+   * - base, slow
+     - 1.03 / 0.26
+     - 1.98 / 0.26
+   * - base, typical
+     - 2.18 / 0.16
+     - 3.54 / 0.16
+   * - base, fast
+     - 2.78 / 0.10
+     - 3.79 / 0.10
+   * - ECO, slow
+     - 0.79 / 0.26
+     - 1.89 / 0.26
+   * - ECO, typical
+     - 2.19 / 0.16
+     - 3.54 / 0.16
+   * - ECO, fast
      - 2.79 / 0.09
-     - 3.83 / 0.09
+     - 3.79 / 0.09
 
 These figures come from the nominal extraction of the views, so they differ
-slightly from sign-off, which scales the capacitance at each corner. The ECO
-revision's files were not read this way.
+slightly from sign-off, which scales the capacitance at each corner.
 
 Keep-out
 --------
@@ -292,10 +311,12 @@ crossings have no point there.
 
 The static drop is taken at the power of the functional workload at the
 typical corner (``typ_1p20V_25C``, 1.2 V), as the ``[power]`` table of the
-configuration states. In signoff-4 the base revision took 24.57 mW and gave
-0.097% (1.16 mV) on ``VDD`` at ``input10688`` (1377.67, 14.84 um) and 0.108%
-(1.29 mV) on ``VSS`` at ``input10681`` (1349.94, 11.65 um). The ECO revision
-gave the same drops at 24.62 mW.
+configuration states. In signoff-6 the base revision took 13.75 mW and gave
+0.097% (1.16 mV) on ``VDD`` at ``input10689`` (1381.99, 14.84 um) and 0.108%
+(1.30 mV) on ``VSS`` at ``input10681`` (1349.94, 11.65 um). The ECO revision
+gave the same drops at 13.80 mW. Release 1.0 took 24.57 mW with the same
+drops (signoff-4), because the worst points lie in the rails of the input
+buffers along the south edge.
 
 The run ir-feed (``signoff run signoff/spike_router.toml --only ir`` on the
 layout of signoff-3, 13.83 mW) compared the feed at the crossings with a feed

@@ -156,15 +156,46 @@ otherwise.
      - 34,606 and 34,745
      - 811,175 and 812,936
 
+   * - power-1
+     - 3977edd
+     - GDS of release 1.0 rebuilt, sign-off power group alone, clock power breakdown
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not run
+     - 34,606
+     - 811,175
+   * - clock-4
+     - 895ec28
+     - GDS, sign-off timing and power groups
+     - +1.132
+     - 0
+     - +0.100 (fast)
+     - not recorded
+     - not run
+     - 33,160
+     - 758,866
+   * - signoff-6
+     - 5092e40
+     - ``make signoff`` from a clean checkout, both levels, SIGNOFF PASS and every own check
+     - +1.132 and +0.773
+     - 0
+     - +0.100 (fast)
+     - not applicable
+     - 0
+     - 33,160 and 33,327
+     - 758,866 and 760,876
+
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
 Pictures
 --------
 
-``make pictures RUN=signoff-4`` drew the congestion map
-(``signoff-4_congestion.png``) and the placement density map
-(``signoff-4_density.png``) of the base revision's final layout of signoff-4,
-and the README's picture. The congestion map comes from a global route of the
+``make pictures RUN=signoff-6`` drew the congestion map
+(``signoff-6_congestion.png``) and the placement density map
+(``signoff-6_density.png``) of the base revision's final layout of signoff-6,
+and the README's picture. The maps of signoff-4 are kept for comparison. The congestion map comes from a global route of the
 final placement with the router's layers and capacity reductions, because the
 layout's own guides can't feed it. The macros and the keep-out read as full
 there, because their routing layers are blocked. The centre channel is the
@@ -189,3 +220,6 @@ Records
    signoff_4
    release
    signoff_5
+   clock_power
+   clock_power_tree
+   signoff_6
