@@ -187,6 +187,17 @@ otherwise.
      - 33,160 and 33,327
      - 758,866 and 760,876
 
+   * - release-2
+     - cd3cfd6, on the build of signoff-6
+     - ``--release`` on both levels, SIGNOFF PASS
+     - +1.132 and +0.773
+     - 0
+     - +0.100 (fast)
+     - not applicable
+     - 0
+     - 33,160 and 33,327
+     - 758,866 and 760,876
+
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
 Pictures

@@ -28,3 +28,27 @@ The notes of both runs say what was left out:
   the resets in shift mode, taken on its written reason.
 
 The base revision's run took 24 minutes and the ECO revision's 24 minutes.
+
+Release 1.1 (release-2)
+-----------------------
+
+The sign-off command ran with ``--release`` on both levels, one after the
+other, on the build of signoff-6 (commit 5092e40) with the configuration and
+record of commit cd3cfd6, whose sign-off files equal those of signoff-6 apart
+from the figures that signoff-6 recorded.
+
+::
+
+  SIGNOFF PASS spike_router: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS spike_router_eco: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  record       19 of 19 items passed
+  PASS  record       20 of 20 items passed
+  PASS  goals        5 of 5 items passed
+
+Both runs passed ``record`` and ``goals``, the power goal of 16.0 mW
+included. Their notes leave out the same as release-1's: the kit's extra DRC
+rules and the density check, the inside of the SRAMs in DRC and LVS, glitch
+power, some enclosure rules and the clock nets' non-default spacing in the
+router's rule check, and the shift mode's paths in the crossing check.
+
+The base revision's run took 12 minutes and the ECO revision's 14 minutes.

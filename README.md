@@ -33,8 +33,11 @@ insertion delay, skew and every sign-off target still met. `make signoff` in
 a fresh clone of commit 5092e40 (run signoff-6) rebuilt both revisions from
 the sources, gave `SIGNOFF PASS` on each level (29 checks for the base
 revision and 30 for the ECO revision) and passed every own check of the
-project. The figures below are from signoff-6 and, for release 1.0, from
-signoff-5 (commit 9664776) ([runs/index.rst](runs/index.rst)).
+project. The `--release` runs on that build gave `SIGNOFF PASS` on both
+levels (run release-2, [runs/release.rst](runs/release.rst)), and this
+release is tagged `v1.1`. The figures below are from signoff-6 and, for
+release 1.0, from signoff-5 (commit 9664776)
+([runs/index.rst](runs/index.rst)).
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
@@ -68,9 +71,10 @@ balances with small delay buffers and sizing
 ([runs/clock_power_tree.rst](runs/clock_power_tree.rst), DR-32 to DR-41 in
 [doc/design_review.rst](doc/design_review.rst)).
 
-Releases: `v1.0` is commit 3977edd (runs signoff-5 and release-1), and stays
-buildable from it. Release 1.1 is tagged `v1.1` on the commit that records
-its `--release` runs.
+Releases: `v1.0` is commit 3977edd (runs signoff-5 and release-1), whose
+layout was rebuilt from that commit for run power-1. `v1.1` is the commit
+that records release-2; its layout is that of signoff-6 (commit 5092e40),
+and later commits up to the tag changed only documents and records.
 
 Open: nothing in `signoff/pending`. Points to know:
 
