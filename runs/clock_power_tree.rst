@@ -74,9 +74,13 @@ Forms that failed on the way, all at the tree stage unless noted:
 - ``sg13g2_buf_2`` leaves gave 0.206 ns, but their registers' clock slew was
   166 ps at the typical corner, over sign-off's 150 ps. Leaves stay at
   ``sg13g2_buf_4`` or larger.
-- Ungated leaf buffers over 150 um in place of 300 um routed at 0.217 ns.
+- Buffers over the ungated leaves spanning 150 um in place of 300 um routed
+  at 0.217 ns.
 - Trimming with half the global route's correction routed at 0.186 ns and
   read 0.207 ns on placement estimates, no better than the full correction.
+- Learning the correction again from a second global route, after the SRAMs
+  and delay rounds, read 0.230 ns on placement estimates and routed at
+  0.195 ns (tried after signoff-6, on the same placement).
 
 The ``clk_reg`` tree takes ``sg13g2_buf_8`` delays in 0.12 ns steps as
 before. With the small delay buffers its skew had risen to 0.193 ns.
