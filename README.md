@@ -72,9 +72,10 @@ balances with small delay buffers and sizing
 [doc/design_review.rst](doc/design_review.rst)).
 
 Releases: `v1.0` is commit 3977edd (runs signoff-5 and release-1), whose
-layout was rebuilt from that commit for run power-1. `v1.1` is the commit
-that records release-2; its layout is that of signoff-6 (commit 5092e40),
-and later commits up to the tag changed only documents and records.
+layout was rebuilt from that commit for run power-1. `v1.1` is tagged on
+the records of release-2. Its layout is that of signoff-6 (commit 5092e40),
+and the commits after 5092e40 up to the tag changed only documents and
+records.
 
 Open: nothing in `signoff/pending`. Points to know:
 
