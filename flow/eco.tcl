@@ -616,6 +616,21 @@ set cell_masters [dict create]
 foreach inst [$block getInsts] { dict set cell_masters [$inst getName] [[$inst getMaster] getName] }
 lassign $patch_timing patch_worst patch_total patch_hold_slow patch_hold_fast
 
+# Drive loads from a new buffer centred on a point
+proc buffer_loads {net loads x y stem count} {
+  set master [$::db findMaster $::eco_split_buffer]
+  set buffer [odb::dbInst_create $::block $master ${stem}_$count]
+  set load_net [odb::dbNet_create $::block ${stem}_net_$count]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  foreach iterm $loads { attach $iterm $load_net }
+  dict set ::touched [$net getName] 1
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set ::new_names [$buffer getName] 1
+  return $buffer
+}
+
 # Buffer the far loads of spread patched nets
 # A new gate can take over a net whose loads lie in both walkers, 700 um
 # apart. Global routes read such a wire at about half its extracted load, so
@@ -623,7 +638,6 @@ lassign $patch_timing patch_worst patch_total patch_hold_slow patch_hold_fast
 # buffer beside it for each direction.
 proc split_spread_nets {} {
   set reach [ord::microns_to_dbu $::eco_split_reach]
-  set master [$::db findMaster $::eco_split_buffer]
   set added {}
   foreach name [dict keys $::new_names] {
     set inst [$::block findInst $name]
@@ -644,17 +658,7 @@ proc split_spread_nets {} {
         dict lappend groups $side $iterm
       }
       dict for {side loads} $groups {
-        set count [llength $added]
-        set buffer [odb::dbInst_create $::block $master "eco_split_$count"]
-        set split_net [odb::dbNet_create $::block "eco_split_net_$count"]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $split_net
-        foreach iterm $loads { attach $iterm $split_net }
-        dict set ::touched [$net getName] 1
-        $buffer setLocation [expr {$dx - [$master getWidth] / 2}] [expr {$dy - [$master getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
-        dict set ::new_names [$buffer getName] 1
-        lappend added $buffer
+        lappend added [buffer_loads $net $loads $dx $dy eco_split [llength $added]]
         puts "eco: [$net getName] buffered towards the $side for [llength $loads] loads"
       }
     }
@@ -668,7 +672,6 @@ proc split_spread_nets {} {
 # beside that driver for each direction.
 proc split_far_new_loads {} {
   set reach [ord::microns_to_dbu $::eco_split_reach]
-  set master [$::db findMaster $::eco_split_buffer]
   set groups [dict create]
   foreach name [lsort [dict keys $::new_names]] {
     set inst [$::block findInst $name]
@@ -693,17 +696,8 @@ proc split_far_new_loads {} {
     lassign $key name side
     set net [$::block findNet $name]
     lassign [center [[$net getFirstOutput] getInst]] dx dy
-    set count [llength $added]
-    set buffer [odb::dbInst_create $::block $master "eco_far_$count"]
-    set far_net [odb::dbNet_create $::block "eco_far_net_$count"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $far_net
-    foreach iterm $loads { attach $iterm $far_net }
-    dict set ::touched $name 1
-    dict set ::touched [$far_net getName] 1
-    $buffer setLocation [expr {$dx - [$master getWidth] / 2}] [expr {$dy - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    dict set ::new_names [$buffer getName] 1
+    set buffer [buffer_loads $net $loads $dx $dy eco_far [llength $added]]
+    dict set ::touched [[[$buffer findITerm X] getNet] getName] 1
     lappend added $buffer
     puts "eco: $name buffered at its start driver towards the $side for [llength $loads] new loads"
   }
