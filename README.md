@@ -75,7 +75,8 @@ Releases: `v1.0` is commit 3977edd (runs signoff-5 and release-1), whose
 layout was rebuilt from that commit for run power-1. `v1.1` is tagged on
 the records of release-2. Its layout is that of signoff-6 (commit 5092e40),
 and the commits after 5092e40 up to the tag changed only documents and
-records.
+records. A later commit reworded the ECO stage's buffering code, and its ECO
+layout has the same DEF as signoff-6's.
 
 Open: nothing in `signoff/pending`. Points to know:
 
