@@ -166,6 +166,15 @@ A round-robin arbiter takes at most one packet a cycle from the FIFO heads.
   (``AGE`` - age) mod 4 is 2 or 3.
 - Every packet that is not dropped for age is counted in ``ADMITTED`` and
   looked up.
+- In the metal revision ``spike_router_metal`` only, while
+  ``CONTROL.age_check_off`` is 1 no link packet is dropped for age: it is
+  admitted, counted in ``ADMITTED`` and looked up whatever its age, and
+  ``AGE_DROPS`` does not count. Core packets are unaffected. The bit serves
+  to bring chip-to-chip links up before the chips' age ticks are aligned.
+  Let the write to ``CONTROL`` be performed in ``clk_core`` cycle c: a link
+  packet that the arbiter takes in cycle c + 1 or later is judged by the new
+  value, and one taken up to cycle c by the old one. Every link packet taken
+  is counted once, in ``ADMITTED`` or in ``AGE_DROPS``.
 
 Clearing ``CONTROL.enable`` stops new transfers at the inputs only. Packets
 already inside the block are routed and delivered as usual.
@@ -378,7 +387,8 @@ Register map
      - ``CONTROL``
      - R/W
      - 0
-     - bit 0: enable
+     - bit 0: enable; bit 1: ``age_check_off`` (metal revision only; the
+       base and ECO revisions read 0 and ignore writes)
    * - 0x4001
      - ``WAIT``
      - R/W
