@@ -43,11 +43,18 @@ set cells 0
 set fills 0
 set cell_area 0.0
 set macro_area 0.0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match $spare_pattern [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
     continue
   }
   set excluded 0
@@ -66,7 +73,7 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set keepout_side [expr {$die_width * $keepout_fraction}]
 set keepout_in_core [expr {($keepout_side - $core_margin_x) * ($keepout_side - $core_margin_y)}]
-set utilization [expr {100 * ($cell_area + $macro_area) / ($core_area - $keepout_in_core)}]
+set utilization [expr {100 * ($cell_area + $spare_area + $macro_area) / ($core_area - $keepout_in_core)}]
 
 # Count the ports without a buffer of their own
 set unbuffered {}
@@ -103,6 +110,8 @@ report_clock_skew > $result_dir/reports/6_final_skew.txt
 # Write the summary
 set report [open $result_dir/reports/6_final.txt w]
 puts $report "placed_cells $cells"
+puts $report "spare_cells $spares"
+puts $report [format "spare_area_um2 %.1f" $spare_area]
 puts $report "fill_cells $fills"
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "utilization_pct %.2f" $utilization]

@@ -14,6 +14,9 @@ set_dont_use $dont_use
 # Place the cells
 global_placement -timing_driven -density $place_density
 
+# Add the spare cells
+source flow/spares.tcl
+
 # Stitch the chains by location
 source flow/scan_stitch.tcl
 global_connect

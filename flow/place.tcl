@@ -39,11 +39,18 @@ estimate_parasitics -placement
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match $spare_pattern [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
     continue
   }
   set excluded 0
@@ -59,7 +66,7 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set keepout_side [expr {$die_width * $keepout_fraction}]
 set keepout_in_core [expr {($keepout_side - $core_margin_x) * ($keepout_side - $core_margin_y)}]
-set utilization [expr {100 * ($cell_area + $macro_area) / ($core_area - $keepout_in_core)}]
+set utilization [expr {100 * ($cell_area + $spare_area + $macro_area) / ($core_area - $keepout_in_core)}]
 
 # Measure the scan enable tree
 set tree_cells 0
@@ -132,6 +139,8 @@ close $congestion
 # Write the summary
 set report [open $result_dir/reports/3_place.txt w]
 puts $report "placed_cells $cells"
+puts $report "spare_cells $spares"
+puts $report [format "spare_area_um2 %.1f" $spare_area]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "utilization_pct %.2f" $utilization]

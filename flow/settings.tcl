@@ -78,6 +78,16 @@ set scan_strip_height 45.36
 set scan_out_buffer sg13g2_buf_2
 set sync_first_stage {*sync*stage1* *reset_sync*stage?0?* *_reset?stage?0?*}
 
+# Spare cells
+# The design reach, from a cluster's centre to the cells it serves, leaves
+# 18 um of the 150 um plan for the cluster's half width and for legalization.
+set spare_cells {
+  inv sg13g2_inv_2 nand sg13g2_nand2_1 nor sg13g2_nor2_1 andor sg13g2_a21o_1 mux sg13g2_mux2_1 xor sg13g2_xor2_1 buf sg13g2_buf_2 delay sg13g2_dlygate4sd3_1 flop sg13g2_sdfrbpq_1
+  tielo sg13g2_tielo tiehi sg13g2_tiehi
+}
+set spare_design_reach 132.0
+set spare_pattern spare_*
+
 # Placement
 set place_density 0.62
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
