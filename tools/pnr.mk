@@ -18,7 +18,7 @@ $(PNR)/1_floorplan.odb: $(BUILD)/stamps/pnr_floorplan.sha
 	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/1_floorplan.log flow/floorplan.tcl
 
 # Global placement and scan stitching
-$(eval $(call content_stamp,pnr_global_place,$(PNR_SDC) flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,pnr_global_place,$(PNR_SDC) flow/settings.tcl flow/global_place.tcl flow/spares.tcl flow/spare_sites.py flow/scan_stitch.tcl))
 
 $(PNR)/2_scan_place.odb: $(PNR)/1_floorplan.odb $(BUILD)/stamps/pnr_global_place.sha
 	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/2_scan_place.log flow/global_place.tcl
