@@ -9,7 +9,7 @@ set start_time [clock seconds]
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $result_dir/5_route.odb
+read_db $result_dir/5_clock.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 file mkdir $result_dir/reports

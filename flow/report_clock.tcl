@@ -32,13 +32,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $result_dir/reports/clock_$stage.spef
-  read_spef $result_dir/reports/clock_$stage.spef
+  source flow/signoff_parasitics.tcl
+  read_signoff_parasitics clock_$stage
 } else {
   estimate_parasitics -placement
 }
-puts "report_clock: $database, [expr {$routed ? "extracted" : "estimated"}] parasitics"
+puts "report_clock: $database, [expr {$routed ? "extracted in the sign-off setting" : "estimated"}] parasitics"
 
 # Read the early and late arrival of a rising clock at a pin
 # The midpoint leaves the derates out, as the sign-off port budgets do.

@@ -15,6 +15,14 @@ foreach master $sram_masters {
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# Extraction as sign-off takes it
+# The kit's rules and via resistances, with capacitance 12% above nominal at
+# the slow corner and 12% below at the fast one, as in the sign-off's
+# parasitics of run clock-5. The clock is balanced and judged on these.
+set signoff_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set signoff_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set signoff_cap_scale {slow 1.12 fast 0.88}
+
 # Ports
 set port_buffer sg13g2_buf_2
 
@@ -43,6 +51,16 @@ set cts_trim_delay_buffer sg13g2_buf_2
 set cts_delay_min 0.12
 set cts_trim_window 0.06
 set cts_late_window 0.02
+
+# Clock balance on the routed layout
+set balance_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_target 0.14
+set balance_step 0.001
+set balance_passes 200
+set balance_rounds 1
+set balance_max_slew 0.15
+set balance_reach 20.0
 
 # SRAM clock offset
 set sram_clock_pin A_CLK
