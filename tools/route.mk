@@ -20,7 +20,7 @@ ROUTE_GDS = $(ROUTE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 ROUTE_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 ROUTE_EMPTY := RM_IHPSG13_1P_BITKIT_.*
 
-.PHONY: cts route final gds views check_clock check_clock_final clock_power clock_power_final
+.PHONY: cts route clock_balance final gds views check_clock check_clock_final clock_power clock_power_final
 
 # Clock tree and repair
 $(eval $(call content_stamp,route_cts,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/cts.tcl))
@@ -31,17 +31,24 @@ $(PNR)/4_cts.odb: $(PNR)/3_place.odb $(BUILD)/stamps/route_cts.sha
 	@test -s $@
 
 # Global route, antennas and detailed route
-$(eval $(call content_stamp,route_route,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/route.tcl tools/routed_repair.tcl tools/routability.tcl))
+$(eval $(call content_stamp,route_route,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/route.tcl flow/crossed_nets.tcl tools/routed_repair.tcl tools/routability.tcl))
 
 $(PNR)/5_route.odb: $(PNR)/4_cts.odb $(BUILD)/stamps/route_route.sha
 	$(ROUTE_ENV) $(ROUTE_LAYPNR) -log $(PNR)/logs/5_route.log flow/route.tcl
+	@test -s $@
+
+# Clock balance on the routed layout, timed in the sign-off's extraction
+$(eval $(call content_stamp,route_clock,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/clock_balance.tcl flow/signoff_parasitics.tcl flow/extract_signoff.tcl flow/crossed_nets.tcl))
+
+$(PNR)/5_clock.odb: $(PNR)/5_route.odb $(BUILD)/stamps/route_clock.sha
+	$(ROUTE_ENV) $(ROUTE_LAYPNR) -log $(PNR)/logs/5_clock.log flow/clock_balance.tcl
 	@test -s $@
 
 # Fill and final database
 # Sign-off reads the layout under the names final.def and final.gds.
 $(eval $(call content_stamp,route_final,$(ROUTE_SDC) $(ROUTE_SETTINGS) flow/finish.tcl))
 
-$(PNR)/6_final.odb: $(PNR)/5_route.odb $(BUILD)/stamps/route_final.sha
+$(PNR)/6_final.odb: $(PNR)/5_clock.odb $(BUILD)/stamps/route_final.sha
 	$(ROUTE_ENV) $(ROUTE_LAYPNR) -log $(PNR)/logs/6_final.log flow/finish.tcl
 	@test -s $@
 	cp $(PNR)/6_final.def $(PNR)/final.def
@@ -98,6 +105,7 @@ clock_power_final: $(PNR)/6_final.odb flow/gate_activity.csv
 
 cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
+clock_balance: $(PNR)/5_clock.odb
 final: $(PNR)/6_final.odb
 gds: $(PNR)/6_final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spike_router_$(corner).lib) \
