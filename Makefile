@@ -89,15 +89,74 @@ eco-bench: eco-src
 eco-synth: eco-src
 	$(MAKE) synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
+# Metal revision: the sources with the ECO patches and eco/metal_*.patch
+# applied, in build/metal/src
+# The testbench patch is optional, as for the ECO revision.
+METAL_DIR := $(BUILD)/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := $(wildcard eco/metal_rtl.patch eco/metal_model.patch eco/metal_tb.patch)
+METAL_INPUTS := $(ECO_INPUTS) $(METAL_PATCHES)
+METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+
+$(eval $(call content_stamp,metal_src,$(METAL_INPUTS)))
+
+.PHONY: metal-src metal-model-check metal-lint metal-bench metal-synth
+metal-src: $(METAL_DIR)/design.json
+
+$(METAL_DIR)/design.json: $(BUILD)/stamps/metal_src.sha
+	rm -rf $(METAL_SRC) $@
+	mkdir -p $(METAL_SRC)
+	tar -cf - --exclude=__pycache__ rtl tb model tests design.json | tar -xf - -C $(METAL_SRC)
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/rtl.patch
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/model.patch
+	if [ -f eco/tb.patch ]; then patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/tb.patch; fi
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/metal_rtl.patch
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/metal_model.patch
+	if [ -f eco/metal_tb.patch ]; then patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/metal_tb.patch; fi
+	python3 eco/make_design.py $(METAL_SRC)/design.json $(METAL_SRC) --output $@
+
+metal-model-check: metal-src
+	python3 $(METAL_SRC)/model/test_model.py
+
+# Lint the patched RTL with every warning on
+metal-lint: metal-src
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module $(TOP) +define+FUNCTIONAL --timescale 1ns/1ps \
+	  eco/lint.vlt \
+	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(METAL_RTL_FILES)
+	@echo "metal-lint: $(words $(METAL_RTL_FILES)) patched RTL files lint clean"
+
+# Run the ECO list and every run that the metal testbench patch adds
+# The added runs are read from the new items of the testbench's test dispatch,
+# and a patch in which none is found stops the target.
+METAL_TB_RUNS := $(if $(wildcard eco/metal_tb.patch),$(shell sed -nE 's/^\+\s*"(\w+)"\s*:\s*test_\w+\(\);.*/\1/p' eco/metal_tb.patch))
+METAL_BENCH_RUNS := $(ECO_BENCH_RUNS) $(filter-out $(ECO_BENCH_RUNS),$(METAL_TB_RUNS))
+
+metal-bench: metal-src
+	@if [ -f eco/metal_tb.patch ] && [ -z "$(METAL_TB_RUNS)" ]; then \
+	  echo "metal-bench: FAIL, no added run found in eco/metal_tb.patch"; exit 1; fi
+	@echo "metal-bench: $(words $(METAL_BENCH_RUNS)) runs, $(words $(METAL_TB_RUNS)) of them from eco/metal_tb.patch"
+	BUILD_DIR=$(abspath $(METAL_DIR))/bench THREADS=4 RUNS="$(METAL_BENCH_RUNS)" $(METAL_SRC)/tests/run_bench.sh
+
+# Synthesize the patched RTL with the base revision's script
+metal-synth: metal-src
+	$(MAKE) synth BUILD=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)"
+
 # Sign-off of the sources, and of the placed design's constraints
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: signoff-sources eco-signoff-sources signoff-early size-report
+.PHONY: signoff-sources eco-signoff-sources metal-signoff-sources signoff-early size-report
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_sources
 
 eco-signoff-sources: eco-src
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_sources
+
+metal-signoff-sources: metal-src
+	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_metal_sources
 
 # Read each hand-off constraint file alone in OpenSTA, with its view's
 # netlist, SPEF and the kit's Liberty files of its corner
@@ -139,6 +198,9 @@ ci:
 	$(MAKE) eco-model-check
 	$(MAKE) eco-lint
 	$(MAKE) eco-signoff-sources
+	$(MAKE) metal-model-check
+	$(MAKE) metal-lint
+	$(MAKE) metal-signoff-sources
 	@echo "ci: every step passed"
 
 # Own checks of the ECO revision
