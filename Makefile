@@ -143,7 +143,7 @@ metal-bench: metal-src
 
 # Synthesize the patched RTL with the base revision's script
 metal-synth: metal-src
-	$(MAKE) synth BUILD=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)"
+	$(MAKE) $(METAL_DIR)/synth/spike_router.v
 
 # Sign-off of the sources, and of the placed design's constraints
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -160,7 +160,7 @@ metal-signoff-sources: metal-src
 
 # Read each hand-off constraint file alone in OpenSTA, with its view's
 # netlist, SPEF and the kit's Liberty files of its corner
-VIEW_CHECK_DIRS ?= $(BUILD)/views $(BUILD)/eco/views
+VIEW_CHECK_DIRS ?= $(BUILD)/views $(BUILD)/eco/views $(BUILD)/metal/views
 .PHONY: views-check
 views-check:
 	@status=0; \
@@ -221,19 +221,39 @@ eco-checks: $(BUILD)/eco/pnr/6_final.odb
 	$(MAKE) eco-equiv || status=1; \
 	exit $$status
 
-# Whole sign-off of both revisions and the project's own checks
-# The base revision is built first and the ECO revision from its routed
-# database. Every check runs even after a failure, and the target fails if
-# any did. SIGNOFF_FLAGS passes --record or --release to both runs.
+# Own checks of the metal revision
+# Its scan chains are the ECO revision's, whose listing serves.
+.PHONY: metal-checks
+metal-checks: $(BUILD)/metal/pnr/6_final.odb
+	status=0; \
+	$(MAKE) metal-check-clock || status=1; \
+	python3 flow/check_floorplan.py --def $(BUILD)/metal/pnr/6_final.def --floorplan $(BUILD)/pnr/1_floorplan.def || status=1; \
+	if cmp -s <(sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' $(BUILD)/eco/pnr/6_final.def) \
+	          <(sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' $(BUILD)/metal/pnr/6_final.def); then \
+	  echo "metal-checks: PASS power grid, the special nets equal the ECO layout's"; \
+	else echo "metal-checks: FAIL power grid, the special nets differ from the ECO layout's"; status=1; fi; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/metal/pnr/6_final.v RTL_FILES="$(METAL_RTL_FILES)" CHECKS_DIR=$(BUILD)/metal/checks || status=1; \
+	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/metal/pnr/6_final.v SCAN_LISTING=$(BUILD)/eco/pnr/reports/scan_chains.csv \
+	  CHECKS_DIR=$(BUILD)/metal/checks || status=1; \
+	$(MAKE) metal-equiv || status=1; \
+	exit $$status
+
+# Whole sign-off of the three revisions and the project's own checks
+# The base revision is built first, the ECO revision from its routed database
+# and the metal revision from the ECO's. Every check runs even after a
+# failure, and the target fails if any did. SIGNOFF_FLAGS passes --record or
+# --release to every run.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final gds views
-	status=0; eco=0; \
-	$(MAKE) eco-layout eco-views || { status=1; eco=1; echo "signoff: FAIL, the ECO revision was not built"; }; \
+	status=0; eco=0; metal=0; \
+	$(MAKE) eco-layout eco-views || { status=1; eco=1; metal=1; echo "signoff: FAIL, the ECO revision was not built"; }; \
+	if [ $$eco = 0 ]; then $(MAKE) metal-src metal-layout metal-views || { status=1; metal=1; echo "signoff: FAIL, the metal revision was not built"; }; fi; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$eco = 0 ]; then signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; fi; \
+	if [ $$metal = 0 ]; then signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) || status=1; fi; \
 	$(MAKE) check_clock_final || status=1; \
 	$(MAKE) check_floorplan size-report || status=1; \
 	python3 flow/check_floorplan.py --def $(BUILD)/pnr/6_final.def --floorplan $(BUILD)/pnr/1_floorplan.def || status=1; \
@@ -242,6 +262,7 @@ signoff:
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/pnr/6_final.v SCAN_LISTING=$(BUILD)/pnr/reports/scan_chains.csv || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/6_final.v || status=1; \
 	if [ $$eco = 0 ]; then $(MAKE) eco-checks || status=1; fi; \
-	if [ $$eco = 0 ]; then $(MAKE) views-check || status=1; else $(MAKE) views-check VIEW_CHECK_DIRS=$(BUILD)/views || status=1; fi; \
+	if [ $$metal = 0 ]; then $(MAKE) metal-checks || status=1; fi; \
+	if [ $$metal = 0 ]; then $(MAKE) views-check || status=1; else $(MAKE) views-check VIEW_CHECK_DIRS=$(BUILD)/views || status=1; fi; \
 	if [ $$status = 0 ]; then echo "signoff: every run and check passed"; else echo "signoff: FAIL, see above"; fi; \
 	exit $$status

@@ -13,9 +13,17 @@ gds = "build/metal/pnr/final.gds"
 mode = "func"
 corner = "typ_1p20V_25C"
 
-# Frozen items of the metal revision
-# The [frozen] table, and the include of its list, are added here with the
-# metal revision's layout.
+# What the metal-only change keeps from the ECO revision's routed layout
+[frozen]
+start = "build/eco/pnr/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the metal revision rewires spare cells of the ECO revision's routed layout and changes no cell, place or base layer"
+
+# No cell may change in a metal-only change
+[[goal]]
+figure = "cells_changed"
+value = "cells_added + cells_moved + cells_removed + cells_resized"
+max = 0
 
 # Power on the workload: the 9.06 mW outside the clock tree in signoff-4 and a
 # tree of at most 7 mW (Wellington-RTR plan, Clock distribution)
@@ -116,4 +124,4 @@ reason = "a core packet's age field is replaced by the current age when it is ad
 [[extra_bench]]
 top = "spike_router_tb"
 files = ["build/metal/src/tb/bench_pkg.sv", "build/metal/src/tb/register_master.sv", "build/metal/src/tb/input_driver.sv", "build/metal/src/tb/output_monitor.sv", "build/metal/src/tb/spike_router_tb.sv"]
-plusargs = ["+test=routing", "+test=backpressure", "+test=tables", "+test=age", "+test=reg_reset"]
+plusargs = ["+test=mask_between", "+test=mask_stuck", "+test=mask_clear", "+test=mask_resets", "+test=control", "+test=routing", "+test=backpressure", "+test=tables", "+test=age", "+test=reg_reset"]
