@@ -462,6 +462,16 @@ always-switching part small:
    placed at that net, so that the wire to the macro loads neither the net
    nor its other loads.
 
+6. After routing, the tree is balanced again on the routed layout, extracted
+   as the sign-off extracts it (the kit's rules and via resistances, with
+   12% more capacitance at the slow corner). The latest leaf takes a larger
+   buffer, or its parent does, and the earliest a smaller one, one step at a
+   time while the skew does not grow, with room for the new size found
+   within 20 um. Only the clock nets of the resized buffers, and those of any
+   short they cause, are routed again. Placement estimates and a global route
+   read the routed skew up to 0.05 ns wrong in either direction, which this
+   step removes.
+
 The SRAM clock pins are taken from a higher net of the tree, ahead of the
 registers around them. This adds the offset to the read path and to the hold
 margin of every SRAM input, at the cost of the same setup on the SRAM input
@@ -595,6 +605,108 @@ revision to take them. The ECO revision has its own sign-off configuration
 with the same limits, a ``[frozen]`` table from the base revision's routed
 database and a goal on the cells added and moved. It is proved equivalent to
 the patched RTL.
+
+Spare cells
+-----------
+
+Spare gates and flops stand in clusters over the standard-cell area, so that
+a late fix can be made in metal alone, with the base layers of the ECO
+revision kept.
+
+Each cluster holds one cell of each kind below. The kinds follow the
+functions that the routed netlist of release 1.1 (ECO revision, signoff-6)
+uses most, with drives chosen for a rewired net of a few hundred microns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In the routed netlist
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 8,156 flops, every register of the block
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 8,046 buffers, most from repair
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 3,973
+   * - AND-OR
+     - ``sg13g2_a21o_1``
+     - 5,373 AND-OR gates, most inverting (``a22oi``, ``a221oi``, ``a21oi``)
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1,266 and 757, with the forms that invert an input
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 436 XOR and XNOR gates in counters and compares
+   * - delay cell
+     - ``sg13g2_dlygate4sd3_1``
+     - 307 delay cells from hold repair
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 3, since synthesis maps multiplexers into AND-OR gates, but a new
+       register with a write enable needs one
+
+Every placed logic cell must lie within 150 um of a spare of every kind, so
+that no rewired net is much longer than that. A cluster is 24 um wide on two
+rows, so a cluster centre serves the cells within 132 um, which leaves 6 um
+for legalization. The clusters follow a hexagonal covering of the cells that
+global placement left, mended where a macro or the keep-out takes a site and
+pruned of clusters that serve no cell of their own. In the centre column the
+40 um bins whose pin count is in the top quarter of the column's bins are
+avoided where the reach allows, because the column carries the block's worst
+routing congestion. The count comes out near 60 clusters of nine, about 1.9%
+of the placed logic cells, counted apart from them.
+
+The logic inputs are tied low through two ``sg13g2_tielo`` cells per cluster,
+at most eight loads each, and the outputs are left open. The flop's clock pin
+is on ``clk_core`` before the tree is built, so the tree puts it on an
+ungated leaf, and scan stitching takes it into the chains by place like any
+other register, with its data input tied low and its reset tied high through
+a ``sg13g2_tiehi``. A metal change then needs no new clock or scan wiring,
+and production test shifts through every spare flop. The spare cells are
+named ``spare_<cluster>_<kind>_<n>`` and their tie cells
+``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``.
+
+The clusters are placed by a stage right after global placement, before scan
+stitching and the clock tree. They are fixed in place, and the spare gates are
+kept from repair. ``make check_spares`` measures count, mix, tie-off and
+reach on a final layout.
+
+Metal revision
+--------------
+
+The metal revision ``spike_router_metal`` adds ``CONTROL.age_check_off``
+(interface specification, Admission) to the ECO revision by rewiring spare
+cells of the ECO revision's routed layout. No cell is added, moved, removed or
+resized, so the base layers stay as they are.
+
+The RTL change is a patch in ``eco/`` on the ECO revision's patched sources.
+The netlist change is found by simulating the ECO revision's routed netlist
+and the synthesized metal RTL from the same register values, with the spare
+flop standing for the new register, and is accepted only when every register
+input, clock gate enable, macro input and output agrees on all vectors:
+
+1. The spare flop of the cluster nearest the register file's read data holds
+   the bit. Its reset pin leaves the tie for a net of the core reset tree
+   that has fewer than eight loads, and its data input takes that cluster's
+   MUX2, which selects ``access_data[1]`` on a ``CONTROL`` write and the
+   flop's own output otherwise, with the write enable of ``CONTROL.enable``
+   as the select. No clock gate is needed.
+2. The read-back ORs the bit into ``read_data[1]`` through the cluster's
+   AND-OR gate, selected by the ``CONTROL`` decode that the inverter and the
+   NOR2 form from two existing decode nets.
+3. The age drop is turned off at the net that says a link packet is recent
+   enough, which the AND-OR gate of the cluster nearest its driver ORs with
+   the bit. The bit reaches that cluster through its buffer.
+
+The touched nets are routed again, and each new net is routed in full.
+Timing and hold are then judged as for the other revisions, and may be mended
+only with spare cells and wiring, the delay cells included. The GDS layers
+that differ from the ECO revision's are listed by a per-layer XOR of the two
+GDS files.
 
 RTL freeze
 ----------
