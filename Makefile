@@ -181,6 +181,21 @@ signoff-early: $(BUILD)/pnr/3_place.odb
 size-report: $(BUILD)/pnr/3_place.odb
 	python3 flow/count_cells.py --def $(BUILD)/pnr/3_place.def
 
+# Spare cells of a layout, as in make check_spares SPARES_DEF=... SPARES_USED=...
+# The DEF is read as it stands and never rebuilt here, so that any layout can
+# be given. SPARES_USED lists the spares that a metal change has connected.
+SPARES_DEF ?= $(BUILD)/pnr/6_final.def
+SPARES_USED ?=
+SPARES_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SPARES_LEFS = $(SPARES_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(SPARES_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	$(SPARES_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+.PHONY: check_spares
+check_spares:
+	python3 flow/check_spares.py --def $(SPARES_DEF) $(addprefix --lef ,$(SPARES_LEFS)) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
+
 # Integration run, the test command of the README
 .PHONY: ci
 ci:
