@@ -191,10 +191,19 @@ SPARES_LEFS = $(SPARES_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(SPARES_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	$(SPARES_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-.PHONY: check_spares
+.PHONY: check_spares mask_diff
 check_spares:
 	python3 flow/check_spares.py --def $(SPARES_DEF) $(addprefix --lef ,$(SPARES_LEFS)) \
 	  $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# Layer by layer XOR of two GDS files, by default the base and ECO layouts
+MASK_FROM ?= $(BUILD)/pnr/6_final.gds
+MASK_TO ?= $(BUILD)/eco/pnr/6_final.gds
+MASK_OUT ?= $(BUILD)/mask_diff/layers.csv
+MASK_PYTHON := $(or $(PYTHON_EXE),python3)
+
+mask_diff:
+	$(MASK_PYTHON) flow/mask_diff.py $(MASK_FROM) $(MASK_TO) --out $(MASK_OUT) --threads 4
 
 # Integration run, the test command of the README
 .PHONY: ci

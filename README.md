@@ -146,6 +146,7 @@ Other targets:
 | `make bench-sim` | the base runs in the four-state simulator |
 | `make xcheck`, `make scan-check` | the reset X check and the scan shift check |
 | `make check_spares` | the spare cells of a layout against their count, mix, tie-off and reach, on `SPARES_DEF` (the routed base layout unless given), with `SPARES_USED` listing the spares that a metal change has connected |
+| `make mask_diff` | the layers that differ between two GDS files (`MASK_FROM`, `MASK_TO`, by default the base and ECO layouts), with the XOR area of every layer in `MASK_OUT` |
 | `make equiv`, `make eco-equiv` | the equivalence proof of a netlist, and of the ECO layout's netlist |
 | `make pictures RUN=name` | `doc/layout.png` and the run's congestion and density maps in `runs/`, drawn from the final layout in `build/pnr/` |
 
