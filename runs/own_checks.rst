@@ -67,6 +67,26 @@ No committed file was edited to break a check. Two threads were used.
      - leaf net with 11 loads
      - FAIL skew 1.254 ns
      -
+   * - spare cells (``check_spares.py``)
+     - one cluster removed
+     - FAIL reach
+     - 10 passed on 64 generated clusters
+   * -
+     - spare input left floating
+     - FAIL tie-off
+     -
+   * -
+     - spare connected and not listed as used
+     - FAIL tie-off
+     - 11 passed with the spare listed
+   * - mask compare (``mask_diff.py``)
+     - one Metal3 wire moved by 1 um
+     - Metal3.drawing alone differs
+     - 35 layers equal
+   * -
+     - one Metal3 label renamed
+     - Metal3.text alone differs
+     -
 
 Floorplan and placement
 -----------------------
@@ -290,3 +310,179 @@ density raised was refused::
 The power estimate is not a check and judges nothing. Its
 figure for release 1.0's routed tree (15.485 mW) was compared with the
 sign-off power check's (15.508 mW) on the same layout and activity.
+
+Spare cells
+-----------
+
+``make check_spares`` runs ``flow/check_spares.py`` on ``SPARES_DEF`` and
+holds the spare clusters to the naming and tie-off conventions of the spare
+stage. No committed layout has spares yet. The check was therefore shown on
+copies of the routed base layout of release 1.1 (142,653 components, 33,160
+placed logic cells), to which a short script in the scratch folder, not kept,
+added 64 clusters on a hexagonal lattice of 135 um radius over the placed
+cells. Each cluster holds one spare of every kind, three tielo cells and a
+tiehi cell. Its flop is clocked from the nearest clk_core leaf without a
+gate, takes the scan enable of the nearest flop and is put into the nearest
+scan link. The spares overlap the cells below them, because the check does
+not judge legality. The script also wrote the spare map beside each copy.
+The check will run on the real layout once the flow's spare stage writes it.
+
+The copy as generated passed in about 3 s::
+
+  make check_spares SPARES_DEF=$SCRATCH/good/6_final.def
+
+  PASS count: 640 spares against 33160 placed logic cells, 1.93% (1% to 2% allowed), 256 spare ties and 109493 fill, decap and macros left out
+  PASS mix: 64 clusters, each with every kind
+  PASS tie-off: 640 spares tied off, 0 in use
+  PASS tie fanout: 256 spare ties drive 1344 pins, at most 8 each
+  PASS reach: 33160 cells within 150 um of every kind, farthest 137.0 um (andor)
+  10 passed, 0 failed
+  check_spares: PASS 10 items (3.4 s)
+
+The broken copies were made from it and checked with the same command.
+Removing a cluster also removes its ties and nets and joins its scan link
+again, and the map loses its rows::
+
+  python3 $SCRATCH/remove_spares.py $SCRATCH/good/6_final.def $SCRATCH/no_cluster/6_final.def '^spare_30_'
+  sed 's/ ( spare_5_aoi_0 B2 )//' $SCRATCH/good/6_final.def > $SCRATCH/floating/6_final.def
+  cd $SCRATCH && python3 - <<'END'   # spare_7_buf_0 takes one flop's reset from net1221
+  text = open("good/6_final.def").read()
+  flop = r"( g_output\[7\].u_queue.g_entry\[5\].value\[22\]$_DFF_P_ RESET_B )"
+  text = text.replace(" ( spare_7_buf_0 A )", "", 1)
+  text = text.replace(f"( rebuffer1221 X ) {flop}", "( rebuffer1221 X ) ( spare_7_buf_0 A )", 1)
+  text = text.replace("( spare_7_buf_0 X )", f"( spare_7_buf_0 X ) {flop}", 1)
+  open("bad_used/6_final.def", "w").write(text)
+  END
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - cluster 30 removed
+     - FAIL reach, every kind at 233 to 235 um, 594 to 641 cells beyond 150 um
+   * - B2 of ``spare_5_aoi_0`` off its tie net
+     - FAIL tie-off
+   * - ``spare_7_buf_0`` connected, not listed
+     - FAIL tie-off; with the spare in ``SPARES_USED`` 11 passed
+   * - ``spare_12_mux_0`` removed
+     - FAIL mix, FAIL reach (mux at 224.2 um)
+   * - one input of cluster 3 moved onto its first tielo net
+     - FAIL tie fanout
+   * - x of ``spare_20_nand_0`` changed in the map
+     - FAIL map
+   * - lattice of 110 um radius, 86 clusters
+     - FAIL count, 2.59%
+   * - used list with a tied spare and an unknown name
+     - FAIL used
+   * - the layout of release 1.1 without spares
+     - FAIL map, count, mix, reach
+
+The lines of the three broken copies::
+
+  inv          63     596     234.4  rebuffer7845
+  FAIL reach: 10 kinds beyond 150 um: inv 234.4 um at rebuffer7845, nand 234.1 um at rebuffer3769, ...
+  check_spares: FAIL reach (4.0 s)
+
+  check_spares: spare_5_aoi_0 (aoi): B2 floating
+  FAIL tie-off: 1 spare not tied off and not listed as used (1 with a floating input)
+
+  check_spares: spare_7_buf_0 (buf): A on net1221, not driven by a tielo alone; X on spare_7_buf_0_out with 1 other pin
+  FAIL tie-off: 1 spare not tied off and not listed as used (0 with a floating input)
+
+With ``SPARES_USED`` naming ``spare_7_buf_0`` the same copy passed, and the
+spare was reported apart::
+
+  used: spare_7_buf_0 (sg13g2_buf_2), A on net1221, not driven by a tielo alone; X on spare_7_buf_0_out with 1 other pin
+  PASS used: 1 spare listed in $SCRATCH/used.txt, 1 connected
+  check_spares: PASS 11 items (3.2 s)
+
+Some points are not judged. Spare flops on a gated clock leaf pass with a
+note, and buffers between a spare flop's Q and the next scan input are taken
+as the chain's hold repair. A tie cell may serve spares of another cluster,
+and only the spare ties are held to 8 loads. A cluster removed where its
+neighbours still cover every cell is caught only when the spare map still
+lists it, because cluster numbers may have gaps.
+
+Mask layer comparison
+---------------------
+
+``make mask_diff`` runs ``flow/mask_diff.py`` on ``MASK_FROM`` and
+``MASK_TO`` with four threads. It XORs the flattened top cells layer by
+layer on tiles of 250 um, compares the texts of every cell, and writes
+``MASK_OUT`` with the kit's layer name of every layer present in either file.
+It exits 1 when a layer differs. The broken inputs were copies of a routed
+base layout of 56.3 MB, written by KLayout with one change in the top cell::
+
+  shape: path (1039200,660240;1059840,660240) w=200 of _00013_ on Metal3 moved up by 1 um
+  text:  label reg_ack on Metal3.text renamed to reg_ack_x
+
+  $PYTHON_EXE flow/mask_diff.py $SCRATCH/base.gds $SCRATCH/metal3_moved.gds --out $SCRATCH/metal3_moved.csv
+
+  differs: 30/0 Metal3.drawing: 2 shapes, 8.055 um2
+  mask_diff: 1 of 35 layers differ (246.0 s)
+
+  differs: 30/25 Metal3.text: 0 shapes, 0.000 um2, texts differ
+  mask_diff: 1 of 35 layers differ (204.6 s)
+
+The layout against itself gave ``mask_diff: all 35 layers equal (183.2 s)``.
+The real pair was that base layout and the ECO layout made from it (56.8 MB),
+both built with the spare stage before it was committed::
+
+  make mask_diff MASK_FROM=$SCRATCH/base.gds MASK_TO=$SCRATCH/eco.gds MASK_OUT=$SCRATCH/eco_pair.csv
+
+  mask_diff: XOR done (224.8 s)
+  mask_diff: 15 of 35 layers differ (224.9 s)
+  make: *** [Makefile:147: mask_diff] Error 1
+
+The run took 3 min 46 s, 14.6 min of processor time on four threads and
+1.3 GB at most. The times above vary by about a third with the load of the
+machine. The ECO changes cells, so the device layers differ with the metals.
+TopMetal1, TopVia1, the pin layers above Metal1 and every label layer are
+equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - XOR area (um2)
+     - Layer
+     - XOR area (um2)
+   * - Activ.drawing
+     - 1321.2
+     - Via1.drawing
+     - 47.6
+   * - GatPoly.drawing
+     - 1269.0
+     - Metal2.drawing
+     - 2359.8
+   * - Cont.drawing
+     - 131.5
+     - Via2.drawing
+     - 81.4
+   * - pSD.drawing
+     - 9.7
+     - Metal3.drawing
+     - 4175.8
+   * - NWell.drawing
+     - 9.7
+     - Via3.drawing
+     - 39.2
+   * - Metal1.drawing
+     - 1335.6
+     - Metal4.drawing
+     - 2499.8
+   * - Metal1.pin
+     - 161.8
+     - Via4.drawing
+     - 25.9
+   * -
+     -
+     - Metal5.drawing
+     - 3808.5
+
+The compare does not judge which layers may change. After a metal change on
+spare cells, the list must hold no layer below Metal1, and that is read from
+the output. Texts are compared in the cell that holds them, so a label
+carried by a moved cell is seen only through the cell's shapes. Layer 235/4
+has no name in the kit's layer properties and is written without one.
