@@ -16,7 +16,6 @@ SPARE_CELLS = {
     "nand": "sg13g2_nand2_1",
     "nor": "sg13g2_nor2_1",
     "andor": "sg13g2_a21o_1",
-    "aoi": "sg13g2_a22oi_1",
     "mux": "sg13g2_mux2_1",
     "xor": "sg13g2_xor2_1",
     "buf": "sg13g2_buf_2",
