@@ -157,22 +157,24 @@ def main():
         return set(grid.near(*centre(site), args.reach))
 
     # Start from a hexagonal covering lattice, then mend and prune it
-    def plan(offset_x, offset_y):
+    def plan(offset_x, offset_y, upright):
         spacing = math.sqrt(3) * args.reach
         chosen = set()
         x_max = max(x for x, _ in points) + spacing
         y_max = max(y for _, y in points) + spacing
         row = 0
-        y = offset_y - spacing
-        while y <= y_max:
-            x = offset_x - spacing + (row % 2) * spacing / 2
-            while x <= x_max:
+        along_max, across_max = (y_max, x_max) if upright else (x_max, y_max)
+        across = offset_y - spacing
+        while across <= across_max:
+            along = offset_x - spacing + (row % 2) * spacing / 2
+            while along <= along_max:
+                x, y = (across, along) if upright else (along, across)
                 if grid.near(x, y, args.reach):
                     site = nearest_site(x, y, 60.0, True)
                     if site is not None and not crowded(site, chosen):
                         chosen.add(site)
-                x += spacing
-            y += 1.5 * args.reach
+                along += spacing
+            across += 1.5 * args.reach
             row += 1
 
         # Cover what the lattice missed
@@ -226,11 +228,10 @@ def main():
 
     best = None
     step = args.reach / 3
-    for i in range(6):
-        for j in range(6):
-            chosen = plan(i * step, j * step)
-            if chosen is not None and (best is None or len(chosen) < len(best)):
-                best = chosen
+    for i, j, upright in [(i, j, upright) for i in range(6) for j in range(6) for upright in (False, True)]:
+        chosen = plan(i * step, j * step, upright)
+        if chosen is not None and (best is None or len(chosen) < len(best)):
+            best = chosen
     if best is None:
         print("spare_sites: FAIL, some placed cell is out of every legal site's reach")
         return 1

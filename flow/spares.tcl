@@ -27,6 +27,16 @@ foreach inst [$block getInsts] {
   puts $cells [format "%.2f %.2f %d" [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $pins]
 }
+
+# Count the pins as cells, since the port buffers are placed beside them
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ne "SIGNAL"} { continue }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    puts $cells [format "%.2f %.2f 1" [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
 close $cells
 
 set rows [open $spare_dir/rows.txt w]
@@ -63,6 +73,9 @@ exec python3 flow/spare_sites.py --cells $spare_dir/cells.txt --rows $spare_dir/
 set clock_net [[$block findBTerm clk_core] getNet]
 set scan_enable [$block findNet scan_en]
 set sites [open $spare_dir/sites.txt]
+file mkdir $result_dir/reports
+set spare_map [open $result_dir/reports/spare_map.csv w]
+puts $spare_map "name,cluster,kind,cell,x_um,y_um"
 set cluster 0
 set spare_count 0
 foreach line [split [string trim [read $sites]] "\n"] {
@@ -80,6 +93,9 @@ foreach line [split [string trim [read $sites]] "\n"] {
       $inst setLocation [ord::microns_to_dbu $along] [ord::microns_to_dbu $row_y]
       $inst setPlacementStatus FIRM
       lappend placed $kind $inst
+      if {$kind ni {tielo tiehi}} {
+        puts $spare_map [format "%s,%d,%s,%s,%.3f,%.3f" [$inst getName] $cluster $kind [$master getName] $along $row_y]
+      }
       set along [expr {$along + [ord::dbu_to_microns [$master getWidth]]}]
     }
   }
@@ -121,4 +137,5 @@ foreach line [split [string trim [read $sites]] "\n"] {
   incr cluster
 }
 close $sites
+close $spare_map
 puts "spares: $spare_count spare cells in $cluster clusters"
