@@ -204,10 +204,59 @@ proc try_size {inst size leaf step} {
   return 0
 }
 
+# Try a delay buffer ahead of an early leaf
+# It stands in the nearest room to the leaf and is kept on the same terms as
+# a size.
+proc try_delay {leaf} {
+  set parent [parent_of $leaf]
+  if {$parent eq ""} { return "" }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::cts_trim_delay_buffer]
+  set name clk_core_balance_delay_[incr ::balance_delays]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation {*}[$leaf getLocation]
+  set place [room_for $inst $master]
+  if {$place eq ""} {
+    odb::dbInst_destroy $inst
+    incr ::refused(room)
+    return ""
+  }
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set leaves [leaves_under $parent]
+  lassign [skew] first last
+  lassign [leaf_span $leaf] low high
+  foreach pin [concat {*}[lmap other $leaves { dict get $::leaf_pins $other }]] { set saved($pin) $::at($pin) }
+  set input [$leaf findITerm A]
+  set parent_net [$input getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$inst findITerm A] connect $parent_net
+  [$inst findITerm X] connect $net
+  measure $leaves
+  lassign [skew] new_first new_last
+  lassign [leaf_span $leaf] new_low new_high
+  if {$new_last - $new_first <= $last - $first + 1e-6 && $new_low - $low >= $::balance_step} {
+    dict lappend ::row_cells [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] $inst]
+    return $inst
+  }
+  incr ::refused([expr {$new_low - $low < $::balance_step ? "no gain" : "skew"}])
+  $input disconnect
+  $input connect $parent_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  array set ::at [array get saved]
+  return ""
+}
+
 # Move the leaves at both ends toward the middle
 # The latest leaf takes a larger buffer, or its parent does. The earliest
-# takes a smaller one, or its parent does. A leaf that no move helps is set
-# aside, and the next one at its end is tried.
+# takes a smaller one, or its parent does, or a delay buffer ahead of it. A
+# leaf that no move helps is set aside, and the next one at its end is tried.
 proc balance {round} {
   set changed {}
   set stuck {}
@@ -231,11 +280,18 @@ proc balance {round} {
           break
         }
       }
+      if {!$moved && $step < 0} {
+        set delay [try_delay $leaf]
+        if {$delay ne ""} {
+          lappend changed $delay
+          set moved 1
+        }
+      }
       if {!$moved} { lappend stuck $leaf }
     }
   }
   lassign [skew] first last
-  puts [format "clock_balance: round %d, %d buffers resized, %d leaves set aside, skew %.3f ns on the old wires" \
+  puts [format "clock_balance: round %d, %d buffers resized or added, %d leaves set aside, skew %.3f ns on the old wires" \
     $round [llength [lsort -unique $changed]] [llength $stuck] [expr {$last - $first}]]
   foreach reason [lsort [array names ::refused]] { puts "clock_balance: $::refused($reason) sizes refused for $reason" }
   set spans [lmap leaf [dict keys $::leaf_pins] { list $leaf {*}[leaf_span $leaf] }]
@@ -271,6 +327,7 @@ proc reroute {changed} {
 }
 
 # Balance, route and extract again, a round at a time
+set balance_delays 0
 set all_changed {}
 set all_touched {}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -349,7 +406,9 @@ puts $report [format "start_skew_ns %.3f" $start_skew]
 puts $report [format "end_skew_ns %.3f" $end_skew]
 puts $report [format "end_first_ns %.3f" $first]
 puts $report [format "end_last_ns %.3f" $last]
-puts $report "resized_buffers [llength $all_changed]"
+set added [llength [lsearch -all [lmap inst $all_changed { $inst getName }] *balance_delay*]]
+puts $report "resized_buffers [expr {[llength $all_changed] - $added}]"
+puts $report "added_delay_buffers $added"
 puts $report "rerouted_nets [llength $all_touched]"
 puts $report "route_violations $violations"
 puts $report "antenna_violations $antennas"

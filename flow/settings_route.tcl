@@ -58,7 +58,7 @@ set balance_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set balance_target 0.14
 set balance_step 0.001
 set balance_passes 200
-set balance_rounds 1
+set balance_rounds 3
 set balance_max_slew 0.15
 set balance_reach 20.0
 
