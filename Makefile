@@ -67,16 +67,20 @@ $(ECO_DIR)/design.json: $(BUILD)/stamps/eco_src.sha
 eco-model-check: eco-src
 	python3 $(ECO_SRC)/model/test_model.py
 
-# Lint the patched RTL with every warning on
-eco-lint: eco-src
+# Lint patched RTL with every warning on
+.PHONY: lint-patched
+lint-patched:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module $(TOP) +define+FUNCTIONAL --timescale 1ns/1ps \
 	  eco/lint.vlt \
 	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	  $(ECO_RTL_FILES)
-	@echo "eco-lint: $(words $(ECO_RTL_FILES)) patched RTL files lint clean"
+	  $(LINT_FILES)
+	@echo "lint-patched: $(words $(LINT_FILES)) patched RTL files lint clean"
+
+eco-lint: eco-src
+	$(MAKE) lint-patched LINT_FILES="$(ECO_RTL_FILES)"
 
 # Run the patched testbench on the patched RTL, every run of both lists
 ECO_BENCH_RUNS := workload latency mask_before mask_between mask_stuck mask_clear mask_resets wait stuck_core \
@@ -89,7 +93,7 @@ eco-bench: eco-src
 eco-synth: eco-src
 	$(MAKE) synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
-# Metal revision: the sources with the ECO patches and eco/metal_*.patch
+# Metal revision: the ECO revision's patched copy with eco/metal_*.patch
 # applied, in build/metal/src
 # The testbench patch is optional, as for the ECO revision.
 METAL_DIR := $(BUILD)/metal
@@ -103,13 +107,10 @@ $(eval $(call content_stamp,metal_src,$(METAL_INPUTS)))
 .PHONY: metal-src metal-model-check metal-lint metal-bench metal-synth
 metal-src: $(METAL_DIR)/design.json
 
-$(METAL_DIR)/design.json: $(BUILD)/stamps/metal_src.sha
+$(METAL_DIR)/design.json: $(BUILD)/stamps/metal_src.sha $(ECO_DIR)/design.json
 	rm -rf $(METAL_SRC) $@
 	mkdir -p $(METAL_SRC)
-	tar -cf - --exclude=__pycache__ rtl tb model tests design.json | tar -xf - -C $(METAL_SRC)
-	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/rtl.patch
-	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/model.patch
-	if [ -f eco/tb.patch ]; then patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/tb.patch; fi
+	tar -cf - -C $(ECO_SRC) --exclude=__pycache__ . | tar -xf - -C $(METAL_SRC)
 	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/metal_rtl.patch
 	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/metal_model.patch
 	if [ -f eco/metal_tb.patch ]; then patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < eco/metal_tb.patch; fi
@@ -118,16 +119,8 @@ $(METAL_DIR)/design.json: $(BUILD)/stamps/metal_src.sha
 metal-model-check: metal-src
 	python3 $(METAL_SRC)/model/test_model.py
 
-# Lint the patched RTL with every warning on
 metal-lint: metal-src
-	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module $(TOP) +define+FUNCTIONAL --timescale 1ns/1ps \
-	  eco/lint.vlt \
-	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	  $(METAL_RTL_FILES)
-	@echo "metal-lint: $(words $(METAL_RTL_FILES)) patched RTL files lint clean"
+	$(MAKE) lint-patched LINT_FILES="$(METAL_RTL_FILES)"
 
 # Run the ECO list and every run that the metal testbench patch adds
 # The added runs are read from the new items of the testbench's test dispatch,
@@ -194,7 +187,7 @@ SPARES_LEFS = $(SPARES_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 .PHONY: check_spares mask_diff
 check_spares:
 	python3 flow/check_spares.py --def $(SPARES_DEF) $(addprefix --lef ,$(SPARES_LEFS)) \
-	  $(if $(SPARES_USED),--used $(SPARES_USED))
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) $(if $(SPARES_MAP),--map $(SPARES_MAP))
 
 # Layer by layer XOR of two GDS files, by default the base and ECO layouts
 MASK_FROM ?= $(BUILD)/pnr/6_final.gds
@@ -243,6 +236,7 @@ eco-checks: $(BUILD)/eco/pnr/6_final.odb
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/eco/pnr/6_final.v SCAN_LISTING=$(BUILD)/eco/pnr/reports/scan_chains.csv \
 	  CHECKS_DIR=$(BUILD)/eco/checks || status=1; \
 	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) check_spares SPARES_DEF=$(BUILD)/eco/pnr/6_final.def SPARES_MAP=$(BUILD)/pnr/reports/spare_map.csv || status=1; \
 	exit $$status
 
 # Own checks of the metal revision
@@ -260,7 +254,22 @@ metal-checks: $(BUILD)/metal/pnr/6_final.odb
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/metal/pnr/6_final.v SCAN_LISTING=$(BUILD)/eco/pnr/reports/scan_chains.csv \
 	  CHECKS_DIR=$(BUILD)/metal/checks || status=1; \
 	$(MAKE) metal-equiv || status=1; \
+	$(MAKE) check_spares SPARES_DEF=$(BUILD)/metal/pnr/6_final.def SPARES_MAP=$(BUILD)/pnr/reports/spare_map.csv \
+	  SPARES_USED=$(BUILD)/metal/pnr/reports/spares_used.txt || status=1; \
 	exit $$status
+
+# Hand-off lists of the three revisions: spare maps and the metal change's masks
+# The mask compare exits 1 when layers differ, as they must here, and 2 when it
+# cannot run.
+.PHONY: handoff-lists
+handoff-lists: $(BUILD)/metal/pnr/6_final.gds
+	@mkdir -p $(BUILD)/views $(BUILD)/eco/views $(BUILD)/metal/views
+	python3 flow/spare_map.py --def $(BUILD)/pnr/6_final.def --out $(BUILD)/views/spare_map.csv
+	python3 flow/spare_map.py --def $(BUILD)/eco/pnr/6_final.def --out $(BUILD)/eco/views/spare_map.csv
+	python3 flow/spare_map.py --def $(BUILD)/metal/pnr/6_final.def --used $(BUILD)/metal/pnr/reports/spares_used.txt \
+	  --out $(BUILD)/metal/views/spare_map.csv
+	$(MASK_PYTHON) flow/mask_diff.py $(BUILD)/eco/pnr/final.gds $(BUILD)/metal/pnr/final.gds \
+	  --out $(BUILD)/metal/views/mask_layers.csv --threads 4 || [ $$? = 1 ]
 
 # Whole sign-off of the three revisions and the project's own checks
 # The base revision is built first, the ECO revision from its routed database
@@ -280,6 +289,7 @@ signoff:
 	if [ $$metal = 0 ]; then signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) || status=1; fi; \
 	$(MAKE) check_clock_final || status=1; \
 	$(MAKE) check_floorplan size-report || status=1; \
+	$(MAKE) check_spares || status=1; \
 	python3 flow/check_floorplan.py --def $(BUILD)/pnr/6_final.def --floorplan $(BUILD)/pnr/1_floorplan.def || status=1; \
 	python3 flow/power_sources.py --check || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/pnr/6_final.v || status=1; \
@@ -287,6 +297,7 @@ signoff:
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/6_final.v || status=1; \
 	if [ $$eco = 0 ]; then $(MAKE) eco-checks || status=1; fi; \
 	if [ $$metal = 0 ]; then $(MAKE) metal-checks || status=1; fi; \
+	if [ $$metal = 0 ]; then $(MAKE) handoff-lists || status=1; fi; \
 	if [ $$metal = 0 ]; then $(MAKE) views-check || status=1; else $(MAKE) views-check VIEW_CHECK_DIRS=$(BUILD)/views || status=1; fi; \
 	if [ $$status = 0 ]; then echo "signoff: every run and check passed"; else echo "signoff: FAIL, see above"; fi; \
 	exit $$status
