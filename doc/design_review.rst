@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviews that had only the
 requirements and the plan, once more later on the same inputs, its ECO
 revision (DR-22 to DR-31) before the ECO was built, and its low-power clock
-distribution (DR-32 to DR-41) before that tree was routed. Each
-finding below was shown with a failing case. The table keeps the finding, its
+distribution (DR-32 to DR-41) before that tree was routed. Its spare cells
+and metal revision (DR-42 to DR-53) were reviewed from the requirements and
+the plan alone while the metal change was being built. Each finding below was
+shown with a failing case. The table keeps the finding, its
 severity, the change it made and the testbench run or layout run that covers
 it. Runs are named by their ``+test`` value in the testbench.
 
@@ -347,3 +349,216 @@ it. Runs are named by their ``+test`` value in the testbench.
      - Kept, because equal chain lengths set the test time. The scan wire is
        timed in shift like any other path.
      - scan shift and ``slack`` in shift of the ECO revision, signoff-6
+   * - DR-42
+     - The spare clusters are placed right after global placement, before scan
+       stitching and the clock tree, yet they must already stand in the ECO
+       revision, which is built from the base revision's routed database with
+       the clock tree frozen and at most 300 cells added or moved. About 60
+       clusters of nine cells plus three tie cells each make 720 cells, so the
+       spares cannot enter in the ECO stage. They must enter the base flow,
+       which changes the base revision's frozen scripts and database after
+       netlist freeze, so the figures the plan relies on (the 1.0 ns slack of
+       signoff-3, the 9.06 mW of signoff-4, the ECO's ``[frozen]`` table) then
+       describe a database without spares. The spare flops also add about 60
+       sinks that switch at every edge to a clock power budget that already
+       fails its own sum (9.06 mW plus 7 mW is 16.06 mW against the planned
+       16.0 mW).
+     - serious
+     - The spares enter the base flow by a stage after global placement, and
+       the base, ECO and metal revisions are built and signed off again from
+       it; the ECO's ``[frozen]`` list is generated again. The power goal stays
+       at 16.0 mW, checked on every revision with the spare flops clocked.
+     - signoff-7 (power and frozen on all three revisions)
+   * - DR-43
+     - The new flop's multiplexer is selected by the write enable of
+       ``CONTROL.enable``. ``CONTROL`` is an enabled register group and so
+       sits behind a clock gate, and if that gate is shared with ``WAIT``,
+       ``KEY_PREFIX`` or ``AGE``, its enable net is the one found, and a write
+       of ``WAIT`` = 0x0012 sets ``age_check_off``. The acceptance rule also
+       compares every register input. If the RTL patch adds the bit to
+       ``CONTROL`` behind its gate, the synthesized register's data input is
+       ``access_data[1]`` while the spare flop's is the MUX2 output, and they
+       differ in every cycle without a write, so a correct rewiring is
+       rejected.
+     - moderate
+     - ``CONTROL.enable`` is an enabled flop with a hold multiplexer, not a
+       gated group, and the bit is written the same way in the metal RTL. The
+       select net is accepted only when the spare flop's input equals the new
+       register's, and the change is proved equal to the metal RTL.
+     - ``make metal-equiv``, ``age_off_register``
+   * - DR-44
+     - The flop's reset is taken from any net of the core reset tree with
+       fewer than eight loads. That also matches the raw ``rst_core_n`` net,
+       which is routed to every core-domain handshake output, and the
+       second-stage net that blocks the SRAM enables. The reset pins and the
+       register file both sit at the west end, so the raw net can well be the
+       nearest candidate. On that net the bit is released asynchronously to
+       ``clk_core``, the crossing check reports an unsynchronized reset, and
+       the flop's recovery and removal are not timed.
+     - moderate
+     - The reset net must have the simulated function of the reset pin of
+       ``CONTROL.enable``, which the raw pin does not have, so only nets of the
+       synchronized tree qualify.
+     - ``build/metal/metal_patch.log``, signoff-7 crossings (metal)
+   * - DR-45
+     - The change creates two short paths in the cluster beside the register
+       file: the write enable through the MUX2 select into the spare flop, and
+       the spare flop through the AND-OR gate into ``read_data[1]`` and the
+       read-data holding register next to it. Each is a clock-to-output and
+       one gate, while the spare flop sits on whatever ungated leaf the tree
+       gave it, so with the planned 0.20 ns skew, 0.05 ns hold uncertainty and
+       the flop's hold time either path can miss hold at the fast corner. The
+       cluster holds one delay cell, and the next one lies in a neighbouring
+       cluster about 230 um away (1.73 times 132 um at the hexagonal pitch), a
+       detour of about 460 um driven by a size-1 cell. The plan does not say
+       how such a miss is found before the rewiring is accepted, nor what
+       happens when spares cannot close it.
+     - moderate
+     - The metal stage times setup and hold at both corners on extracted wires.
+       A miss would be mended with the delay spares and, failing that, listed
+       in ``signoff/pending`` with its figure. None occurred (hold +0.07 ns at
+       the fast corner).
+     - signoff-7 slack (metal)
+   * - DR-46
+     - The walkers and the crossbar sit at the centre of the spine, inside the
+       channel column of 0.39 to 0.46 mm, so a crossbar cell on the column's
+       centre line lies 195 to 230 um from either side, beyond the 132 um
+       reach, and a cluster must stand inside the column there whatever its
+       pin count. The pin counts that steer the clusters are taken after
+       global placement, before repair (most of the 8,046 buffers), the clock
+       tree and hold repair add their cells, and the channel's repeaters are
+       among the cells added later, so a bin judged quiet can end among the
+       busiest. The fixed cluster takes about 180 um2 of the room that the
+       channel's density limit keeps for buffers, and a metal change from it
+       must route north-south on the Metal2 and Metal4 tracks that carry all
+       north-south traffic. The incremental router can then only detour or rip
+       up neighbours, including nets of the walker step loop, whose spare
+       slack the ECO revision has already used.
+     - moderate
+     - Kept. Some clusters must stand in the column, and only bins in its top
+       quarter by pin count are avoided. The metal change used clusters beside
+       the register file and the arbiter, and routed without violations.
+     - signoff-7 routing (all revisions)
+   * - DR-47
+     - Step 3 of the ECO splices each new flop into the nearest of the
+       shortest scan chains. The ``clk_reg`` chain holds only the register-port
+       front end (about 50 flops), while the seven ``clk_core`` chains hold
+       about 1,150 flops each, so the shortest chain is always the ``clk_reg``
+       chain and all six new ``clk_core`` flops (four mask bits, two disable
+       flags) go into it. Shift then passes between ``clk_reg`` and
+       ``clk_core`` flops, whose trees are not balanced against each other
+       (``clk_core`` insertion up to 1.5 ns). With the clocks asynchronous
+       these links are untimed, and in one group the hold at the fast corner
+       misses by about the insertion difference. The chains cannot be kept
+       within one flop of each other either, as they differ by over a thousand
+       flops from the start.
+     - serious
+     - The ECO stage already takes only chains of the flop's own clock; the
+       plan's wording was corrected. The seven ``clk_core`` chains differ by at
+       most one flop.
+     - ``make eco-checks`` (scan shift)
+   * - DR-48
+     - Item 6 of the clock tree gives the earliest leaf a smaller buffer, but
+       item 4 keeps leaf buffers at ``sg13g2_buf_4`` or larger, and the
+       earliest leaves are the lightly loaded ones (a spare flop alone on its
+       leaf, for example), so the two rules cannot both be met there. Item 6
+       also does not say at which corner the skew is judged, nor that hold is
+       repaired again afterwards. A resize that reduces skew at the slow
+       corner, where cell delay dominates, can widen it at the fast corner,
+       where wire delay weighs more. The shortest paths of the block are the
+       scan links, so an early spare flop's output into its gated neighbour's
+       scan input can miss hold in shift at the fast corner after the step,
+       with no repair scheduled after routing.
+     - moderate
+     - The balance step may take a leaf to ``sg13g2_buf_2`` only within 0.15 ns
+       of slew at the slow corner, and the plan says so. Hold is timed after
+       the step and at sign-off at the fast corner.
+     - clock-5, signoff-7 clocks and slack
+   * - DR-49
+     - Every spare input that the metal change uses is a gate at the end of a
+       new wire, and the bit's wire runs from the register file to the cluster
+       nearest the age check. An antenna violation on such a wire can only be
+       mended by a layer change near the gate, because a diode is a base-layer
+       cell, yet the flow's antenna repair, reused as in the other revisions,
+       inserts diodes, and the per-layer XOR only lists the layers that differ
+       instead of failing. The AND-OR gate that ORs the bit into the age check
+       computes (A1 and A2) or B1, so if A2 stays on the cluster's
+       ``sg13g2_tielo`` the output is the old net and the change does nothing.
+       The only constant 1 in a cluster is the ``sg13g2_tiehi`` that holds
+       the flop's reset.
+     - serious
+     - The metal stage runs no antenna repair and stops on any antenna or
+       routing violation. The AND-OR gate takes the bit on both A1 and A2. Base
+       layers are held by the sign-off's ``[frozen]`` ``base_layers`` item, and
+       the mask list is for the hand-off.
+     - signoff-7 frozen and antenna (metal)
+   * - DR-50
+     - With the spares in the base flow, the ECO's netlist patch starts from
+       a database in which about 540 spare cells have open outputs. Step 2
+       removes gates left without loads, and unless that step is held to the
+       cone that the patch itself disconnects, it deletes every spare gate and
+       counts those removals far beyond the 300-cell limit. Step 3 places the
+       new cells beside the cells they connect to, in the low-density room
+       kept beside the walkers and the crossbar, but the hexagonal covering
+       puts fixed clusters in that same area (DR-46). The ECO's disable flags
+       and drop logic then land further out, on the step loop whose spare
+       slack they consume.
+     - serious
+     - The ECO's sweep removes only gates that its own patch leaves without
+       loads, and the clusters keep out of the ECO reserve. Every spare stays
+       tied off in the ECO layout.
+     - ``make check_spares`` on the ECO layout
+   * - DR-51
+     - The 150 um reach bounds the wire from a cell to its nearest cluster,
+       not the nets of a change that spans two places. Here the bit runs from
+       the west end of the spine to the cluster nearest the age-check driver
+       in the arbiter, some hundreds of microns, and the plan has the size-1
+       flop output drive all of it, with the buffer only at the far end. That
+       output also feeds the MUX2, the read-back gate and the next flop's scan
+       input, so it takes a slow edge and can fail the slew and capacitance
+       checks, and no cell may be resized. At the far end the size-1 AND-OR
+       gate takes over every load of the age-check net, which repair may have
+       driven from a larger cell, and no setup goal is set for the metal
+       revision. Note also that the reach is measured in a straight line,
+       while a routed net at 45 degrees is about 1.4 times as long.
+     - moderate
+     - Kept. The bit's wire is driven by the spare flop to the far cluster's
+       buffer, and slew, load and setup are judged by sign-off on the metal
+       revision. No setup goal beyond zero slack was set.
+     - signoff-7 electrical and slack (metal)
+   * - DR-52
+     - A link packet taken in cycle c + 1 must be judged by the new bit, one
+       taken in cycle c by the old one, and every link packet must be counted
+       once, in ``ADMITTED`` or in ``AGE_DROPS``. The plan ORs the bit into
+       one net, but the decision reaches at least the lookup's valid and both
+       counters' increments, and synthesis or repair may compute it per link
+       FIFO head before the arbiter's select or copy it per consumer. ORing
+       one copy leaves, for example, a stale packet from ``link_e`` looked up
+       and also counted in ``AGE_DROPS``. If the chosen net is instead a flag
+       registered for the next stage, a packet taken in cycle c is judged by
+       the new value. Each cluster has one AND-OR gate, so four or more copies
+       take gates from as many clusters, each with its own wire from the bit.
+     - moderate
+     - The patch is accepted only when every register input, clock gate enable,
+       macro input and output equals the synthesized metal RTL's, so every copy
+       of the decision is covered, and the result is proved.
+     - ``make metal-equiv``, ``age_off_switch``
+   * - DR-53
+     - The netlist change is accepted on random simulation from equal register
+       values, but a random address equals 0x4000 in one vector of 65,536, so
+       the MUX2 select and the read-back decode are almost never exercised.
+       A select wired to a neighbouring write enable, or a decode of 0x4001,
+       therefore passes. Unlike the ECO revision, the metal revision is not
+       proved equivalent to its RTL and has no sign-off configuration, frozen
+       table or testbench run of its own. ``make check_spares`` run on its
+       layout fails on reach and tie-off around the used clusters, and the
+       ECO revision's scan patterns expect a 0 captured in every spare flop,
+       while the used flop now captures its own value or the written bit.
+     - serious
+     - Seen: the first read-back select also decoded 0x4001 and the equivalence
+       check rejected it. The simulation now holds the address near 0x4000,
+       one-bit neighbours included, in half its vectors. The metal revision has
+       its own configuration, frozen table, goal and bench runs,
+       ``check_spares`` takes the used spares as used, and the scan shift check
+       flushes its chains.
+     - ``make metal-equiv``, signoff-7 (metal), ``make metal-checks``

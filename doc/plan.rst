@@ -467,8 +467,9 @@ always-switching part small:
    12% more capacitance at the slow corner). The latest leaf takes a larger
    buffer, or its parent does, and the earliest a smaller one, one step at a
    time while the skew does not grow, with room for the new size found
-   within 20 um. Only the clock nets of the resized buffers, and those of any
-   short they cause, are routed again. Placement estimates and a global route
+   within 20 um. A leaf may go down to ``sg13g2_buf_2`` here only while its
+   slew stays within 0.15 ns at the slow corner. Only the clock nets of the
+   resized buffers, and those of any short they cause, are routed again. Placement estimates and a global route
    read the routed skew up to 0.05 ns wrong in either direction, which this
    step removes.
 
@@ -588,8 +589,8 @@ The layout change is a scripted stage on the base revision's routed database:
 3. The patch is applied to the routed database. Each new flop is the scan
    twin of its register, joins the nearest ungated leaf net of the
    ``clk_core`` tree that has fewer than eight loads, and is spliced into the
-   nearest of the shortest scan chains, which keeps the chains within one
-   flop of each other. A gated leaf would stop the flag while its walker
+   nearest of the shortest scan chains of its own clock, which keeps those
+   chains within one flop of each other. A gated leaf would stop the flag while its walker
    waits, which is the case the mask exists for. New cells are placed beside
    the cells they connect to with every other cell locked. Loads of a new
    gate that lie more than 150 um away get a buffer beside it, and only the
