@@ -32,6 +32,7 @@ $(METAL_PNR)/6_final.odb: $(METAL_PATCH_FILE) $(ECO_PNR)/6_final.odb $(BUILD)/st
 	  $(ROUTE_LAYPNR) -log $(METAL_PNR)/logs/metal.log flow/metal.tcl
 	@test -s $@
 	cp $(METAL_PNR)/6_final.def $(METAL_PNR)/final.def
+	cp $(ECO_PNR)/reports/scan_chains.csv $(METAL_PNR)/reports/scan_chains.csv
 
 $(METAL_PNR)/6_final.gds: $(METAL_PNR)/6_final.odb $(BUILD)/stamps/route_gds.sha
 	$(ROUTE_PYTHON) flow/gds.py --def $(METAL_PNR)/6_final.def $(addprefix --lef ,$(ROUTE_LEFS)) \
