@@ -240,7 +240,7 @@ eco-checks: $(BUILD)/eco/pnr/6_final.odb
 	exit $$status
 
 # Own checks of the metal revision
-# Its scan chains are the ECO revision's, whose listing serves.
+# Its scan chains are the ECO revision's, whose listing the layout stage copies.
 .PHONY: metal-checks
 metal-checks: $(BUILD)/metal/pnr/6_final.odb
 	status=0; \
@@ -251,7 +251,7 @@ metal-checks: $(BUILD)/metal/pnr/6_final.odb
 	  echo "metal-checks: PASS power grid, the special nets equal the ECO layout's"; \
 	else echo "metal-checks: FAIL power grid, the special nets differ from the ECO layout's"; status=1; fi; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/metal/pnr/6_final.v RTL_FILES="$(METAL_RTL_FILES)" CHECKS_DIR=$(BUILD)/metal/checks || status=1; \
-	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/metal/pnr/6_final.v SCAN_LISTING=$(BUILD)/eco/pnr/reports/scan_chains.csv \
+	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/metal/pnr/6_final.v SCAN_LISTING=$(BUILD)/metal/pnr/reports/scan_chains.csv \
 	  CHECKS_DIR=$(BUILD)/metal/checks || status=1; \
 	$(MAKE) metal-equiv || status=1; \
 	$(MAKE) check_spares SPARES_DEF=$(BUILD)/metal/pnr/6_final.def SPARES_MAP=$(BUILD)/pnr/reports/spare_map.csv \
