@@ -197,16 +197,67 @@ otherwise.
      - 0
      - 33,160 and 33,327
      - 758,866 and 760,876
+   * - spares-1
+     - 407ef93 to 0265f92
+     - GDS of all three revisions, sign-off groups of the base
+     - +1.042 (flow)
+     - 0
+     - +0.096 (fast, flow)
+     - 46 (global route)
+     - 0 (router)
+     - 33,031 and 558 spares
+     - 759,657
+   * - spares-2
+     - 9b7aa0a
+     - GDS of all three revisions, ``check_spares`` on each
+     - +0.440 (flow)
+     - 0
+     - +0.050 (fast, flow)
+     - 38 (global route)
+     - 0 (router)
+     - 33,649 and 630 spares
+     - 767,631
+   * - clock-5
+     - 9396ab6 to bd22798
+     - routed clock balance, six attempts on spares-1 and spares-2
+     - +0.440 (flow)
+     - 0
+     - +0.050 (fast, flow)
+     - not applicable
+     - 0 (router)
+     - 33,649
+     - 767,631
+   * - metal-1
+     - 0265f92 to 5b58e92
+     - metal revision's GDS and equivalence, four patch tries
+     - +0.290 (flow)
+     - 0
+     - +0.075 (fast, flow)
+     - not applicable
+     - 0 (router)
+     - 7 spares used, 0 cells changed
+     - as the ECO
+   * - signoff-7
+     - 5b58e92
+     - ``make signoff`` on all three levels, SIGNOFF PASS, every own check
+     - +0.670, +0.660 and +0.535
+     - 0
+     - +0.102 (fast)
+     - not applicable
+     - 0
+     - 33,649, 33,827 and 33,827, with 630 spares
+     - 780,078, 782,195 and 782,195
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
 Pictures
 --------
 
-``make pictures RUN=signoff-6`` drew the congestion map
-(``signoff-6_congestion.png``) and the placement density map
-(``signoff-6_density.png``) of the base revision's final layout of signoff-6,
-and the README's picture. The maps of signoff-4 are kept for comparison. The congestion map comes from a global route of the
+``make pictures RUN=signoff-7`` drew the congestion map
+(``signoff-7_congestion.png``) and the placement density map
+(``signoff-7_density.png``) of the base revision's final layout of signoff-7,
+and the README's picture. The maps of signoff-4 and signoff-6 are kept for
+comparison. The congestion map comes from a global route of the
 final placement with the router's layers and capacity reductions, because the
 layout's own guides can't feed it. The macros and the keep-out read as full
 there, because their routing layers are blocked. The centre channel is the
@@ -234,3 +285,7 @@ Records
    clock_power
    clock_power_tree
    signoff_6
+   spares
+   clock_balance
+   metal
+   signoff_7

@@ -316,16 +316,16 @@ Spare cells
 
 ``make check_spares`` runs ``flow/check_spares.py`` on ``SPARES_DEF`` and
 holds the spare clusters to the naming and tie-off conventions of the spare
-stage. No committed layout has spares yet. The check was therefore shown on
-copies of the routed base layout of release 1.1 (142,653 components, 33,160
-placed logic cells), to which a short script in the scratch folder, not kept,
-added 64 clusters on a hexagonal lattice of 135 um radius over the placed
-cells. Each cluster holds one spare of every kind, three tielo cells and a
+stage. It was first shown on copies of the routed base layout of release
+1.1, before the flow had a spare stage (142,653 components, 33,160 placed
+logic cells). A short script in the scratch folder, not kept, added 64
+clusters on a hexagonal lattice of 135 um radius over the placed cells, with
+a tenth kind (``aoi``, ``sg13g2_a22oi_1``) that the clusters later dropped.
+Each cluster holds one spare of every kind, three tielo cells and a
 tiehi cell. Its flop is clocked from the nearest clk_core leaf without a
 gate, takes the scan enable of the nearest flop and is put into the nearest
 scan link. The spares overlap the cells below them, because the check does
 not judge legality. The script also wrote the spare map beside each copy.
-The check will run on the real layout once the flow's spare stage writes it.
 
 The copy as generated passed in about 3 s::
 
@@ -396,6 +396,21 @@ spare was reported apart::
   used: spare_7_buf_0 (sg13g2_buf_2), A on net1221, not driven by a tielo alone; X on spare_7_buf_0_out with 1 other pin
   PASS used: 1 spare listed in $SCRATCH/used.txt, 1 connected
   check_spares: PASS 11 items (3.2 s)
+
+On the routed base layout of spares-2 (commit 9b7aa0a, the layout that
+signoff-7 rebuilt), the check passed, and a copy with one input of
+``spare_5_nand_0`` taken off its tie net failed::
+
+  PASS reach: 33649 cells within 150 um of every kind, farthest 148.0 um (delay)
+  check_spares: PASS 10 items (2.1 s)
+
+  check_spares: spare_5_nand_0 (nand): B floating
+  FAIL tie-off: 1 spare not tied off and not listed as used (1 with a floating input)
+  check_spares: FAIL tie-off (3.5 s)
+
+The same check on the layout of spares-1 failed reach, with 182 port buffers
+up to 476 um from a spare (:doc:`spares`), before the clusters were aimed at
+the pins.
 
 Some points are not judged. Spare flops on a gated clock leaf pass with a
 note, and buffers between a spare flop's Q and the next scan input are taken
