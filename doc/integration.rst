@@ -9,16 +9,23 @@ budgets in :doc:`plan`.
 Hand-off views
 --------------
 
-Two revisions are delivered. The base revision ``spike_router`` is the frozen
-design. The ECO revision ``spike_router_eco`` adds the ``CORE_DISABLE``
+Three revisions are delivered. The base revision ``spike_router`` is the
+frozen design. The ECO revision ``spike_router_eco`` adds the ``CORE_DISABLE``
 register (:doc:`interface`, Core disable) and is made by a scripted ECO on the
-base revision's routed layout. Both have the same module name, ports, pins,
-outline, power grid and clock tree, so either fits the same place at the top
-level. Use the ECO revision for parts that ship with a disabled core.
+base revision's routed layout. The metal revision ``spike_router_metal`` adds
+``CONTROL.age_check_off`` (:doc:`interface`, Admission) to the ECO revision by
+rewiring its spare cells, so it shares the ECO revision's base layers. All
+three have the same module name, ports, pins, outline, power grid and clock
+tree, so each fits the same place at the top level. Use the ECO revision for
+parts that ship with a disabled core, and the metal revision where links must
+come up before the chips' age ticks are aligned.
 
-``make views`` writes the base revision's views under ``build/views/`` and
-``make eco-views`` the ECO revision's under ``build/eco/views/``, with the
-same file names.
+``make views`` writes the base revision's views under ``build/views/``,
+``make eco-views`` the ECO revision's under ``build/eco/views/`` and
+``make metal-views`` the metal revision's under ``build/metal/views/``, with
+the same file names. ``make signoff`` adds the spare map of each revision
+(``spare_map.csv``) and, for the metal revision, the list of layers that
+differ from the ECO revision's GDS (``mask_layers.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +52,16 @@ same file names.
      - ``spike_router_model_<corner>.sdc``, without driving cells
    * - pin order
      - ``pin_order.csv``, a copy of ``flow/pin_order.csv``
+   * - spare cells
+     - ``spare_map.csv``: every spare's name, cluster, kind, cell, place,
+       orientation and whether a metal change uses it
+   * - masks of the metal change (metal revision)
+     - ``mask_layers.csv``: every GDS layer with the XOR area against the ECO
+       revision and whether it differs
 
-The routed databases (``build/pnr/6_final.odb`` and
-``build/eco/pnr/6_final.odb``) are built by ``make signoff`` and are not
-committed.
+The routed databases (``build/pnr/6_final.odb``,
+``build/eco/pnr/6_final.odb`` and ``build/metal/pnr/6_final.odb``) are built
+by ``make signoff`` and are not committed.
 
 The two revisions differ in these views:
 
@@ -62,6 +75,25 @@ The two revisions differ in these views:
   ``build/eco/pnr/reports/scan_chains.csv``), so the test patterns of the two
   revisions differ.
 
+The metal revision differs from the ECO revision in these views:
+
+- Its netlist has seven spare cells connected (listed as ``used`` in its
+  ``spare_map.csv``), and the spare flop of cluster 34 holds
+  ``age_check_off``. No cell is added, moved, removed or resized.
+- Its GDS differs only in the layers that ``mask_layers.csv`` marks: Metal1
+  to Metal5 and Via1 to Via4. The base layers, TopVia1 and TopMetal1 are the
+  ECO revision's.
+- Its scan chains are the ECO revision's, but the used spare flop now
+  captures the bit's next value instead of 0, so the capture patterns of that
+  flop differ.
+- Its Liberty files are written from its own layout. The clock insertion is
+  the ECO revision's, since no clock net changed.
+
+Every revision carries 70 spare clusters of nine cells (an inverter, NAND2,
+NOR2, AND-OR, MUX2, XOR2, buffer, delay cell and scan flop with reset), with
+their inputs tied and their flops in the scan chains, for a later fix in
+metal alone (:doc:`plan`, Spare cells).
+
 The three parasitic files come from one nominal extraction, because the
 kit's extraction rules have a single corner. Sign-off extracts its own and
 takes 1.12 and 0.88 times the nominal capacitance at the slow and fast
@@ -73,10 +105,14 @@ clock-to-output and hides hold misses at the top level.
 
 The Liberty views hold the block's clock insertion in their port arcs, so
 balance your tree to the latency they give. Release 1.1 rebuilt the
-``clk_core`` tree for power, which moved the insertion delay at the slow
-corner from 1.323 to 1.378 ns and at the fast corner from 0.588 to 0.598 ns
-(signoff-5 and signoff-6, midpoint of the registers' arrivals). The port
-delays of the constraints below moved with it.
+``clk_core`` tree for power, which moved the latest register's clock arrival
+at the slow corner from 1.323 to 1.378 ns and at the fast corner from 0.588
+to 0.598 ns (signoff-5 and signoff-6). Release 1.2 balances the tree again on
+the routed layout, partly with delay buffers ahead of early leaves, which
+moved it to 1.473 ns at the slow corner and 0.676 ns at the fast corner on
+the base revision, and to 1.477 and 0.678 ns on the ECO and metal revisions
+(signoff-7, in the sign-off's extraction). The port delays of the
+constraints below moved with it.
 
 Pins
 ----
@@ -154,7 +190,7 @@ at the block's clock port. Input delays add that register's clock arrival at
 the corner, and output delays subtract it. The late arrival is taken for
 input ``-max`` and output ``-min`` and the early one otherwise, so no check
 gets easier than in sign-off. The delays at the slow corner, from the base
-revision's views of signoff-6, are:
+revision's views of signoff-7, are:
 
 .. list-table::
    :header-rows: 1
@@ -165,28 +201,28 @@ revision's views of signoff-6, are:
      - Output ``-min`` / ``-max`` (ns)
    * - ``core*``
      - ``clk_core``
-     - 1.205 / 4.772
-     - -1.372 / 2.195
+     - 1.216 / 4.784
+     - -1.384 / 2.184
    * - ``link_*``, ``scan_in[0:6]``, ``scan_out[0:6]``
      - ``clk_core``
-     - 1.205 / 5.622
-     - -1.372 / 3.045
+     - 1.216 / 5.634
+     - -1.384 / 3.034
    * - ``reg_*``
      - ``clk_reg``
-     - 0.712 / 18.815
-     - -0.815 / 17.288
+     - 0.710 / 18.813
+     - -0.813 / 17.290
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_reg``
-     - 0.712 / 5.065
-     - -0.815 / 3.538
+     - 0.710 / 5.063
+     - -0.813 / 3.540
 
-The ECO revision's ``clk_core`` delays differ by 4 ps at most. Release 1.1's
-clock tree moved the ``clk_core`` reference arrival from 1.150 to 1.205 ns
-(early) and from 1.317 to 1.372 ns (late) at the slow corner, so its input
-delays grew and its output delays shrank by 0.055 ns against release 1.0.
-The clock arrival shrinks at the faster corners (``clk_core`` 0.532 to
-0.612 ns at the fast corner), so take each corner's file with that corner's
-Liberty files and never one file for all corners.
+The ECO and metal revisions' ``clk_core`` delays differ from these by 5 ps at
+most. Release 1.2's clock balance moved the ``clk_core`` reference arrival
+from 1.205 to 1.216 ns (early) and from 1.372 to 1.384 ns (late) at the slow
+corner against release 1.1, so its input delays grew and its output delays
+shrank by 0.012 ns. The clock arrival shrinks at the faster corners, so take
+each corner's file with that corner's Liberty files and never one file for
+all corners.
 
 At the top level, you must add what the block can't know:
 
@@ -209,10 +245,10 @@ and ``age_tick`` to the outputs count the numeric output delay and are about
 slack in place of 1.95 ns (figures of signoff-3). Input paths time exactly
 as before. Sign-off still times every path with the committed constraints.
 
-``make views-check`` reads every such file of both revisions alone in
+``make views-check`` reads every such file of the three revisions alone in
 OpenSTA (``sta``), with the view's netlist, the kit's Liberty files and the
 view's SPEF of the corner (``flow/read_views.tcl``). It fails on any warning
-or error while reading and on negative slack. In signoff-6 no file gave a
+or error while reading and on negative slack. In signoff-7 no file gave a
 warning or error, and every check was met:
 
 .. list-table::
@@ -222,23 +258,23 @@ warning or error, and every check was met:
      - ``func`` setup / hold slack (ns)
      - ``shift`` setup / hold slack (ns)
    * - base, slow
-     - 1.03 / 0.26
-     - 1.98 / 0.26
+     - 0.60 / 0.19
+     - 1.74 / 0.19
    * - base, typical
-     - 2.18 / 0.16
-     - 3.54 / 0.16
+     - 1.99 / 0.14
+     - 3.56 / 0.14
    * - base, fast
-     - 2.78 / 0.10
-     - 3.79 / 0.10
-   * - ECO, slow
-     - 0.79 / 0.26
-     - 1.89 / 0.26
-   * - ECO, typical
-     - 2.19 / 0.16
-     - 3.54 / 0.16
-   * - ECO, fast
-     - 2.79 / 0.09
-     - 3.79 / 0.09
+     - 2.66 / 0.09
+     - 3.81 / 0.09
+   * - ECO and metal, slow
+     - 0.58 / 0.21
+     - 1.22 / 0.21
+   * - ECO and metal, typical
+     - 1.99 / 0.14
+     - 3.56 / 0.14
+   * - ECO and metal, fast
+     - 2.66 / 0.09
+     - 3.81 / 0.09
 
 These figures come from the nominal extraction of the views, so they differ
 slightly from sign-off, which scales the capacitance at each corner.
@@ -311,12 +347,13 @@ crossings have no point there.
 
 The static drop is taken at the power of the functional workload at the
 typical corner (``typ_1p20V_25C``, 1.2 V), as the ``[power]`` table of the
-configuration states. In signoff-6 the base revision took 13.75 mW and gave
-0.097% (1.16 mV) on ``VDD`` at ``input10689`` (1381.99, 14.84 um) and 0.108%
-(1.30 mV) on ``VSS`` at ``input10681`` (1349.94, 11.65 um). The ECO revision
-gave the same drops at 13.80 mW. Release 1.0 took 24.57 mW with the same
-drops (signoff-4), because the worst points lie in the rails of the input
-buffers along the south edge.
+configuration states. In signoff-7 the base revision took 15.32 mW and gave
+0.088% (1.05 mV) on ``VDD`` at ``input10715`` (1372.87, 14.84 um) and 0.105%
+(1.26 mV) on ``VSS`` at ``input10709`` (1349.94, 11.65 um). The ECO and metal
+revisions gave the same drops at 15.37 mW. Release 1.1 gave 0.108% on
+``VSS`` at 13.75 mW (signoff-6) and release 1.0 about the same at 24.57 mW
+(signoff-4), because the worst points lie in the rails of the input buffers
+along the south edge.
 
 The run ir-feed (``signoff run signoff/spike_router.toml --only ir`` on the
 layout of signoff-3, 13.83 mW) compared the feed at the crossings with a feed

@@ -465,13 +465,16 @@ always-switching part small:
 6. After routing, the tree is balanced again on the routed layout, extracted
    as the sign-off extracts it (the kit's rules and via resistances, with
    12% more capacitance at the slow corner). The latest leaf takes a larger
-   buffer, or its parent does, and the earliest a smaller one, one step at a
-   time while the skew does not grow, with room for the new size found
-   within 20 um. A leaf may go down to ``sg13g2_buf_2`` here only while its
-   slew stays within 0.15 ns at the slow corner. Only the clock nets of the
-   resized buffers, and those of any short they cause, are routed again. Placement estimates and a global route
-   read the routed skew up to 0.05 ns wrong in either direction, which this
-   step removes.
+   buffer, or its parent does. The earliest takes a smaller one, or its
+   parent does, or a small buffer ahead of it, which lone leaves such as a
+   spare flop's need. Each step is kept only while the skew does not grow,
+   with room for the new cell found within 20 um. A leaf may go down to
+   ``sg13g2_buf_2`` here only while its slew stays within 0.15 ns at the slow
+   corner. Only the clock nets of the changed buffers, and those of any short
+   they cause, are routed again, and the step runs three rounds, each on a
+   fresh extraction. The flow's own extraction read the skew 0.04 ns under
+   the sign-off's figure on the same layout (run clock-5), which is why the
+   tree is judged in the sign-off's.
 
 The SRAM clock pins are taken from a higher net of the tree, ahead of the
 registers around them. This adds the offset to the read path and to the hold
@@ -654,12 +657,14 @@ Every placed logic cell must lie within 150 um of a spare of every kind, so
 that no rewired net is much longer than that. A cluster is 24 um wide on two
 rows, so a cluster centre serves the cells within 132 um, which leaves 6 um
 for legalization. The clusters follow a hexagonal covering of the cells that
-global placement left, mended where a macro or the keep-out takes a site and
-pruned of clusters that serve no cell of their own. In the centre column the
-40 um bins whose pin count is in the top quarter of the column's bins are
-avoided where the reach allows, because the column carries the block's worst
-routing congestion. The count comes out near 60 clusters of nine, about 1.9%
-of the placed logic cells, counted apart from them.
+global placement left and of the pins, beside which the port buffers are
+placed later. The covering is mended where a macro or the keep-out takes a
+site and pruned of clusters that serve no cell of their own. In the centre
+column the 40 um bins whose pin count is in the top quarter of the column's
+bins are avoided where the reach allows, because the column carries the
+block's worst routing congestion. The count comes out at 70 clusters of
+nine, 630 cells, about 1.9% of the placed logic cells, counted apart from
+them.
 
 The logic inputs are tied low through two ``sg13g2_tielo`` cells per cluster,
 at most eight loads each, and the outputs are left open. The flop's clock pin
