@@ -681,6 +681,14 @@ stitching and the clock tree. They are fixed in place, and the spare gates are
 kept from repair. ``make check_spares`` measures count, mix, tie-off and
 reach on a final layout.
 
+The spares cost 12,447 um2 with their ties, 1.6% of the cell area, and about
+0.17 uW of leakage at the typical corner (the Liberty figures of the nine
+cells and three ties, 70 times), 1.4% of the block's. Their clock costs more:
+each spare flop is clocked at every edge, and those far from other ungated
+registers need leaves of their own. The tree's power at the tree stage rose
+from 5.21 to 6.10 mW with the same script (runs clock-4 and spares-2), about
+0.9 mW, which the power goal of 16.0 mW still holds (15.32 mW in signoff-7).
+
 Metal revision
 --------------
 
