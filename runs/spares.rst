@@ -61,6 +61,10 @@ with its rows upright. The count rose to 70 clusters, 630 spares.
      -
      - 21, 0
      - 22, 0
+   * - clock tree power at the tree stage, ``make clock_power`` (mW)
+     - 5.21 (clock-4)
+     - not run
+     - 6.10
 
 ``make check_spares`` on the final layouts of spares-2:
 
@@ -73,7 +77,11 @@ with its rows upright. The count rose to 70 clusters, 630 spares.
    PASS reach: 33827 cells within 150 um of every kind, farthest 148.0 um (delay)
 
 The farthest cell stands 148.0 um from the nearest delay cell, so the reach
-has 2 um in hand. The site search takes about three minutes of the global
+has 2 um in hand. The clock tree at the tree stage took 0.9 mW more than
+release 1.1's on the same script: the spare flops are clocked at every edge,
+and those far from other ungated registers sit on leaves of their own. The
+spare cells' own leakage is about 0.17 uW at the typical corner, from the
+Liberty figures of the nine cells and three ties of a cluster. The site search takes about three minutes of the global
 placement stage, most of it in the 72 lattice offsets it tries. The skew that
 the spares' lone flops brought to the clock tree, and how it was balanced,
 are in :doc:`clock_balance`.
