@@ -247,6 +247,16 @@ otherwise.
      - 0
      - 33,649, 33,827 and 33,827, with 630 spares
      - 780,078, 782,195 and 782,195
+   * - release-3
+     - 18887a3, on the build of signoff-7
+     - ``--release`` on the three levels, SIGNOFF PASS
+     - +0.670, +0.660 and +0.535
+     - 0
+     - +0.102 (fast)
+     - not applicable
+     - 0
+     - 33,649, 33,827 and 33,827, with 630 spares
+     - 780,078, 782,195 and 782,195
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 

@@ -52,3 +52,30 @@ power, some enclosure rules and the clock nets' non-default spacing in the
 router's rule check, and the shift mode's paths in the crossing check.
 
 The base revision's run took 12 minutes and the ECO revision's 14 minutes.
+
+Release 1.2 (release-3)
+-----------------------
+
+The sign-off command ran with ``--release`` on the three levels, one after
+the other, on the build of signoff-7 (commit 5b58e92) with the configuration
+and record of commit 18887a3, whose sign-off files equal those of signoff-7
+apart from the figures that signoff-7 recorded.
+
+::
+
+  SIGNOFF PASS spike_router: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS spike_router_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS spike_router_metal: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  record       19 of 19 items passed
+  PASS  record       20 of 20 items passed
+  PASS  record       20 of 20 items passed
+
+Every run passed ``record`` and ``goals``, the power goal of 16.0 mW
+included, and the metal revision's goal of no changed cell. Their notes leave
+out the same as release-2's: the kit's extra DRC rules and the density check,
+the inside of the SRAMs in DRC and LVS, glitch power, some enclosure rules
+and the clock nets' non-default spacing in the router's rule check, and the
+shift mode's paths in the crossing check.
+
+The base revision's run took 13 minutes, the ECO revision's 14 minutes and
+the metal revision's 13 minutes.

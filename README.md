@@ -38,8 +38,9 @@ sources and gave `SIGNOFF PASS` on each level (29 checks for the base
 revision, 30 for the ECO and 30 for the metal revision), and every own check
 of the project passed. The figures below are from signoff-7, and for release
 1.1 from signoff-6 (commit 5092e40) ([runs/index.rst](runs/index.rst),
-[runs/signoff_7.rst](runs/signoff_7.rst)). The `--release` runs on
-this build come next.
+[runs/signoff_7.rst](runs/signoff_7.rst)). The `--release` runs on that
+build gave `SIGNOFF PASS` on the three levels (run release-3,
+[runs/release.rst](runs/release.rst)), and this release is tagged `v1.2`.
 
 | Target | Specification | Base revision | ECO revision | Metal revision |
 |---|---|---|---|---|
@@ -55,7 +56,7 @@ this build come next.
 | size | about 30,000 placed cells | 29,461 after placement repair; 33,649 with the clock tree and hold repair, spares apart | 211 cells added, 0 moved, 33 removed | 0 cells added, moved, removed or resized |
 | cell budget of the change | at most 300 added or moved (ECO); 0 changed (metal) | | 211 | 0, 24 nets rerouted |
 | spare cells | about 1% to 2% of the placed logic cells, every cell within 150 um of each kind | 630 in 70 clusters, 1.87%, farthest 148.0 um | 630 unused, 1.86% | 623 unused, 7 in use |
-| masks of the metal change | as few as can be | | | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged |
+| masks of the metal change | listed; fewer cost less | | | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged |
 | outline (die area) | at most 3,281,500 um2 | 2091.84 x 1568.70 um, 3,281,469 um2 | the same, frozen | the same, frozen |
 | static IR drop per rail, fed at the TopMetal2 crossings | at most 3% | 0.105% (1.26 mV) | 0.105% (1.26 mV) | 0.105% (1.26 mV) |
 | DRC, LVS, routing, antennas | clean | clean | clean | clean |
@@ -81,7 +82,9 @@ metal RTL and proved equal to it ([runs/metal.rst](runs/metal.rst)).
 
 Releases: `v1.0` is commit 3977edd (runs signoff-5 and release-1). `v1.1` is
 commit 004bc53 (runs signoff-6 and release-2) and still builds from it.
-Release 1.2 will be tagged `v1.2` once its `--release` runs pass.
+`v1.2` is tagged on the records of release-3. Its layouts are those of
+signoff-7 (commit 5b58e92), and the commits after 5b58e92 up to the tag
+changed only documents and records.
 
 Open: nothing in `signoff/pending`. Points to know:
 
@@ -96,6 +99,9 @@ Open: nothing in `signoff/pending`. Points to know:
   the pins had to be reached too.
 - The metal change reroutes its nets on all five metal layers, so it changes
   nine masks. Holding it to Metal3 failed in the router (runs/metal.rst).
+- No hold repair runs after the routed clock balance. Hold at the fast
+  corner is +0.102 ns at sign-off, but a balance that cost more hold would
+  need one.
 - The power goal rests on one workload's gate activity.
 - At a release of this size the sign-off command leaves out the kit's extra
   DRC rules and the density check, and takes the SRAMs as black boxes in DRC
