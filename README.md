@@ -81,7 +81,9 @@ rewires seven spare cells of the ECO layout, found by simulation against the
 metal RTL and proved equal to it ([runs/metal.rst](runs/metal.rst)).
 
 Releases: `v1.0` is commit 3977edd (runs signoff-5 and release-1). `v1.1` is
-commit 004bc53 (runs signoff-6 and release-2) and still builds from it.
+commit 004bc53 (runs signoff-6 and release-2). Rebuilt from its tag to GDS
+during this release's work, it gave signoff-6's 33,160 cells, 758,866 um2,
+and 0.186 ns of skew and 1.378 ns of insertion by its own clock report.
 `v1.2` is tagged on the records of release-3. Its layouts are those of
 signoff-7 (commit 5b58e92), and the commits after 5b58e92 up to the tag
 changed only documents and records.
