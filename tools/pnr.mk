@@ -4,13 +4,13 @@ PNR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_THREADS := 4
 LAYPNR := laypnr -no_splash -exit -threads $(PNR_THREADS)
-PNR_ENV := PNR_DIR=$(PNR) NETLIST=$(PNR_NETLIST)
-PNR_SDC := $(wildcard constraints/*.sdc)
+PNR_ENV := PNR_DIR=$(PNR) NETLIST=$(PNR_NETLIST) $(SDC_ENV)
+PNR_SDC := $(wildcard $(SDC_DIR)/*.sdc)
 
 .PHONY: floorplan place picture pictures check_floorplan check_place
 
 # Floorplan, scan swap, pins and grid
-$(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl))
+$(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) flow/settings.tcl $(FLOW_EXTRA) flow/floorplan.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl))
 $(BUILD)/stamps/pnr_floorplan.sha: $(PNR_NETLIST)
 
 $(PNR)/1_floorplan.odb: $(BUILD)/stamps/pnr_floorplan.sha
@@ -18,13 +18,13 @@ $(PNR)/1_floorplan.odb: $(BUILD)/stamps/pnr_floorplan.sha
 	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/1_floorplan.log flow/floorplan.tcl
 
 # Global placement and scan stitching
-$(eval $(call content_stamp,pnr_global_place,$(PNR_SDC) flow/settings.tcl flow/global_place.tcl flow/spares.tcl flow/spare_sites.py flow/scan_stitch.tcl))
+$(eval $(call content_stamp,pnr_global_place,$(PNR_SDC) flow/settings.tcl $(FLOW_EXTRA) flow/global_place.tcl flow/spares.tcl flow/spare_sites.py flow/scan_stitch.tcl))
 
 $(PNR)/2_scan_place.odb: $(PNR)/1_floorplan.odb $(BUILD)/stamps/pnr_global_place.sha
 	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/2_scan_place.log flow/global_place.tcl
 
 # Repair, legalization and reports
-$(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/settings.tcl flow/place.tcl flow/place_timing.tcl))
+$(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/settings.tcl $(FLOW_EXTRA) flow/place.tcl flow/place_timing.tcl))
 
 $(PNR)/3_place.odb: $(PNR)/2_scan_place.odb $(BUILD)/stamps/pnr_place.sha
 	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/3_place.log flow/place.tcl
@@ -60,7 +60,7 @@ check_floorplan: $(PNR)/3_place.odb
 
 # Integration checks of the placement, once for each constraint file
 check_place: $(PNR)/3_place.odb
-	@for sdc in constraints/func.sdc constraints/shift.sdc constraints/flow.sdc; do \
+	@for sdc in $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc $(SDC_DIR)/flow.sdc; do \
 	  echo "check_place: $$sdc"; \
 	  CHECK_SDC=$$sdc $(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/check_place_$$(basename $$sdc .sdc).log flow/check_place.tcl \
 	    | grep '^check_place\|passed' || exit 1; \

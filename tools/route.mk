@@ -4,9 +4,9 @@ PNR ?= $(BUILD)/pnr
 VIEWS ?= $(BUILD)/views
 ROUTE_THREADS := 6
 ROUTE_LAYPNR := laypnr -no_splash -exit -threads $(ROUTE_THREADS)
-ROUTE_ENV := PNR_DIR=$(PNR) ROUTE_THREADS=$(ROUTE_THREADS) VIEW_DIR=$(VIEWS) ROUTED_REPAIR=tools/routed_repair.tcl ROUTABILITY=tools/routability.tcl
-ROUTE_SDC := $(wildcard constraints/*.sdc)
-ROUTE_SETTINGS := flow/settings.tcl flow/settings_route.tcl
+ROUTE_ENV := PNR_DIR=$(PNR) ROUTE_THREADS=$(ROUTE_THREADS) VIEW_DIR=$(VIEWS) $(SDC_ENV) ROUTED_REPAIR=tools/routed_repair.tcl ROUTABILITY=tools/routability.tcl
+ROUTE_SDC := $(wildcard $(SDC_DIR)/*.sdc)
+ROUTE_SETTINGS := flow/settings.tcl flow/settings_route.tcl $(FLOW_EXTRA)
 ROUTE_PYTHON := $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS := slow typ fast
 

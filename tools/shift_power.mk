@@ -14,7 +14,7 @@ SHIFT_SEED ?= 1
 SHIFT_SOURCES := signoff/$(TOP)_power.toml
 SHIFT_SIM = poppy sim --threads 3 --build-threads 3 --seed $(SHIFT_SEED)
 SHIFT_OPENROAD := openroad -no_splash -exit -threads 4
-SHIFT_ENV = POWER_DEF=$(SHIFT_DEF) POWER_OUT=$(SHIFT_OUT) POWER_SOURCES=$(SHIFT_SOURCES) POWER_THREADS=4
+SHIFT_ENV = POWER_DEF=$(SHIFT_DEF) POWER_OUT=$(SHIFT_OUT) POWER_SOURCES=$(SHIFT_SOURCES) POWER_THREADS=4 $(SDC_ENV)
 
 .PHONY: shift-power shift-power-eco shift-power-metal shift-power-revisions
 

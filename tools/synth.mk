@@ -7,7 +7,7 @@ SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join("+incdir+" + d
 # Leave OUT_DEPTH empty to keep the RTL's own value
 OUT_DEPTH ?=
 
-$(eval $(call content_stamp,synth_inputs,$(SYNTH_FILES) constraints/*.sdc tools/synth.tcl))
+$(eval $(call content_stamp,synth_inputs,$(SYNTH_FILES) $(SDC_DIR)/*.sdc tools/synth.tcl))
 
 .PHONY: synth synth-sweep
 synth: $(SYNTH_DIR)/spike_router.v
@@ -20,7 +20,7 @@ $(SYNTH_DIR)/out_depth: FORCE
 
 $(SYNTH_DIR)/spike_router.v: $(BUILD)/stamps/synth_inputs.sha $(SYNTH_DIR)/out_depth
 	@echo "synth: gatesyn, OUT_DEPTH $(or $(OUT_DEPTH),of the RTL)"
-	OUT_DEPTH='$(OUT_DEPTH)' gatesyn tools/synth.tcl $(@D) $(SYNTH_INCLUDES) $(SYNTH_FILES) 2>&1 | tee $(@D)/synth.log
+	OUT_DEPTH='$(OUT_DEPTH)' SYNTH_SDC=$(SDC_DIR)/func.sdc gatesyn tools/synth.tcl $(@D) $(SYNTH_INCLUDES) $(SYNTH_FILES) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
 	@cat $(@D)/counts.txt
 

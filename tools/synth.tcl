@@ -58,8 +58,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Read the functional constraints, the level's own when SYNTH_SDC names them
+set synth_sdc constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} { set synth_sdc $::env(SYNTH_SDC) }
+puts "synth: constraints $synth_sdc"
+read_sdc -read_dir /opt/signoff $synth_sdc
 
 # Synthesize and write the netlist
 synthesize -stages $out_dir/stages
