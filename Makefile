@@ -6,6 +6,14 @@ BUILD := build
 TOP := spike_router
 THREADS ?= 8
 
+# Constraints and layout settings of the level in build, the base revision's
+# by default; the fast grade names its own (see Fast grade below)
+SDC_DIR ?= constraints
+FLOW_EXTRA ?=
+export FLOW_EXTRA
+SDC_ENV = SDC_FUNC=$(SDC_DIR)/func.sdc SDC_SHIFT=$(SDC_DIR)/shift.sdc SDC_COMMON=$(SDC_DIR)/common.sdc \
+	SDC_LAYOUT=$(SDC_DIR)/flow.sdc FLOW_EXTRA=$(FLOW_EXTRA)
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: all FORCE
@@ -138,10 +146,58 @@ metal-bench: metal-src
 metal-synth: metal-src
 	$(MAKE) $(METAL_DIR)/synth/spike_router.v
 
+# Fast grade: the metal revision's function with clk_core at 7.5 ns
+# Its sources are the metal revision's patched copy, so CORE_DISABLE and
+# CONTROL.age_check_off are plain RTL. It has its own constraints
+# (constraints/fast/, written by flow/fast_constraints.py), its own design
+# description and layout settings (flow/settings_fast.tcl), and a new layout of
+# every layer, built by the base revision's flow in build/fast.
+FAST_DIR := $(BUILD)/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_PERIOD := 7.5
+FAST_SDC_DIR := constraints/fast
+FAST_SETTINGS := flow/settings_fast.tcl
+FAST_RTL_FILES := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
+FAST_MAKE = $(MAKE) BUILD=$(FAST_DIR) RTL_FILES="$(FAST_RTL_FILES)" SDC_DIR=$(FAST_SDC_DIR) FLOW_EXTRA=$(FAST_SETTINGS)
+
+$(eval $(call content_stamp,fast_src,$(METAL_INPUTS) $(wildcard $(FAST_SDC_DIR)/*.sdc)))
+
+.PHONY: fast-src fast-constraints-check fast-model-check fast-lint fast-bench fast-synth fast-place fast-layout
+fast-src: $(FAST_DIR)/design.json
+
+$(FAST_DIR)/design.json: $(BUILD)/stamps/fast_src.sha $(METAL_DIR)/design.json
+	rm -rf $(FAST_SRC) $@
+	mkdir -p $(FAST_SRC)
+	tar -cf - -C $(METAL_SRC) --exclude=__pycache__ . | tar -xf - -C $(FAST_SRC)
+	python3 eco/make_design.py $(FAST_SRC)/design.json $(FAST_SRC) --clock clk_core=$(FAST_PERIOD) \
+	  --sdc $(FAST_SDC_DIR)/func.sdc --output $@
+
+fast-constraints-check:
+	python3 flow/fast_constraints.py --check
+
+fast-model-check: fast-src
+	python3 $(FAST_SRC)/model/test_model.py
+
+fast-lint: fast-src
+	$(MAKE) lint-patched LINT_FILES="$(FAST_RTL_FILES)"
+
+# Every run of the base, ECO and metal benches on the fast grade's RTL
+fast-bench: fast-src
+	BUILD_DIR=$(abspath $(FAST_DIR))/bench THREADS=4 RUNS="$(METAL_BENCH_RUNS)" $(FAST_SRC)/tests/run_bench.sh
+
+fast-synth: fast-src
+	$(FAST_MAKE) synth
+
+fast-place: fast-src
+	$(FAST_MAKE) place
+
+fast-layout: fast-src
+	$(FAST_MAKE) final gds
+
 # Sign-off of the sources, and of the placed design's constraints
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: signoff-sources eco-signoff-sources metal-signoff-sources signoff-early size-report
+.PHONY: signoff-sources eco-signoff-sources metal-signoff-sources fast-signoff-sources signoff-early size-report
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_sources
 
@@ -150,6 +206,9 @@ eco-signoff-sources: eco-src
 
 metal-signoff-sources: metal-src
 	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_metal_sources
+
+fast-signoff-sources: fast-src
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_fast_sources
 
 # Read each hand-off constraint file alone in OpenSTA, with its view's
 # netlist, SPEF and the kit's Liberty files of its corner

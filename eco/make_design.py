@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# ECO revision design description
+# Design description of a patched level (ECO, metal or fast grade)
 
 import argparse
 import json
@@ -12,6 +12,9 @@ def main():
     parser.add_argument("base", help="design.json of the patched copy, with paths from the copy")
     parser.add_argument("source", help="patched copy of the sources, relative to the project root")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="set a clock's period and target, as for the fast grade")
+    parser.add_argument("--sdc", action="append", default=[], help="the flow's constraint files, in place of the copy's")
     args = parser.parse_args()
 
     # Point the RTL, bench and model at the patched copy
@@ -21,8 +24,20 @@ def main():
     design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
     design["model"] = prefix + design["model"]
 
+    # A level of its own, with other clock periods and constraints
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            print(f"make_design: no single clock {port} to set from '{setting}'", file=sys.stderr)
+            return 1
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
+
     # Refuse a description that names a missing file
-    missing = [name for name in design["files"] + design["bench"]["files"] + [design["model"]] if not Path(name).is_file()]
+    missing = [name for name in design["files"] + design["bench"]["files"] + [design["model"]] + design["flow"]["sdc"]
+               if not Path(name).is_file()]
     if missing:
         print(f"make_design: missing {' '.join(missing)}", file=sys.stderr)
         return 1

@@ -10,6 +10,10 @@ set sdc_layout constraints/flow.sdc
 if {[info exists ::env(SDC_LAYOUT)]} { set sdc_layout $::env(SDC_LAYOUT) }
 set sdc_func constraints/func.sdc
 if {[info exists ::env(SDC_FUNC)]} { set sdc_func $::env(SDC_FUNC) }
+set sdc_shift constraints/shift.sdc
+if {[info exists ::env(SDC_SHIFT)]} { set sdc_shift $::env(SDC_SHIFT) }
+set sdc_common constraints/common.sdc
+if {[info exists ::env(SDC_COMMON)]} { set sdc_common $::env(SDC_COMMON) }
 set threads 4
 
 # Kit
@@ -99,3 +103,7 @@ set count_exclude {sg13g2_fill_* sg13g2_decap_*}
 set supply_voltage 1.08
 set ir_activity 0.2
 set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.2}
+
+# Settings of a level that differ from these, such as the fast grade's, in a
+# file of their own named by FLOW_EXTRA; settings_route.tcl reads it again
+if {[info exists ::env(FLOW_EXTRA)] && $::env(FLOW_EXTRA) ne ""} { source $::env(FLOW_EXTRA) }

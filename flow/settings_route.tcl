@@ -112,3 +112,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Views
 set view_dir build/views
 if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
+
+# A level's own settings, as at the end of settings.tcl
+if {[info exists ::env(FLOW_EXTRA)] && $::env(FLOW_EXTRA) ne ""} { source $::env(FLOW_EXTRA) }

@@ -23,8 +23,8 @@ foreach file [list $::env(POWER_DEF) $::env(POWER_ACTIVITY) $::env(POWER_SOURCES
   if {![file exists $file]} { fail "$file does not exist" }
 }
 switch $mode {
-  shift { set sdc constraints/shift.sdc }
-  capture { set sdc constraints/shift.sdc }
+  shift { set sdc $sdc_shift }
+  capture { set sdc $sdc_shift }
   func { set sdc $sdc_func }
   default { fail "no mode named $mode" }
 }

@@ -51,7 +51,7 @@ puts "views: wrote the $corner timing model and parasitics"
 if {$corner eq "slow"} {
   write_abstract_lef $view_dir/$design.lef
   write_verilog $view_dir/$design.v
-  foreach file [list $sdc_func constraints/shift.sdc constraints/common.sdc] {
+  foreach file [list $sdc_func $sdc_shift $sdc_common] {
     file copy -force $file $view_dir/[file tail $file]
   }
   puts "views: wrote the abstract, netlist and constraints"
@@ -64,7 +64,7 @@ if {$corner eq "slow"} {
 # port, with this corner's arrival at that register: the late one for input
 # -max and output -min, the early one otherwise, so that no check gets easier.
 # Each set_mode drops the constraints of the mode before.
-foreach {mode sdc} [list func $sdc_func shift constraints/shift.sdc] {
+foreach {mode sdc} [list func $sdc_func shift $sdc_shift] {
   set_mode $mode
   set ::clock_tree_built 1
   read_sdc $sdc
