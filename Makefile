@@ -227,6 +227,14 @@ views-check:
 	if [ $$status = 0 ]; then echo "views-check: every hand-off constraint file read cleanly and met"; fi; \
 	exit $$status
 
+# Pin compatibility of the fast grade's abstract with the released base
+PIN_REFERENCE ?= $(BUILD)/views/spike_router.lef
+PIN_CANDIDATE ?= $(BUILD)/fast/views/spike_router.lef
+PIN_REPORT ?= $(BUILD)/fast/views/pin_compare.csv
+.PHONY: pin-compare
+pin-compare:
+	python3 flow/compare_pins.py $(PIN_REFERENCE) $(PIN_CANDIDATE) --out $(PIN_REPORT)
+
 signoff-early: $(BUILD)/pnr/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
 

@@ -107,6 +107,22 @@ No committed file was edited to break a check. Two threads were used.
      - workload activity file missing
      - FAIL, the file is missing
      -
+   * - pin comparison (``compare_pins.py``)
+     - signal pin moved by 0.96 um along its edge
+     - FAIL signal pins, core0_in_data[0]
+     - 5 groups equal, base against ECO and against metal
+   * -
+     - signal pin put on Metal4
+     - FAIL signal pins, age_tick
+     -
+   * -
+     - Metal2 keep-out rectangle of the OBS removed
+     - FAIL keep-out, Metal2 covers 0%
+     -
+   * -
+     - Metal4 keep-out rectangle of the OBS cut 0.96 um short
+     - FAIL keep-out, Metal4 covers 99.770%
+     -
 
 Floorplan and placement
 -----------------------
@@ -648,3 +664,66 @@ stopped the target before the simulation::
   shift-power: FAIL /nonexistent/activity.tcl is missing
   0 passed, 1 failed
 
+Pin comparison
+--------------
+
+``make pin-compare`` runs ``flow/compare_pins.py`` on two abstract views,
+``PIN_REFERENCE`` and ``PIN_CANDIDATE`` (by default the base revision's and
+the fast grade's), and writes every difference to ``PIN_REPORT``. It compares
+the outline, each signal pin's direction, use and shapes, the pin order along
+each edge, the supply pins and the keep-out. The abstract shows the keep-out
+in its OBS: on each of Metal1 to TopMetal1 the obstructions cover the whole
+418.56 um square at the south-east corner, from x = 1673.28 um, in one
+rectangle on Metal2 and Metal4 and in pieces merged with the obstructions
+around it on the other layers. The check measures that cover layer by layer
+and leaves the rest of the OBS alone. The released views were read in place
+(``$REC`` below). The base view against the ECO and the metal views passed,
+and so did the metal view against the ECO view::
+
+  python3 flow/compare_pins.py $REC/views/spike_router.lef $REC/eco/views/spike_router.lef --out $SCRATCH/eco.csv
+
+  compare_pins: keep-out PASS; 418.56 um square from (1673.28, 0) to (2091.84, 418.56), covered reference/candidate: Metal1 100%/100%, Metal2 100%/100%, Metal3 100%/100%, Metal4 100%/100%, Metal5 100%/100%, TopMetal1 100%/100%
+  compare_pins: PASS, 5 groups equal (outline, signal pins, pin order, supply pins, keep-out); $REC/eco/views/spike_router.lef can replace $REC/views/spike_router.lef
+
+The broken copies of the base view, each checked against the base view with
+the same command::
+
+  sed 's/^        RECT  38.78 1567.98 38.98 1568.7 ;/        RECT  39.74 1567.98 39.94 1568.7 ;/' $REC/views/spike_router.lef > $SCRATCH/pin_moved.lef
+  sed '/^  PIN age_tick$/,/^  END age_tick$/s/^      LAYER Metal3 ;/      LAYER Metal4 ;/' $REC/views/spike_router.lef > $SCRATCH/pin_layer.lef
+  sed '/^    LAYER Metal2 ;$/,/^    LAYER Metal3 ;$/{/^     RECT  1673.28 0 2091.84 419.58 ;$/d}' $REC/views/spike_router.lef > $SCRATCH/keepout_removed.lef
+  sed '/^    LAYER Metal4 ;$/,/^    LAYER Metal5 ;$/s/^     RECT  1673.28 0 2091.84 419.58 ;$/     RECT  1673.28 0 2091.84 417.6 ;/' \
+    $REC/views/spike_router.lef > $SCRATCH/keepout_shrunk.lef
+
+Each failed on its own group alone, with exit status 1::
+
+  signal pins: shape core0_in_data[0]: reference Metal4 RECT 38.78 1567.98 38.98 1568.7, candidate Metal4 RECT 39.74 1567.98 39.94 1568.7
+  compare_pins: FAIL, 1 of 5 groups differ (signal pins), 1 difference, pins core0_in_data[0]
+
+  signal pins: shape age_tick: reference Metal3 RECT 0 736.16 0.72 736.36, candidate Metal4 RECT 0 736.16 0.72 736.36
+  compare_pins: FAIL, 1 of 5 groups differ (signal pins), 1 difference, pins age_tick
+
+  keep-out: Metal2 cover: reference 175192.4736 um2 (100%), candidate 0 um2 (0%), 175192.4736 um2 less
+  compare_pins: FAIL, 1 of 5 groups differ (keep-out), 1 difference
+
+  keep-out: Metal4 cover: reference 175192.4736 um2 (100%), candidate 174790.656 um2 (99.770%), 401.8176 um2 less
+  compare_pins: FAIL, 1 of 5 groups differ (keep-out), 1 difference
+
+The moved pin kept its place in the north edge's order, so only its shape
+failed. Two west pins with their rectangles exchanged (``age_tick`` and
+``clk_core``) failed the signal pins and the pin order, and a copy without
+the pin ``test_mode`` failed both as well. A statement the check does not
+know inside a pin (``NEWTHING 1 ;`` in ``age_tick``), a lost semicolon, a
+view without a macro and a missing file stopped the check with exit status
+2::
+
+  compare_pins: FAIL, 2 of 5 groups differ (signal pins, pin order), 3 differences, pins age_tick, clk_core
+  compare_pins: FAIL, 2 of 5 groups differ (signal pins, pin order), 2 differences, pins test_mode
+  compare_pins: FAIL, $SCRATCH/unparsed.lef could not be read: unparsed statement 'NEWTHING 1' in pin age_tick ($SCRATCH/unparsed.lef line 16)
+
+Some points are not judged. The antenna figures of the pins follow each
+layout's routing and are counted but not compared. The OBS outside the
+keep-out is not compared, so a candidate that obstructs more of the die
+passes. The keep-out's side is 418.56 um in the script (``--keepout-side``
+gives another), not read from the flow's settings, and a polygon or via in
+the OBS over the keep-out stops the check, because its cover is not measured.
+The pin order is taken from the pins' rectangles alone.
