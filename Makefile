@@ -194,6 +194,43 @@ fast-place: fast-src
 fast-layout: fast-src
 	$(FAST_MAKE) final gds
 
+# Views of the fast grade, one session a corner, and its hand-off lists
+.PHONY: fast-views fast-handoff-lists fast-checks
+fast-views: fast-src
+	$(FAST_MAKE) views
+
+fast-handoff-lists: $(FAST_DIR)/pnr/6_final.gds
+	@mkdir -p $(FAST_DIR)/views
+	python3 flow/spare_map.py --def $(FAST_DIR)/pnr/6_final.def --out $(FAST_DIR)/views/spare_map.csv
+	cp $(FAST_DIR)/pnr/reports/scan_chains.csv $(FAST_DIR)/views/scan_chains.csv
+	$(MASK_PYTHON) flow/density_table.py $(FAST_DIR)/pnr/final.gds --def $(FAST_DIR)/pnr/final.def \
+	  --out $(FAST_DIR)/views/density.csv --threads 5
+	$(MASK_PYTHON) flow/fill_keepout.py $(FAST_DIR)/pnr/final.def --out $(FAST_DIR)/views/spike_router_nofill.gds
+
+# Timing of the fast grade with the top level's metal fill, as for the base
+.PHONY: fast-fill-estimate
+fast-fill-estimate: fast-src
+	$(FAST_MAKE) fill-estimate
+
+# Own checks of the fast grade
+# The feed points of the IR analysis must fall on its straps exactly as on the
+# base revision's, and its abstract must replace the base revision's.
+fast-checks: $(FAST_DIR)/pnr/6_final.odb
+	status=0; \
+	$(FAST_MAKE) check_clock_final || status=1; \
+	$(FAST_MAKE) check_floorplan size-report || status=1; \
+	python3 flow/check_floorplan.py --def $(FAST_DIR)/pnr/6_final.def --floorplan $(FAST_DIR)/pnr/1_floorplan.def || status=1; \
+	python3 flow/check_floorplan.py --def $(FAST_DIR)/pnr/6_final.def --floorplan $(BUILD)/pnr/1_floorplan.def || status=1; \
+	$(FAST_MAKE) check_spares || status=1; \
+	python3 flow/power_sources.py --check --def $(FAST_DIR)/pnr/final.def || status=1; \
+	$(MAKE) pin-compare || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(FAST_DIR)/pnr/6_final.v RTL_FILES="$(FAST_RTL_FILES)" CHECKS_DIR=$(FAST_DIR)/checks || status=1; \
+	$(MAKE) scan-check SCAN_NETLIST=$(FAST_DIR)/pnr/6_final.v SCAN_LISTING=$(FAST_DIR)/pnr/reports/scan_chains.csv \
+	  CHECKS_DIR=$(FAST_DIR)/checks || status=1; \
+	$(MAKE) shift-power-fast || status=1; \
+	$(FAST_MAKE) equiv EQUIV_NETLIST=$(FAST_DIR)/pnr/6_final.v || status=1; \
+	exit $$status
+
 # Sign-off of the sources, and of the placed design's constraints
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -212,7 +249,7 @@ fast-signoff-sources: fast-src
 
 # Read each hand-off constraint file alone in OpenSTA, with its view's
 # netlist, SPEF and the kit's Liberty files of its corner
-VIEW_CHECK_DIRS ?= $(BUILD)/views $(BUILD)/eco/views $(BUILD)/metal/views
+VIEW_CHECK_DIRS ?= $(BUILD)/views $(BUILD)/eco/views $(BUILD)/metal/views $(BUILD)/fast/views
 .PHONY: views-check
 views-check:
 	@status=0; \
@@ -285,6 +322,10 @@ ci:
 	$(MAKE) metal-model-check
 	$(MAKE) metal-lint
 	$(MAKE) metal-signoff-sources
+	$(MAKE) fast-constraints-check
+	$(MAKE) fast-model-check
+	$(MAKE) fast-lint
+	$(MAKE) fast-signoff-sources
 	@echo "ci: every step passed"
 
 # Own checks of the ECO revision
@@ -363,26 +404,31 @@ density:
 	  test -s $(BUILD)/density/$$level/report.json || { echo "density: FAIL, no report for $$level"; exit 1; }; \
 	done
 
-# Whole sign-off of the three revisions and the project's own checks
+# Whole sign-off of the three revisions and the fast grade, and the project's
+# own checks
 # The base revision is built first, the ECO revision from its routed database
-# and the metal revision from the ECO's. Every check runs even after a
-# failure, and the target fails if any did. SIGNOFF_FLAGS passes --record or
-# --release to every run.
-# The three levels' sign-offs run side by side, a minute apart, each with its
+# and the metal revision from the ECO's. The fast grade is a layout of its own
+# from the metal revision's sources. Every check runs even after a failure,
+# and the target fails if any did. SIGNOFF_FLAGS passes --record or --release
+# to every run.
+# The four levels' sign-offs run side by side, a minute apart, each with its
 # log in build/logs. Each spends most of its time in the kit's extra DRC
-# decks, whose longest part runs on one core for about 40 minutes, so three
-# at once take little longer than one and stay well within the machine.
+# decks, whose longest part runs on one core for about 40 minutes, so four at
+# once take little longer than one. The fast grade's own checks run beside
+# the others', with their log in build/logs as well.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final gds views
-	status=0; eco=0; metal=0; \
+	status=0; eco=0; metal=0; fast=0; \
 	$(MAKE) eco-layout eco-views || { status=1; eco=1; metal=1; echo "signoff: FAIL, the ECO revision was not built"; }; \
 	if [ $$eco = 0 ]; then $(MAKE) metal-src metal-layout metal-views || { status=1; metal=1; echo "signoff: FAIL, the metal revision was not built"; }; fi; \
+	$(MAKE) fast-src fast-layout fast-views || { status=1; fast=1; echo "signoff: FAIL, the fast grade was not built"; }; \
 	levels="$(TOP)"; \
 	if [ $$eco = 0 ]; then levels="$$levels $(TOP)_eco"; fi; \
 	if [ $$metal = 0 ]; then levels="$$levels $(TOP)_metal"; fi; \
+	if [ $$fast = 0 ]; then levels="$$levels $(TOP)_fast"; fi; \
 	mkdir -p $(BUILD)/logs; pids=""; \
 	for level in $$levels; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
@@ -390,6 +436,7 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $$levels; do cat $(BUILD)/logs/signoff_$$level.log; done; \
+	if [ $$fast = 0 ]; then $(MAKE) fast-checks fast-handoff-lists > $(BUILD)/logs/fast_checks.log 2>&1 & fastpid=$$!; fi; \
 	$(MAKE) check_clock_final || status=1; \
 	$(MAKE) check_floorplan size-report || status=1; \
 	$(MAKE) check_spares || status=1; \
@@ -402,6 +449,10 @@ signoff:
 	if [ $$eco = 0 ]; then $(MAKE) eco-checks || status=1; fi; \
 	if [ $$metal = 0 ]; then $(MAKE) metal-checks || status=1; fi; \
 	if [ $$metal = 0 ]; then $(MAKE) handoff-lists || status=1; fi; \
-	if [ $$metal = 0 ]; then $(MAKE) views-check || status=1; else $(MAKE) views-check VIEW_CHECK_DIRS=$(BUILD)/views || status=1; fi; \
+	if [ $$fast = 0 ]; then wait $$fastpid || status=1; cat $(BUILD)/logs/fast_checks.log; fi; \
+	dirs="$(BUILD)/views"; \
+	if [ $$metal = 0 ]; then dirs="$$dirs $(BUILD)/eco/views $(BUILD)/metal/views"; fi; \
+	if [ $$fast = 0 ]; then dirs="$$dirs $(BUILD)/fast/views"; fi; \
+	$(MAKE) views-check VIEW_CHECK_DIRS="$$dirs" || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run and check passed"; else echo "signoff: FAIL, see above"; fi; \
 	exit $$status

@@ -772,6 +772,72 @@ only with spare cells and wiring, the delay cells included. The GDS layers
 that differ from the ECO revision's are listed by a per-layer XOR of the two
 GDS files.
 
+Speed grade
+-----------
+
+The fast grade ``spike_router_fast`` runs ``clk_core`` at 7.5 ns (133.3 MHz)
+with the metal revision's function. Its RTL is the base RTL with both ECO
+patches applied, so ``CORE_DISABLE`` and ``CONTROL.age_check_off`` are plain
+logic, and its layout is new on every layer. The top level takes it into the
+base revision's place with only the clock and the timing and power views
+changed, so it keeps the outline, the keep-out, the pins' places, layers and
+order, the supply pins, the TopMetal1 straps and the feed points of the IR
+analysis. ``clk_reg`` and scan shift stay at 40 ns. ``OUT_DEPTH`` stays 9,
+and the eight SRAMs, every unit, the latency of at most 12 cycles and the
+throughput of 2.0 entries a cycle stay as in the base revision.
+
+The port budgets stay in absolute ns (core 3.4, link 4.25, register 18), so
+each port path has 1 ns less inside the block than at 8.5 ns. The scan ports
+keep the base revision's 4.25 ns. Every bound of one core period in the
+constraints (resets, ``age_tick`` and the register-port crossing) becomes
+7.5 ns. The constraints are generated from the base revision's by
+``flow/fast_constraints.py``, so that both grades share one source.
+
+The SRAM read sets the floor of the period. From the kit's Liberty at the
+slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - 512x64
+     - 512x32
+   * - clock to output, 0.1 ns clock slew, 5 fF
+     - 6.468 ns
+     - 6.433 ns
+   * - with the 5% late derate
+     - 6.791 ns
+     - 6.754 ns
+   * - at 0.19 ns clock slew and 10 fF, derated
+     - 6.820 ns
+     - 6.786 ns
+   * - setup of the capture flop (``sg13g2_sdfrbpq``, fast data slew)
+     - 0.32 to 0.34 ns
+     - 0.32 to 0.34 ns
+   * - setup uncertainty
+     - 0.25 ns
+     - 0.25 ns
+   * - floor, balanced clocks, before wire and clock OCV
+     - 7.41 ns
+     - 7.38 ns
+
+The wire from the output pin to the capture flop and the 5% derate on the
+clock paths that the macro and the flop do not share add about 0.1 ns, so a
+read with the macro clocked with its flops needs about 7.5 ns. Every read
+therefore goes straight into a flop at the macro's pins, and the SRAM clock
+is taken early, as in the base revision. The offset that the read gains is
+lost by the address, enable and write data paths into the same macro, which
+in the base revision end 0.67 ns (sparse bank address) and 0.535 ns (axon
+bank enable) inside 8.5 ns, so they must gain what the read takes. The flow
+chooses each macro's offset from its measured input and read slack, up to
+0.5 ns, and where both sides are short the input logic must be made
+shorter within the same cycle.
+
+The power goal keeps the base revision's energy per cycle: 16.0 mW at
+8.5 ns is 18.13 mW at 7.5 ns, so the goal on the workload at the typical
+corner is 18.1 mW. The IR drop limit stays at 3% per rail, on the workload
+and in scan shift.
+
 RTL freeze
 ----------
 

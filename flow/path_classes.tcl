@@ -9,11 +9,14 @@ if {[info exists ::env(CLASS_DB)]} { set database $::env(CLASS_DB) }
 set stage [file rootname [file tail $database]]
 foreach lib $slow_libs { read_liberty $lib }
 read_db $database
+if {$stage ne "3_place"} { set ::clock_tree_built 1 }
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 
 # Time the tree once it is built, with extracted wires when a SPEF is given
+# The port budgets count from the registers' mean clock arrival once the tree
+# is built, so the constraints are read after ::clock_tree_built is set.
 if {[info exists ::env(CLASS_SPEF)]} {
   set_propagated_clock [all_clocks]
   read_spef $::env(CLASS_SPEF)
@@ -85,3 +88,21 @@ foreach class $classes {
 close $table
 puts [format "path_classes: %d failing endpoints, worst slack %.3f ns, TNS %.3f ns, written to %s" [llength $failing] \
   [sta::worst_slack -max] [sta::total_negative_slack -max] $result_dir/reports/${name}_path_classes.csv]
+
+# Report each SRAM's input and read slack
+# The two sides share the macro's clock offset, so their sum is what the
+# offset can share out.
+set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+set table [open $result_dir/reports/${name}_sram_slack.csv w]
+puts $table "macro,input_slack_ns,read_slack_ns"
+foreach macro $macros {
+  set macro_name [get_full_name $macro]
+  set inputs [get_pins -of_objects $macro -filter "direction == input"]
+  set input_path [find_timing_paths -path_delay max -to $inputs]
+  set read_path [find_timing_paths -path_delay max -from $macro]
+  set input_slack [expr {[llength $input_path] ? [get_property [lindex $input_path 0] slack] : "inf"}]
+  set read_slack [expr {[llength $read_path] ? [get_property [lindex $read_path 0] slack] : "inf"}]
+  puts $table [format "%s,%.3f,%.3f" $macro_name $input_slack $read_slack]
+  puts [format "path_classes: %-40s input %7.3f ns, read %7.3f ns" $macro_name $input_slack $read_slack]
+}
+close $table
