@@ -163,7 +163,7 @@ fill-estimate: $(PNR)/6_final.odb
 	  python3 flow/fill_estimate.py $(FILL_DIR)/filled.def $$out/filled.def --clock-keepout $$keepout; \
 	  EXTRACT_DEF=$$out/filled.def EXTRACT_SPEF=$$out/filled.spef \
 	    openroad -no_splash -exit -threads 1 flow/extract_signoff.tcl > $$out/logs/extract.log 2>&1; \
-	  CLOCK_DB=$(PNR)/6_final.odb CLOCK_SPEF=$$out/filled.spef PNR_DIR=$$out ROUTE_THREADS=$(ROUTE_THREADS) \
+	  CLOCK_DB=$(PNR)/6_final.odb CLOCK_SPEF=$$out/filled.spef PNR_DIR=$$out ROUTE_THREADS=$(ROUTE_THREADS) $(SDC_ENV) \
 	    $(ROUTE_LAYPNR) -log $$out/logs/clock.log flow/report_clock.tcl || true; \
 	  grep -q '^hold_wns_fast_ns' $$out/reports/clock_6_final.txt || { echo "fill-estimate: FAIL, no clock report for $$keepout um"; exit 1; }; \
 	  rm -f $$out/filled.def; \
