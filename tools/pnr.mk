@@ -38,15 +38,16 @@ $(PNR)/3_place.png: $(PNR)/3_place.odb flow/picture.tcl
 # The layout already in $(PNR) is drawn and never rebuilt here, so RUN must
 # name the run that made it.
 PICTURE_ENV := PNR_DIR=$(PNR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR)/6_final.def
+LAYOUT_PICTURE ?= doc/layout.png
 
 pictures:
 	@if [ -z "$(RUN)" ]; then echo "pictures: FAIL, give the run name, as in make pictures RUN=signoff-3"; exit 1; fi
 	@if [ ! -f $(PNR)/6_final.def ]; then echo "pictures: FAIL, no $(PNR)/6_final.def to draw"; exit 1; fi
-	$(PICTURE_ENV) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
+	$(PICTURE_ENV) PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_WIDTH=640 \
 	  openroad -no_splash -exit -threads $(PNR_THREADS) flow/picture.tcl
 	$(PICTURE_ENV) PICTURE_RUN=$(RUN) PICTURE_DIR=runs \
 	  openroad -no_splash -exit -threads $(PNR_THREADS) flow/picture_maps.tcl
-	for picture in doc/layout.png runs/$(RUN)_congestion.png runs/$(RUN)_density.png; do \
+	for picture in $(LAYOUT_PICTURE) runs/$(RUN)_congestion.png runs/$(RUN)_density.png; do \
 	  magick $$picture -colors 64 -set comment "made by make pictures RUN=$(RUN) (flow/picture.tcl, flow/picture_maps.tcl)" \
 	    -define png:exclude-chunk=date,time PNG8:$$picture; \
 	done
