@@ -207,6 +207,12 @@ fast-handoff-lists: $(FAST_DIR)/pnr/6_final.gds
 	  --out $(FAST_DIR)/views/density.csv --threads 5
 	$(MASK_PYTHON) flow/fill_keepout.py $(FAST_DIR)/pnr/final.def --out $(FAST_DIR)/views/spike_router_nofill.gds
 
+# Pictures of the fast grade's final layout for one run, as in
+# make fast-pictures RUN=signoff-9
+.PHONY: fast-pictures
+fast-pictures:
+	$(FAST_MAKE) pictures RUN=$(RUN) LAYOUT_PICTURE=doc/layout_fast.png
+
 # Timing of the fast grade with the top level's metal fill, as for the base
 .PHONY: fast-fill-estimate
 fast-fill-estimate: fast-src

@@ -637,6 +637,7 @@ foreach inst $srams {
   lassign [sram_timing $inst] setup hold read
   set spare [expr {max(0.0, $setup - $sram_setup_reserve)}]
   set target [expr {max($neighbours - $sram_offset_max, $on_leaf - $spare)}]
+  if {$sram_offset_min ne ""} { set target [expr {min($target, $neighbours - $sram_offset_min)}] }
 
   # Pick the tree net whose arrival comes nearest the target
   set best [$tap getNet]

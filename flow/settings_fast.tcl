@@ -1,3 +1,12 @@
 # Layout settings of the fast grade (clk_core at 7.5 ns)
 # Read at the end of settings.tcl and settings_route.tcl through FLOW_EXTRA;
 # every setting not named here is the base revision's.
+
+# SRAM clock offset
+# The sparse banks' input slack is measured before repair, when their address
+# logic is far short, so they got no offset. In the first layout at 7.5 ns
+# the sign-off read their inputs at +0.23 and +0.28 ns and their reads at
+# +0.017 and +0.03 ns, with the macro clocked 0.12 ns after its registers.
+# Every SRAM is therefore clocked at least 0.1 ns ahead, and repair takes the
+# input side.
+set sram_offset_min 0.1

@@ -83,6 +83,8 @@ set sram_setup_reserve 0.1
 set sram_tap_radius 400.0
 set cts_sram_tap_buffer sg13g2_buf_8
 set sram_tap_delay 0.15
+# Least offset of every SRAM whatever its input slack before repair, empty for none
+set sram_offset_min ""
 
 # Clock targets
 set plan_skew 0.20
