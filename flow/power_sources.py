@@ -113,16 +113,21 @@ def main():
             sys.exit(f"power_sources: {net} has no feed point")
     text = render(points, options.def_path)
 
-    # Compare or write
+    # Compare the feed points or write them
+    # The comment lines name the DEF, so another level's layout is compared
+    # on the points alone.
     if options.check:
+        def points_of(content):
+            return [line for line in content.splitlines() if not line.startswith("#")]
         try:
             with open(options.out) as current:
-                same = current.read() == text
+                same = points_of(current.read()) == points_of(text)
         except FileNotFoundError:
             same = False
         if not same:
-            sys.exit(f"power_sources: {options.out} is not current; run flow/power_sources.py")
-        print(f"power_sources: {options.out} is current")
+            sys.exit(f"power_sources: the feed points of {options.def_path} differ from {options.out}; "
+                     "run flow/power_sources.py for the base revision")
+        print(f"power_sources: the feed points of {options.def_path} equal those in {options.out}")
         return
     with open(options.out, "w") as target:
         target.write(text)
