@@ -8,7 +8,9 @@ distribution (DR-32 to DR-41) before that tree was routed. Its spare cells
 and metal revision (DR-42 to DR-53) were reviewed from the requirements and
 the plan alone while the metal change was being built, and the tape-out
 checks of release 1.3 (DR-54 to DR-63) from the same two documents before
-the work on them was integrated. Each finding below was
+the work on them was integrated. The fast grade (DR-64 to DR-72) was reviewed
+from the requirements, the plan and the kit's Liberty files before its
+layout was integrated. Each finding below was
 shown with a failing case. The table keeps the finding, its
 severity, the change it made and the testbench run or layout run that covers
 it. Runs are named by their ``+test`` value in the testbench.
@@ -699,3 +701,161 @@ it. Runs are named by their ``+test`` value in the testbench.
        corners on each level covers them.
      - hold guard runs, ECO stage, ``slack`` of the three levels in
        signoff-8
+   * - DR-64
+     - On the plan's own terms (the plan, Speed grade) a read of a 512x64
+       population bank needs 7.41 ns plus about 0.1 ns for wire and clock OCV,
+       which is 7.51 ns, so at balanced clocks it misses 7.5 ns by 0.01 ns.
+       Recomputed from the slow Liberty, the read takes 6.820 ns (6.4957 ns at
+       0.19 ns clock slew and 10 fF, derated 5%), 0.314 ns of
+       ``sg13g2_sdfrbpq_1`` setup at the macro's 0.082 ns output slew, 0.25 ns
+       of uncertainty and 0.07 ns of OCV on about 0.7 ns of unshared clock
+       path on each side, 7.46 ns in all. A capture flop 100 um from its pin
+       (0.03 ns) and the top level's fill (0.017 ns, the plan, Metal fill) use
+       up the 0.04 ns left, and clock OCV without CRPR (0.15 ns instead of
+       0.07 ns) turns it into a 0.04 ns miss.
+     - moderate
+     - The flow clocks each SRAM ahead of its registers by what its input
+       setup can spare, up to 0.5 ns, and the fast grade adds a least
+       offset of 0.1 ns for every SRAM (``flow/settings_fast.tcl``). The
+       sign-off removes common-path pessimism. In fast-2 the worst read, a
+       sparse bank's, has +0.226 ns in the sign-off's timing, and every
+       other read has +0.40 ns or more.
+     - fast-1, fast-2, ``slack`` in signoff-9
+   * - DR-65
+     - The sparse bank address and the axon bank enable have 0.67 and 0.535 ns
+       of slack at 8.5 ns (the plan, Speed grade), so at 7.5 ns with the base
+       offsets they are 0.33 and 0.465 ns late, while a read into the same
+       512x32 banks keeps only 0.02 ns at balanced clocks. An earlier SRAM
+       clock moves slack between the read and the inputs one for one, so both
+       sides close only if the base offset at these banks was at least 0.31
+       and 0.445 ns, and the sparse address's 0.7 ns in the first synthesis
+       (the plan, Clock distribution) points to an offset near zero there.
+       Hold does not limit the choice, because with no offset A_ADDR needs
+       1.03 ns at the slow corner and 0.44 ns at the fast corner (Liberty hold
+       0.98 and 0.39 ns plus 0.05 ns), which one ``sg13g2_dlygate4sd3_1``
+       (0.61 and 0.28 ns) after the flop's 0.39 and 0.18 ns covers, and the
+       address's negative setup of about 0.8 ns absorbs that cell.
+     - serious
+     - Shown in fast-1. The sparse banks got no offset, since their inputs
+       were 0.40 and 0.33 ns short before repair, and ended clocked 0.12 ns
+       after their registers, with reads of +0.017 and +0.03 ns against
+       inputs of +0.23 and +0.28 ns in the sign-off's timing. The least
+       offset of 0.1 ns (fast-2) let repair after the tree take the input
+       side, which then has +0.45 and +0.56 ns with reads of +0.34 and
+       +0.21 ns. The axon banks' inputs keep over 4 ns. No RTL change was
+       needed.
+     - fast-1, fast-2 (slack of each SRAM)
+   * - DR-66
+     - A link output with 4.25 ns outside keeps 3.0 ns inside at 7.5 ns after
+       0.25 ns of uncertainty, and the plan's "1 ns less inside" (the plan,
+       Speed grade) rests on that figure. If the port check propagates the
+       1.5 ns clock insertion to the launching register with the 5% late
+       derate (1.575 ns), 1.425 ns is left for the queue register's
+       clock-to-output (0.41 ns derated), the nine-entry read multiplexer and
+       the output buffer, about 1.15 ns together, and a core output keeps
+       2.275 ns. The plan does not say which way its port constraints treat
+       the insertion, and its inside figures hold only if it is cancelled.
+     - moderate
+     - None needed. The constraints count every port delay from the
+       registers' mean clock arrival, so the insertion cancels and only
+       skew and OCV count. In fast-2 the worst link output has +1.09 ns,
+       the worst link input +0.45 ns and the core ports +1.03 ns or more.
+     - fast-2 (port slack), ``slack`` and ``clocks`` in signoff-9
+   * - DR-67
+     - Moving the sparse or axon bank's address and enable decode back across
+       the register that drives the macro must also move the second reset
+       stage's block, which then reads the reset synchronizer's first stage,
+       where metastability is still possible. If the block is instead kept on
+       the second stage but put ahead of the new register, it acts one edge
+       later, and a table write in flight at a core reset is performed at the
+       edge where the base blocks it. A new enable register without reset
+       behind a clock gate that stays closed during reset keeps its power-up
+       X, so the macro model is read and written with an unknown enable and
+       address after reset. A retime made in synthesis leaves registers that
+       eqcheck can't pair with the RTL, and one made in the RTL makes the
+       grade's RTL differ from the base RTL with the two ECO patches (the
+       plan, Speed grade). Scan only gains an ordinary flop per moved bit, and
+       the reference model holds only while the bank steal and the reset block
+       keep their cycle.
+     - moderate
+     - None needed for this grade, which has no retiming. Its RTL is the
+       base RTL with the two ECO patches (``make fast-src``), and synthesis
+       keeps every register under its own name. The points stand for any
+       later retiming.
+     - ``equiv`` and ``rtl`` in signoff-9
+   * - DR-68
+     - At 7.5 ns the first flop of a two-flop synchronizer has 6.54 ns to
+       settle (7.5 ns less 0.39 ns of clock-to-output, 0.32 ns of setup and
+       0.25 ns of uncertainty) instead of 7.54 ns. With a resolution constant
+       of 0.1 ns (one FO4 delay of ``sg13g2_inv_1`` is 0.097 ns at the slow
+       corner, and the kit gives no constant), a 0.1 ns window and a level
+       that changes at a rate of at most 12.5 MHz, the MTBF falls from about
+       4e27 s to 1.5e23 s. Address and data are sampled at least two core
+       edges (15 ns) after the synchronized level arrives, against their bound
+       of 7.5 ns, and a four-phase transfer takes at most 292.5 ns against
+       299.5 ns, set by the ``clk_reg`` crossings.
+     - minor
+     - None needed. The constraints of the fast grade bound the crossings
+       and the asynchronous inputs by one core period of 7.5 ns.
+     - ``crossings``, ``sdc`` and the ``reg_reset`` and ``tables`` runs in signoff-9
+   * - DR-69
+     - As plain logic the ``CORE_DISABLE`` flag adds an AND-OR stage to the
+       entry-free term (``sg13g2_a21o_1`` B1 to X, 0.17 to 0.23 ns derated)
+       and a third input to each walker's request gate (0.06 ns more for
+       ``sg13g2_nand3_1`` than ``sg13g2_nand2_1``), about 0.2 to 0.3 ns on the
+       walker's step loop. The plan's only figure for the loop is the base's
+       worst slack of 1.0 ns at 8.5 ns (the plan, ECO revision), which becomes
+       0.0 ns at 7.5 ns, so the loop with the flag closes only if its own base
+       slack was at least 1.3 ns. The room for one more flop-driven input (the
+       plan, Walkers and dealing) was claimed at 8.5 ns. ``age_check_off`` is
+       one OR on the arbiter's age test and adds nothing to the walker's loop.
+     - moderate
+     - None needed beyond repair. The walker's step loop was the largest
+       class at placement (145 endpoints, -0.486 ns before repair, with
+       ideal clocks), but no path through the added flags failed at any
+       stage, and repair after the tree met the loop.
+     - fast-place-1 and fast-2 (failing paths by class)
+   * - DR-70
+     - The goal of 16.0 mW at 8.5 ns is 18.13 mW at 7.5 ns. Leakage at the
+       typical corner is about 12 uW (5.9 uW for the 8,156 flops at 0.72 nW
+       each and 2.4 uW for the eight SRAMs in the Liberty), so scaling it with
+       the clock overstates the goal by under 2 uW. The measured 15.32 mW
+       scales to 17.36 mW and the tree's 6.10 mW to 6.91 mW, which leaves
+       0.74 mW, and the tree's slews and insertion do not depend on the
+       period. Only the split is off, since 9.06 mW outside the tree scales to
+       10.27 mW and leaves the tree 7.83 mW of the 18.1 mW, not the 7.93 mW
+       that its 7 mW allowance becomes.
+     - minor
+     - None needed for the goal, because the energy per cycle holds within
+       2 uW. The grade's measured power is recorded against the 18.1 mW
+       goal in its sign-off.
+     - ``power`` and the power goal in signoff-9
+   * - DR-71
+     - The plan, Clock distribution, leaves 8.5 ns less two core-port budgets
+       of 3.4 ns, which is 1.7 ns, for 1.3 ns of top-level wire and buffers,
+       0.25 ns of clock uncertainty and 0.1 L of OCV, and so limits L to
+       1.5 ns. The grade keeps 3.4 ns at both ends, so at 7.5 ns the same sum
+       leaves 0.7 ns against 1.7 ns, and even L = 0 needs 1.55 ns. A core-port
+       path at the top level then misses by 1.0 ns, although the top level is
+       to change only the clock and the views (the plan, Speed grade).
+     - serious
+     - No change to the block, whose core budgets are the specification's
+       for the speed grade (3.4 ns each way, in absolute ns). The split of
+       a core-port path between the block, the top level and the cores must
+       be agreed again at 7.5 ns, and the integration guide (Speed grade)
+       gives the top level that figure.
+     - the integration guide (Speed grade)
+   * - DR-72
+     - The plan, ECO revision, gives the base revision's worst slack at the
+       slow corner as 1.0 ns, while the plan, Speed grade, has the sparse bank
+       address and the axon bank enable ending 0.67 and 0.535 ns inside
+       8.5 ns. At 7.5 ns the first puts every path of the base at 0.0 ns or
+       better and the second puts the axon enable 0.465 ns late, so the
+       grade's margins can't be read from the plan. The budget table (the
+       plan, Budgets at the slow corner) also stays at 8.5 ns, where register
+       to register has 7.86 ns, against 6.90 ns at 7.5 ns.
+     - moderate
+     - The plan's Speed grade section now gives the fast grade's own slack
+       by path class and for each SRAM, from its placement and its final
+       layout, next to the base figures of signoff-8.
+     - the plan (Speed grade)

@@ -125,13 +125,71 @@ the base revision, and to 1.477 and 0.678 ns on the ECO and metal revisions
 (signoff-7, in the sign-off's extraction). The port delays of the
 constraints below moved with it.
 
+Speed grade
+-----------
+
+The fast grade ``spike_router_fast`` runs ``clk_core`` at 7.5 ns
+(133.3 MHz) with the metal revision's function, so ``CORE_DISABLE`` and
+``CONTROL.age_check_off`` behave as in that revision. It is a new layout
+of every layer, built from the metal revision's RTL by the base
+revision's flow with its own constraints (``constraints/fast/``). It drops
+into the base revision's place. ``make fast-views`` writes its views under
+``build/fast/views/`` with the file names of the table above, and
+``make signoff`` adds its spare map, chain listing, density table, no-fill
+shapes and the pin comparison (``pin_compare.csv``).
+
+The top level keeps:
+
+- the module name, the ports, the outline, the keep-out, and every pin's
+  place, layer and order,
+- the supply pins and TopMetal1 straps, and the TopMetal2 feed points,
+- ``clk_reg`` at 40 ns, scan shift at 40 ns, the scan ports and chain
+  count, and ``scan_en`` and ``test_mode`` as above,
+- the port budgets in absolute ns (core 3.4, link 4.25, register 18), and
+  the drivers and loads they assume.
+
+``make pin-compare`` compares the fast grade's LEF with the base revision's
+and passes: the outline, all 778 signal pins with their shapes, the pin
+order along each edge, both supply pins with their 55 TopMetal1 shapes, and
+the keep-out, which the obstructions of both cover whole on Metal1 to
+TopMetal1. ``python3 flow/power_sources.py --check --def
+build/fast/pnr/final.def`` finds the same 537 VDD and 530 VSS feed points as
+on the base revision.
+
+The top level changes:
+
+- ``clk_core`` to 7.5 ns in functional mode. Every bound of one core period
+  in the constraints (the resets, ``age_tick`` and the register port's
+  crossing) is 7.5 ns.
+- the timing views, parasitics, netlist, GDS and hand-off constraints,
+  which are the fast grade's own. Its clock insertion at the slow corner is
+  1.430 ns and at the fast corner 0.669 ns (run fast-2), so balance the
+  tree to the latency that its Liberty views give.
+- the power figures: 16.8 mW on the workload at the typical corner (run
+  fast-1), against the base revision's 15.3 mW at 8.5 ns.
+- the test patterns, since the chains hold 8,237 flops in chains of 1,164
+  and 1,165 flops on ``clk_core`` and 88 on ``clk_reg``.
+
+The core ports keep 3.4 ns outside the block, so the block takes the whole
+1 ns of the shorter period on its side. The plan's sum for a path across a
+core port (two budgets of 3.4 ns, the top level's 1.3 ns of wire and
+buffers, 0.25 ns of uncertainty and 0.15 ns of OCV on the insertion) no
+longer fits in 7.5 ns, so agree the cores' side of these paths with the top
+level at 7.5 ns (DR-71).
+
+Fill must keep 2 um clear of the clock wires as on the other revisions.
+Fill everywhere took the fast grade's insertion to 1.495 ns, 0.005 ns under
+its limit, and fill kept clear to 1.437 ns (run fill-2).
+
 Pins
 ----
 
 Core ports are on the north edge, core 0 to 3 from west to east, in the order
 of ``flow/pin_order.csv``. Link ports are on the south edge, west of the
 keep-out. The register port, clocks, resets, ``age_tick`` and the scan ports
-are on the west edge at the spine's height. Signal pins use Metal2 to Metal5.
+are on the west edge at the spine's height. Signal pins are on Metal4 on the
+north and south edges and on Metal3 on the west edge, and signals are routed
+on Metal1 to Metal5.
 The supply pins ``VDD`` and ``VSS`` are the TopMetal1 vertical straps.
 TopMetal2 is free for the top level over the whole block.
 
@@ -144,7 +202,8 @@ Clocks and resets
    * - Port
      - The top level provides
    * - ``clk_core``
-     - 8.5 ns in functional mode, 40 ns in scan shift
+     - 8.5 ns in functional mode (7.5 ns for the fast grade), 40 ns in scan
+       shift
    * - ``clk_reg``
      - 40 ns, asynchronous to ``clk_core``
    * - ``rst_core_n``, ``rst_reg_n``

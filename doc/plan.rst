@@ -833,6 +833,53 @@ chooses each macro's offset from its measured input and read slack, up to
 0.5 ns, and where both sides are short the input logic must be made
 shorter within the same cycle.
 
+The base revision's figures at 8.5 ns come from signoff-8, where its worst
+setup path ends at a sparse bank's address (+0.670 ns) and the metal
+revision's at an axon bank's enable (+0.535 ns). The fast grade's own
+figures follow. Before the tree, with ideal clocks, 163 endpoints fail,
+mostly on the walkers' step loop, which repair after the tree meets
+(runs fast-place-1 and fast-2). The SRAM slack is taken from the final
+layout of fast-2 on the sign-off's parasitics, in the flow's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Placed, ideal clocks
+     - Final layout
+   * - walkers' step loop
+     - 145 endpoints, -0.486 ns
+     - none failing
+   * - SRAM address, enable and write data
+     - 12 endpoints, -0.297 ns
+     - none failing
+   * - SRAM read into its capture flop
+     - 6 endpoints, -0.046 ns
+     - none failing
+   * - ports, crossbar and credits, the ECO and metal functions
+     - none failing
+     - none failing
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Clock offset, slow corner
+     - Input slack
+     - Read slack
+   * - axon banks
+     - 0.46 ns
+     - +4.23 ns or more
+     - +0.52 ns or more
+   * - population banks
+     - 0.37 to 0.55 ns
+     - +0.55 ns or more
+     - +0.40 ns or more
+   * - sparse banks
+     - 0.09 to 0.20 ns
+     - +0.45 ns or more
+     - +0.21 ns or more
+
 The power goal keeps the base revision's energy per cycle: 16.0 mW at
 8.5 ns is 18.13 mW at 7.5 ns, so the goal on the workload at the typical
 corner is 18.1 mW. The IR drop limit stays at 3% per rail, on the workload
