@@ -150,7 +150,7 @@ rebuild of all three revisions gave DEF files equal to release 1.3's).
      - +0.264 and +0.086 ns, no cell
    * - cells after fill, cell area
      - 33,991, 772,506 um2
-     - see signoff-9
+     - 33,500, 769,041 um2
 
 In fast-2 no endpoint of any class fails in the flow's timing on the
 sign-off's parasitics, and the worst path is again a sparse bank's read, at

@@ -322,6 +322,47 @@ otherwise.
      - 0, main rules
      - 33,649, 33,827 and 33,827, with 630 spares
      - 780,078, 782,195 and 782,195
+   * - fast-place-1
+     - 5ba234f, fast grade at 7.5 ns
+     - placement, before timing repair
+     - -0.486
+     - -33.75
+     - not timed
+     - 17 (estimate)
+     - not run
+     - 29,923
+     - not recorded
+   * - fast-1
+     - 5407e3c, fast grade
+     - whole sign-off (DRC with the extra rules), not recorded
+     - +0.017
+     - 0
+     - +0.097
+     - 100 over the reduced capacity
+     - 0
+     - 33,991
+     - 772,506
+   * - fast-2
+     - 507b228, fast grade, least SRAM offset 0.1 ns
+     - sign-off timing (``--only timing``)
+     - +0.226
+     - 0
+     - +0.104
+     - 88 over the reduced capacity
+     - not run
+     - 33,500
+     - 769,041
+   * - fill-2
+     - 9d87cff, on the fast layout of fast-2
+     - ``make fast-fill-estimate``
+     - +0.210 without fill, +0.188 filled, +0.209 filled 2 um clear of the
+       clock (flow's timing)
+     - not recorded
+     - +0.086, +0.078 and +0.085 (fast)
+     - not applicable
+     - not run
+     - 33,500
+     - 769,041
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
@@ -367,3 +408,4 @@ Records
    drc
    shift_power
    signoff_8
+   fast_grade
