@@ -123,6 +123,18 @@ No committed file was edited to break a check. Two threads were used.
      - Metal4 keep-out rectangle of the OBS cut 0.96 um short
      - FAIL keep-out, Metal4 covers 99.770%
      -
+   * - fast grade's constraints (``fast_constraints.py --check``)
+     - base ``func.sdc`` with its period written 8.50
+     - FAIL, the edit found 0 times
+     - 4 files equal the generator's output
+   * -
+     - a ``set_max_delay 8.5`` added to the base ``shift.sdc``
+     - FAIL, 8.5 ns left in ``shift.sdc``
+     -
+   * - feed points of another layout (``power_sources.py --check --def``)
+     - the fast grade's DEF with one VDD strap moved by 0.96 um
+     - FAIL, the feed points differ
+     - the fast grade's and the base revision's DEFs, points equal
 
 Floorplan and placement
 -----------------------
@@ -727,3 +739,25 @@ passes. The keep-out's side is 418.56 um in the script (``--keepout-side``
 gives another), not read from the flow's settings, and a polygon or via in
 the OBS over the keep-out stops the check, because its cover is not measured.
 The pin order is taken from the pins' rectangles alone.
+
+Fast grade's constraints and feed points
+----------------------------------------
+
+``flow/fast_constraints.py`` writes ``constraints/fast/`` from the base
+revision's constraint files, and ``make fast-constraints-check`` (in
+``make ci``) compares the committed copy with a fresh one. Each edit must
+match the number of times it names, and no 8.5 may stay in a command. A
+copy of the base files with the period written as 8.50, and another with a
+``set_max_delay 8.5`` added to ``shift.sdc``, both failed::
+
+  python3 flow/fast_constraints.py --check --base $SCRATCH
+  fast_constraints: FAIL func.sdc: 'create_clock -name clk_core -period 8.5 ' found 0 times, expected 1
+  fast_constraints: FAIL shift.sdc:19: 8.5 ns left in 'set_max_delay 8.5 -from [get_ports x]'
+
+``python3 flow/power_sources.py --check --def DEF`` holds another layout's
+TopMetal1 straps to the committed feed points, comparing the points and not
+the comment lines that name the DEF. The fast grade's own checks run it on
+its final DEF. A copy of the fast-2 DEF with one VDD strap moved by 0.96 um
+failed::
+
+  power_sources: the feed points of $SCRATCH/strap_moved.def differ from signoff/spike_router_power.toml; run flow/power_sources.py for the base revision
