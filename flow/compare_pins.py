@@ -234,18 +234,24 @@ def read_port(reader, pin_name):
             reader.fail(f"unparsed statement '{' '.join(words)}' in PORT of pin {pin_name}")
 
 
+def at_end(reader, kind, name):
+    """Take the END of a pin or macro when it comes next."""
+    word = reader.peek()
+    if word is None:
+        reader.fail_here(f"file ends inside {kind} {name}")
+    if word != "END":
+        return False
+    reader.take()
+    end_name = reader.take()
+    if end_name != name:
+        reader.fail_here(f"{kind} {name} ends with END {end_name}")
+    return True
+
+
 def read_pin(reader, name, counts):
     pin = {"name": name, "attributes": {}, "ports": []}
-    while True:
+    while not at_end(reader, "pin", name):
         word = reader.peek()
-        if word is None:
-            reader.fail_here(f"file ends inside pin {name}")
-        if word == "END":
-            reader.take()
-            end_name = reader.take()
-            if end_name != name:
-                reader.fail_here(f"pin {name} ends with END {end_name}")
-            break
         if word == "PORT":
             reader.take()
             port_class, shapes = read_port(reader, name)
@@ -287,15 +293,9 @@ def read_obs(reader):
 def read_macro(reader, name, counts):
     macro = {"name": name, "statements": {}, "pins": {}, "obs": []}
     while True:
-        word = reader.peek()
-        if word is None:
-            reader.fail_here(f"file ends inside macro {name}")
-        if word == "END":
-            reader.take()
-            end_name = reader.take()
-            if end_name != name:
-                reader.fail_here(f"macro {name} ends with END {end_name}")
+        if at_end(reader, "macro", name):
             return macro
+        word = reader.peek()
         if word == "PIN":
             reader.take()
             pin_name = reader.take()
