@@ -163,10 +163,10 @@ The top level changes:
   crossing) is 7.5 ns.
 - the timing views, parasitics, netlist, GDS and hand-off constraints,
   which are the fast grade's own. Its clock insertion at the slow corner is
-  1.430 ns and at the fast corner 0.669 ns (run fast-2), so balance the
+  1.430 ns and at the fast corner 0.669 ns (signoff-9), so balance the
   tree to the latency that its Liberty views give.
-- the power figures: 16.8 mW on the workload at the typical corner (run
-  fast-1), against the base revision's 15.3 mW at 8.5 ns.
+- the power figures: 16.52 mW on the workload at the typical corner
+  (signoff-9), against the base revision's 15.32 mW at 8.5 ns.
 - the test patterns, since the chains hold 8,237 flops in chains of 1,164
   and 1,165 flops on ``clk_core`` and 88 on ``clk_reg``.
 

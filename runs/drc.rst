@@ -97,6 +97,21 @@ The block is delivered without fill, and the top level fills it
 levels' sign-off, where they would fail by design, and ``make density`` runs
 them apart.
 
+Run drc-2
+---------
+
+``make density DENSITY_LEVELS=spike_router_fast`` ran the kit's main, extra
+and density decks on the fast grade's GDS of signoff-9 (commit 914d529),
+in that build, after the four sign-offs. The deck line reads ``ran 862
+KLayout rules, density``. The main and extra rules found no marker, as in
+the fast grade's own sign-off, and the density rules found 68 markers on
+the same 14 rules as on the three revisions in drc-1. The fast grade has
+one window more below 25% on Metal3 (13) and on Metal4 (14), and its
+global densities lie within 0.2 points of the base revision's (Metal2
+15.5%, Metal3 18.3%, Metal4 18.2% and GatPoly 23.2%, against 15.3%, 18.1%,
+18.3% and 23.3%; Activ, Metal1, Metal5 and TopMetal1 equal). ``density.csv`` in the
+fast grade's views gives the same figures from ``flow/density_table.py``.
+
 Run fill-1
 ----------
 

@@ -363,6 +363,47 @@ otherwise.
      - not run
      - 33,500
      - 769,041
+   * - signoff-9
+     - 914d529, fresh clone
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the four levels, SIGNOFF
+       PASS on each with the main and extra DRC rules
+     - +0.670, +0.660, +0.535 and +0.226 (fast grade)
+     - 0
+     - +0.102, +0.102, +0.102 and +0.104 (fast)
+     - not applicable
+     - 0, main and extra rules
+     - 33,649, 33,827, 33,827 and 33,500
+     - 780,078, 782,195, 782,195 and 781,843
+   * - release-5
+     - 914d529, on the build of signoff-9
+     - ``--release`` on the fast grade, SIGNOFF PASS
+     - +0.226
+     - 0
+     - +0.104 (fast)
+     - not applicable
+     - 0, main rules
+     - 33,500
+     - 781,843
+   * - drc-2
+     - 914d529, on the fast layout of signoff-9
+     - ``make density`` on the fast grade: main, extra and density rules
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - 0 main and extra, 68 density markers on 14 rules
+     - 33,500
+     - 781,843
+   * - capture-2
+     - 914d529, on the fast layout of signoff-9
+     - ``make capture-power`` on the fast grade
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not run
+     - 33,500
+     - 781,843
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
@@ -378,6 +419,12 @@ final placement with the router's layers and capacity reductions, because the
 layout's own guides can't feed it. The macros and the keep-out read as full
 there, because their routing layers are blocked. The centre channel is the
 most congested region and the densest cells sit around the population rows.
+
+``make fast-pictures RUN=signoff-9`` drew the fast grade's final layout of
+signoff-9 the same way (``doc/layout_fast.png``,
+``signoff-9_congestion.png`` and ``signoff-9_density.png``). Its floorplan is
+the base revision's, and its spine and centre channel read more congested,
+with the repair cells that 7.5 ns takes.
 
 Records
 -------
@@ -409,3 +456,4 @@ Records
    shift_power
    signoff_8
    fast_grade
+   signoff_9

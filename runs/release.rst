@@ -110,3 +110,26 @@ rule check, and the shift mode's paths in the crossing check.
 The base revision's run took 14 minutes, the ECO revision's 15 minutes and
 the metal revision's 14 minutes, while the project's own checks of signoff-8
 ran beside them.
+
+Release 1.4 (release-5)
+-----------------------
+
+The sign-off command ran with ``--release`` on the fast grade, on the build
+of signoff-9 (commit 914d529), with its own output folder, after signoff-9
+had added the fast grade's rows to the record file. The three revisions'
+layouts equal release 1.3's, so their release-4 runs stand and were not
+repeated.
+
+::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS spike_router_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run passed ``record`` and ``goals``, the power goal of 18.1 mW
+included. Its DRC check ran 590 rules and noted ``the kit's extra rules were
+not run: this is a release of over 10,000 cells`` and ``density was not
+checked``. The 862 main and extra rules ran without a marker in signoff-9
+on the same GDS, and the density is left to the top level (run drc-2). The
+other notes leave out the same as release-4's. The run took 12 minutes,
+while the project's own checks of signoff-9 ran beside it.
+

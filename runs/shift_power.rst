@@ -212,6 +212,38 @@ differ by 5 mW because their chain orders put different random bits on the
 same flops. Each figure is one cycle of one seed, not a bound. The groups
 are not split, because without a design clock the tool has no clock group.
 
+Fast grade (signoff-9, capture-2)
+---------------------------------
+
+``make shift-power-fast`` ran in signoff-9 on the fast grade's routed
+netlist and layout, with its own constraints and the workload activity of
+its own sign-off. All 314 clock gates passed every shift edge, the flop
+toggle rate was 0.488, and every cell pin took activity. ``make
+capture-power`` then ran on the same build (run capture-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fast grade
+   * - shift power, typical and fast corner
+     - 31.19 and 38.44 mW
+   * - worst drop in shift, either rail
+     - 0.47 mV (0.039%, ``VDD``, fast corner)
+   * - workload power and worst drop by the same analysis, typical corner
+     - 16.65 mW, 1.29 mV (0.108%)
+   * - power of one capture cycle, typical and fast corner
+     - 11.10 and 13.70 mW
+   * - worst drop in the capture cycle
+     - 0.36 mV (0.030%)
+   * - cell pins switching in the capture cycle
+     - 17.4%
+
+The shift figures equal the base revision's within 0.3%, as the chains,
+the clock gates and the SRAMs do the same work at the same 40 ns. The
+workload's power by this analysis reads 0.8% above the sign-off's 16.52 mW,
+as on the other revisions.
+
 What was not run or is estimated
 --------------------------------
 

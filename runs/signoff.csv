@@ -34,6 +34,23 @@ spike_router_eco,setup_slack_ns,0.659821
 spike_router_eco,synth_cells,22922
 spike_router_eco,timed_endpoints,36737
 spike_router_eco,wire_length_um,3.31526e+06
+spike_router_fast,bench_entries_per_cycle,2
+spike_router_fast,bench_latency_cycles,12
+spike_router_fast,bench_steady_end_ns,140314
+spike_router_fast,bench_steady_start_ns,124909
+spike_router_fast,cell_area_um2,781843
+spike_router_fast,core_area_um2,3.20286e+06
+spike_router_fast,die_area_um2,3.28147e+06
+spike_router_fast,excepted_endpoints,2158
+spike_router_fast,exceptions,14
+spike_router_fast,hold_slack_ns,0.10436
+spike_router_fast,max_delays_ns,47.5
+spike_router_fast,period_ns,7.5
+spike_router_fast,power_mw,16.5173
+spike_router_fast,setup_slack_ns,0.22648
+spike_router_fast,synth_cells,22999
+spike_router_fast,timed_endpoints,36821
+spike_router_fast,wire_length_um,3.33495e+06
 spike_router_metal,bench_entries_per_cycle,2
 spike_router_metal,bench_latency_cycles,12
 spike_router_metal,bench_steady_end_ns,142439

@@ -14,8 +14,11 @@ three-core bins. It is made by a scripted ECO on the base revision's routed
 database. The metal revision `spike_router_metal` adds the `CONTROL` bit
 `age_check_off`, which lets chip-to-chip links come up before the chips' age
 ticks are aligned. It is made on the ECO revision's routed database by
-rewiring spare cells alone, so it keeps the ECO revision's base layers. All
-three fit the same place at the top level.
+rewiring spare cells alone, so it keeps the ECO revision's base layers. The
+fast grade `spike_router_fast` has the metal revision's function with
+`clk_core` at 7.5 ns (133.3 MHz), as a new layout of every layer with the
+base revision's outline, pins and power grid. All four fit the same place at
+the top level.
 
 ![Routed spike_router](doc/layout.png)
 
@@ -29,52 +32,69 @@ placement density maps of the same layout are in
 [runs/signoff-7_congestion.png](runs/signoff-7_congestion.png) and
 [runs/signoff-7_density.png](runs/signoff-7_density.png).
 
+![Routed spike_router_fast](doc/layout_fast.png)
+
+The fast grade's routed block of run signoff-9, drawn the same way, has the
+base revision's floorplan: the same macro places and orientations, channel,
+keep-out and pin groups. The paths at 7.5 ns did not call for a macro move,
+since repair after the clock tree met every path class and the SRAM clock
+offsets met the reads ([runs/fast_grade.rst](runs/fast_grade.rst)). What
+differs is inside the rows: the faster clock takes more and larger repair
+cells on the walkers' step loop and the deal path, so the spine and the
+centre channel are denser and more congested than in the base layout, as
+the congestion map
+[runs/signoff-9_congestion.png](runs/signoff-9_congestion.png) and the
+density map [runs/signoff-9_density.png](runs/signoff-9_density.png) show
+beside signoff-7's.
+
 ## Status
 
-Release 1.3 makes the block ready for tape-out. Every whole sign-off now runs
-the kit's main and extra DRC rules, each layer's density is measured and the
-fill is left to the top level with no-fill areas around the clock wires, the
-power and static IR drop in scan shift are measured on each revision, and
-the routed clock balance guards hold. `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone of commit 8a6d701 (run signoff-8) rebuilt all three
-revisions from the sources and gave `SIGNOFF PASS` on each level
-(29 checks for the base revision, 30 for the ECO and 30 for the metal revision, the three side by side, each with the kit's 862 main and extra DRC rules), and every own check of the project passed, the shift power
-check included. The `--release` runs on that build gave `SIGNOFF PASS` on the three levels
-(30, 31 and 31 checks, run release-4, [runs/release.rst](runs/release.rst)). The figures below are
-from signoff-8 ([runs/signoff_8.rst](runs/signoff_8.rst)), unless a row names
-another run; figures of release 1.1 are from signoff-6 (commit 5092e40).
-The layouts of release 1.3 equal those of release 1.2 (signoff-7) on every
-GDS layer.
+Release 1.4 adds the fast grade `spike_router_fast` at 7.5 ns and keeps the
+three released revisions exactly as release 1.3 delivered them.
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 914d529
+(run signoff-9) rebuilt the four levels from the sources, with layouts of
+the three revisions equal to release 1.3's line for line, and gave
+`SIGNOFF PASS` on each level (29 checks for the base revision, 30 for the ECO, 30 for the metal revision and 29 for the fast grade), the four side by side, each with
+the kit's 862 main and extra DRC rules. Every own check of the project
+passed, the fast grade's included. The `--release` run on the fast grade on
+that build gave `SIGNOFF PASS` (30 checks, run release-5,
+[runs/release.rst](runs/release.rst)). The fast grade meets 7.5 ns at the
+slow corner with +0.226 ns of setup slack, so the period that its layout
+meets is 7.5 ns; nothing is pending. The figures below are from signoff-9
+([runs/signoff_9.rst](runs/signoff_9.rst)) unless a row names another run;
+the three revisions' figures equal signoff-8's, since their layouts are the
+same. Figures of release 1.1 are from signoff-6 (commit 5092e40).
 
-| Target | Specification | Base revision | ECO revision | Metal revision |
-|---|---|---|---|---|
-| power on the workload, typical corner (goal) | at most 16.0 mW | 15.32 mW (clock 5.91), 13.75 mW (clock 4.73) in 1.1 | 15.37 mW (clock 5.93), 13.80 mW in 1.1 | 15.37 mW (clock 5.93) |
-| core clock, setup at slow corner with 5% OCV | 8.5 ns | +0.670 ns (`func`), +1.524 ns (`shift`); +1.132 ns in 1.1 | +0.660 ns (`func`), +0.982 ns (`shift`); +0.773 ns in 1.1 | +0.535 ns (`func`), +0.982 ns (`shift`) |
-| hold at slow and fast corners | met | +0.102 ns at the fast corner | +0.102 ns | +0.102 ns |
-| hold after the routed clock balance, the stage's own timing (guard) | not negative, or the build stops | +0.050 ns fast, +0.278 ns slow, no delay cell added | from the base layout | from the ECO layout |
-| clock skew among registers, slow corner, sign-off's figure (plan; aim 0.18 ns) | at most 0.20 ns | 0.151 ns; 0.176 ns in 1.1 | 0.150 ns; 0.195 ns in 1.1 by the flow's clock report | 0.150 ns |
-| clock insertion delay, slow corner (plan) | at most 1.5 ns | 1.473 ns | 1.477 ns | 1.477 ns |
-| clock slew at the registers, typical corner | at most 150 ps | 93 ps | 94 ps | 94 ps |
-| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met, port skew 0.090 ns | met, port skew 0.090 ns | met, port skew 0.090 ns |
-| throughput | at least 2.0 entries a cycle | 2.000 | 2.000 with the mask at 0 | 2.000 |
-| latency | at most 12 cycles | 12 | 12 | 12 |
-| size | about 30,000 placed cells | 29,461 after placement repair; 33,649 with the clock tree and hold repair, spares apart | 211 cells added, 0 moved, 33 removed | 0 cells added, moved, removed or resized |
-| cell budget of the change | at most 300 added or moved (ECO); 0 changed (metal) | | 211 | 0, 24 nets rerouted |
-| spare cells | about 1% to 2% of the placed logic cells, every cell within 150 um of each kind | 630 in 70 clusters, 1.87%, farthest 148.0 um | 630 unused, 1.86% | 623 unused, 7 in use |
-| masks of the metal change | listed; fewer cost less | | | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged |
-| outline (die area) | at most 3,281,500 um2 | 2091.84 x 1568.70 um, 3,281,469 um2 | the same, frozen | the same, frozen |
-| static IR drop per rail on the workload, fed at the TopMetal2 crossings | at most 3% | 0.105% (1.26 mV) | 0.105% (1.26 mV) | 0.105% (1.26 mV) |
-| power in scan shift at 25 MHz, every gate open, random patterns (own check) | the grid's estimate of 50 mW | 31.16 mW typical, 38.40 mW fast | 30.86 and 38.03 mW | 30.87 and 38.03 mW |
-| static IR drop in scan shift, worst rail (own check) | at most 3% | 0.027% (0.32 mV) | 0.027% | 0.027% |
-| one capture cycle at 25 MHz (own check, run capture-1) | no limit | 12.98 mW typical, 16.15 mW fast; drop 0.29 mV | 7.89 and 9.58 mW; 0.24 mV | 7.89 and 9.58 mW; 0.24 mV |
-| DRC, the kit's main and extra rules (862) | clean | clean | clean | clean |
-| metal density | the kit's limits, over the die | not checked at the block: the top level fills it; Metal1 to Metal5, TopMetal1 and Activ below the minimum (run drc-1) | the same | the same |
-| LVS, routing, antennas | clean | clean | clean | clean |
-| frozen items | ECO: pins, order, outline, clock tree, placement, TopMetal1; metal: also the base layers | | unchanged (8 of 8) | unchanged (7 of 7) |
-| coverage | 90% of lines and branches | 100% and 98.9% | 100% and 98.9% | 100% and 98.9% |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| equivalence of the routed netlist | proved | proved (sign-off and the project's own job) | proved against the patched RTL | proved against the metal RTL |
-| hand-off constraints read alone in OpenSTA | no warning, every check met | met at all three corners | met | met |
+| Target | Specification | Base revision | ECO revision | Metal revision | Fast grade (7.5 ns) |
+|---|---|---|---|---|---|
+| power on the workload, typical corner (goal) | at most 16.0 mW; 18.1 mW for the fast grade | 15.32 mW (clock 5.91), 13.75 mW (clock 4.73) in 1.1 | 15.37 mW (clock 5.93), 13.80 mW in 1.1 | 15.37 mW (clock 5.93) | 16.52 mW, against 18.1 mW |
+| core clock, setup at slow corner with 5% OCV | 8.5 ns; 7.5 ns for the fast grade | +0.670 ns (`func`), +1.524 ns (`shift`); +1.132 ns in 1.1 | +0.660 ns (`func`), +0.982 ns (`shift`); +0.773 ns in 1.1 | +0.535 ns (`func`), +0.982 ns (`shift`) | +0.226 ns (`func`), +2.906 ns (`shift`); +0.017 ns in fast-1 |
+| hold at slow and fast corners | met | +0.102 ns at the fast corner | +0.102 ns | +0.102 ns | +0.104 ns at the fast corner, +0.286 ns slow |
+| hold after the routed clock balance, the stage's own timing (guard) | not negative, or the build stops | +0.050 ns fast, +0.278 ns slow, no delay cell added | from the base layout | from the ECO layout | +0.086 ns fast, +0.264 ns slow, no delay cell added |
+| clock skew among registers, slow corner, sign-off's figure (plan; aim 0.18 ns) | at most 0.20 ns | 0.151 ns; 0.176 ns in 1.1 | 0.150 ns; 0.195 ns in 1.1 by the flow's clock report | 0.150 ns | 0.139 ns |
+| clock insertion delay, slow corner (plan) | at most 1.5 ns | 1.473 ns | 1.477 ns | 1.477 ns | 1.430 ns |
+| clock slew at the registers, typical corner | at most 150 ps | 93 ps | 94 ps | 94 ps | 92 ps |
+| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met, port skew 0.090 ns | met, port skew 0.090 ns | met, port skew 0.090 ns | met, port skew 0.061 ns; worst port path +0.45 ns (link input, fast-2) |
+| throughput | at least 2.0 entries a cycle | 2.000 | 2.000 with the mask at 0 | 2.000 | 2.000 |
+| latency | at most 12 cycles | 12 | 12 | 12 | 12 |
+| size | about 30,000 placed cells | 29,461 after placement repair; 33,649 with the clock tree and hold repair, spares apart | 211 cells added, 0 moved, 33 removed | 0 cells added, moved, removed or resized | 29,923 after placement repair; 33,500 after fill counted by the flow, 781,843 um2 |
+| cell budget of the change | at most 300 added or moved (ECO); 0 changed (metal) | | 211 | 0, 24 nets rerouted | a new layout |
+| spare cells | about 1% to 2% of the placed logic cells, every cell within 150 um of each kind | 630 in 70 clusters, 1.87%, farthest 148.0 um | 630 unused, 1.86% | 623 unused, 7 in use | 648 in 72 clusters, 1.93%, farthest 147.0 um |
+| masks of the metal change | listed; fewer cost less | | | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged | every layer new |
+| outline (die area) | at most 3,281,500 um2 | 2091.84 x 1568.70 um, 3,281,469 um2 | the same, frozen | the same, frozen | the same |
+| pins, supply pins and keep-out against the base revision's LEF (own check) | equal | | | | equal: 778 signal pins, 2 supply pins with 55 TopMetal1 shapes, keep-out covered on 6 layers |
+| static IR drop per rail on the workload, fed at the TopMetal2 crossings | at most 3% | 0.105% (1.26 mV) | 0.105% (1.26 mV) | 0.105% (1.26 mV) | 0.106% (1.27 mV), the same 537 and 530 feed points |
+| power in scan shift at 25 MHz, every gate open, random patterns (own check) | the grid's estimate of 50 mW | 31.16 mW typical, 38.40 mW fast | 30.86 and 38.03 mW | 30.87 and 38.03 mW | 31.19 mW typical, 38.44 mW fast |
+| static IR drop in scan shift, worst rail (own check) | at most 3% | 0.027% (0.32 mV) | 0.027% | 0.027% | 0.039% (0.47 mV) |
+| one capture cycle at 25 MHz (own check, runs capture-1 and capture-2) | no limit | 12.98 mW typical, 16.15 mW fast; drop 0.29 mV | 7.89 and 9.58 mW; 0.24 mV | 7.89 and 9.58 mW; 0.24 mV | 11.10 mW typical, 13.70 mW fast; drop 0.36 mV |
+| DRC, the kit's main and extra rules (862) | clean | clean | clean | clean | clean |
+| metal density | the kit's limits, over the die | not checked at the block: the top level fills it; Metal1 to Metal5, TopMetal1 and Activ below the minimum (run drc-1) | the same | the same | not checked at the block: the top level fills it; Metal1 to Metal5, TopMetal1 and Activ below the minimum, within 0.2 points of the base revision's (run drc-2) |
+| LVS, routing, antennas | clean | clean | clean | clean | clean |
+| frozen items | ECO: pins, order, outline, clock tree, placement, TopMetal1; metal: also the base layers | | unchanged (8 of 8) | unchanged (7 of 7) | not frozen; pins, outline and grid compared above |
+| coverage | 90% of lines and branches | 100% and 98.9% | 100% and 98.9% | 100% and 98.9% | 100% and 98.9% |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| equivalence of the routed netlist | proved | proved (sign-off and the project's own job) | proved against the patched RTL | proved against the metal RTL | proved against its RTL |
+| hand-off constraints read alone in OpenSTA | no warning, every check met | met at all three corners | met | met | met at all three corners |
 
 The kit's extra DRC rules had not run since the first routed layout. Run
 drc-1 ran them with the density rules on the three layouts of release 1.2,
@@ -101,6 +121,17 @@ the current layout it finds no miss; with a forced 0.14 ns hold uncertainty
 it repaired 149 pins, and it stopped at 0.15 and 0.20 ns
 ([runs/clock_balance.rst](runs/clock_balance.rst), Hold guard).
 
+The fast grade met 7.5 ns in its second layout. In the first, the SRAM
+clock offsets, chosen before timing repair, left the sparse banks clocked
+0.12 ns after their registers and their reads at +0.017 ns. A least offset
+of 0.1 ns for every SRAM let repair take the input side and raised the
+worst read to +0.226 ns, with every other path class met
+([runs/fast_grade.rst](runs/fast_grade.rst)). No RTL change, macro move or
+placement setting was needed. Its floor, the SRAM read at about 7.5 ns with
+balanced clocks, is derived from the kit's Liberty in
+[doc/plan.rst](doc/plan.rst) (Speed grade), and what the top level changes
+and keeps is in [doc/integration.rst](doc/integration.rst) (Speed grade).
+
 Releases. The repository holds no tags, so each release is named by its
 commit and runs:
 
@@ -110,47 +141,60 @@ commit and runs:
 | 1.1 | 004bc53 | signoff-6, release-2 | low-power clock tree |
 | 1.2 | 75fa768 | signoff-7 (layouts of 5b58e92), release-3 | spare cells, routed clock balance, metal revision |
 | 1.3 | e5c0933 (flow and layouts of 8a6d701) | signoff-8 (commit 8a6d701), release-4, drc-1, fill-1, shift-1, capture-1 | tape-out checks |
+| 1.4 | TBD_RELCOMMIT (flow and layouts of 914d529) | signoff-9 (commit 914d529), release-5, fast-1, fast-2, fill-2, drc-2, capture-2 | fast grade at 7.5 ns; the three revisions as in 1.3 |
 
-The commits after e5c0933 change only this README. Release 1.1 rebuilt
-from its commit to GDS during release 1.2's work gave signoff-6's 33,160
-cells, 758,866 um2, and 0.186 ns of skew and 1.378 ns of insertion by its
-own clock report. Release 1.2's commit is unchanged; its flow made the
-layouts of signoff-7, which equal release 1.3's on every GDS layer.
+Release 1.3's commit e5c0933 still builds its layouts, and the flow of
+release 1.4 rebuilds the same three layouts from the same sources. Release
+1.1 rebuilt from its commit to GDS during release 1.2's work gave
+signoff-6's 33,160 cells, 758,866 um2, and 0.186 ns of skew and 1.378 ns of
+insertion by its own clock report.
 
 Open: nothing in `signoff/pending`. Points to know:
 
-- The insertion delay, 1.473 to 1.477 ns, has 0.023 ns to its limit, since
-  the balance adds delay ahead of early leaves. Fill closer than 2 um to the
-  clock wires takes it over the limit.
+- The fast grade's worst path is a sparse bank's read into its capture flop,
+  at +0.226 ns. Its floor is the SRAM's clock-to-output, so the margin
+  rests on the SRAM clock offsets, and grounded fill up to the clock wires
+  took 0.022 ns of setup and brought its insertion to 1.495 ns, 0.005 ns
+  under the limit (fill-2). The top level's fill must keep 2 um clear of the
+  clock wires on every revision.
+- The layout flow times with the kit's standard cell Liberty (revision
+  0.1.4) and the sign-off with the flow platform's copy (0.1.3). The flow
+  reads the fast grade's logic paths up to 0.25 ns slower, which errs on the
+  safe side but made the first layout's SRAM offsets wrong.
+- At 7.5 ns the plan's sum for a path across a core port no longer fits
+  with both sides at 3.4 ns, so the top level and the cores must agree that
+  split again (DR-71, integration guide).
+- Four sign-offs side by side held up to 47.3 GB of the machine's 48.3 GB
+  (signoff-9), so run nothing else beside `make signoff`.
+- The insertion delay of the three revisions, 1.473 to 1.477 ns, has 0.023
+  ns to its limit, since the balance adds delay ahead of early leaves.
 - The base revision's setup slack fell from +1.132 to +0.670 ns in 1.2, now
   on the sparse bank's address path; the metal revision's worst path,
   +0.535 ns, runs through its new AND-OR gate into the axon banks' enables.
-- The farthest cell stands 148.0 um from a spare delay cell, 2 um inside the
-  reach.
 - The metal change reroutes its nets on all five metal layers, so it changes
   nine masks. Holding it to Metal3 failed in the router (runs/metal.rst).
 - The hold guard reads the port budgets at the start of the stage, before
   the balance, which judges port paths about 0.03 ns too harshly. A repaired
   layout was never taken through sign-off.
-- Density is not checked at the block, and the fill-1 estimate takes the
-  fill of the flow platform's rules, not the kit's fill scripts.
+- Density is not checked at the block, and the fill estimates take the fill
+  of the flow platform's rules, not the kit's fill scripts.
 - The shift figures rest on random patterns, a static drop and no peak per
   shift edge. No test patterns and no fault coverage figure are delivered.
-- The power goal rests on one workload's gate activity.
+- The power goals rest on one workload's gate activity.
 - At a release of this size the sign-off command leaves out the kit's extra
   DRC rules, so `--release` runs check them only through the whole
   sign-off of the same build. The SRAMs are black boxes in DRC and LVS.
 - Other weaknesses found along the way are in the run records and in the
-  review findings DR-42 to DR-63.
+  review findings DR-42 to DR-72.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | specification of the implementation: units, pipeline, clocks, resets, floorplan, power, budgets, spare cells, the ECO and metal revisions |
+| [doc/plan.rst](doc/plan.rst) | specification of the implementation: units, pipeline, clocks, resets, floorplan, power, budgets, spare cells, the ECO and metal revisions, the speed grade |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, routing rules and concurrency outcomes, complete enough to verify from |
-| [doc/integration.rst](doc/integration.rst) | the hand-off views of the three revisions, what the chip's top level provides and receives, test, density and fill |
-| [doc/design_review.rst](doc/design_review.rst) | review findings DR-1 to DR-63 and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | the hand-off views of the three revisions and the fast grade, what the chip's top level provides and receives, test, density and fill |
+| [doc/design_review.rst](doc/design_review.rst) | review findings DR-1 to DR-72 and the tests that cover them |
 | [runs/index.rst](runs/index.rst) | table of layout and sign-off runs, and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the EDA tools, their versions and which one runs each step |
 
@@ -174,7 +218,9 @@ to the RTL, runs `signoff --early` on the placed DEF, and runs the reset X
 check and the scan shift check. It then applies the ECO patches to a copy of
 the sources, checks the patched model, lints the patched RTL and runs
 `signoff` on the ECO revision's sources, and does the same for the metal
-revision's patches on top of the ECO's.
+revision's patches on top of the ECO's. Last it checks that the fast grade's
+constraints equal their generator's output, and runs the model check, the
+lint and `signoff` on the fast grade's sources.
 
 Other targets:
 
@@ -187,8 +233,14 @@ Other targets:
 | `make eco-layout`, `make eco-views` | the ECO revision's layout in `build/eco/pnr/` and its views in `build/eco/views/`, from the base layout |
 | `make metal-layout`, `make metal-views` | the metal revision's layout in `build/metal/pnr/` and its views in `build/metal/views/`, by rewiring spare cells of the ECO layout |
 | `make metal-checks`, `make handoff-lists` | the metal revision's own checks, and the spare maps, chain listings, density tables and no-fill shapes of the three revisions, with the metal change's mask list, in their views |
-| `make signoff` | the three revisions from a clean checkout, the whole `signoff` run on each (side by side, logs in `build/logs/`) and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on |
-| `make views-check` | reads every hand-off constraint file of the three revisions alone in OpenSTA |
+| `make signoff` | the three revisions and the fast grade from a clean checkout, the whole `signoff` run on each (side by side, logs in `build/logs/`) and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on |
+| `make fast-src`, `make fast-layout`, `make fast-views` | the fast grade's sources (the metal revision's, in `build/fast/src/`), its layout in `build/fast/pnr/` and its views in `build/fast/views/` |
+| `make fast-checks`, `make fast-handoff-lists` | the fast grade's own checks, the pin comparison and feed points included, and its spare map, chain listing, density table and no-fill shapes |
+| `make fast-bench`, `make fast-signoff-sources` | every base, ECO and metal testbench run on the fast grade's RTL, and `signoff` on its sources |
+| `make fast-fill-estimate`, `make fast-pictures RUN=name` | the fill estimate and the pictures (`doc/layout_fast.png`) of the fast grade |
+| `make pin-compare` | compares `PIN_CANDIDATE`'s LEF with `PIN_REFERENCE`'s (the fast grade's and the base revision's by default): outline, pins, edge order, supply pins and keep-out |
+| `python3 flow/fast_constraints.py` | writes `constraints/fast/` from the base constraints; `make fast-constraints-check` compares them |
+| `make views-check` | reads every hand-off constraint file of the four levels alone in OpenSTA |
 | `make clock_power`, `make check_clock` | the clock tree's power on the workload's gate activity, and its skew and insertion delay, at the tree stage |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `tests/run_bench.sh` | builds the testbench in Verilator and runs its twelve runs |
@@ -197,7 +249,7 @@ Other targets:
 | `make xcheck`, `make scan-check` | the reset X check and the scan shift check |
 | `make capture-power`, `make capture-power-revisions` | the power and drop of one capture cycle between shift loads, after the shift run of the same revision |
 | `make density`, `make fill-estimate` | the DRC check of each level with the kit's density rules, apart from the sign-off; and the clock and slack of the final layout with metal fill extracted as a grounded net |
-| `make shift-power`, `make shift-power-eco`, `make shift-power-metal` | a revision's power and static IR drop in scan shift from a simulation of its routed netlist, with the drop on the workload beside it, in `build/shift_power/` |
+| `make shift-power`, `make shift-power-eco`, `make shift-power-metal`, `make shift-power-fast` | a revision's power and static IR drop in scan shift from a simulation of its routed netlist, with the drop on the workload beside it, in `build/shift_power/` |
 | `make check_spares` | the spare cells of a layout against their count, mix, tie-off and reach, on `SPARES_DEF` (the routed base layout unless given), with `SPARES_USED` listing the spares that a metal change has connected |
 | `make mask_diff` | the layers that differ between two GDS files (`MASK_FROM`, `MASK_TO`, by default the base and ECO layouts), with the XOR area of every layer in `MASK_OUT` |
 | `make equiv`, `make eco-equiv`, `make metal-equiv` | the equivalence proof of a netlist, and of the ECO and metal layouts' netlists against their RTL |
