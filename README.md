@@ -141,10 +141,13 @@ commit and runs:
 | 1.1 | 004bc53 | signoff-6, release-2 | low-power clock tree |
 | 1.2 | 75fa768 | signoff-7 (layouts of 5b58e92), release-3 | spare cells, routed clock balance, metal revision |
 | 1.3 | e5c0933 (flow and layouts of 8a6d701) | signoff-8 (commit 8a6d701), release-4, drc-1, fill-1, shift-1, capture-1 | tape-out checks |
-| 1.4 | TBD_RELCOMMIT (flow and layouts of 914d529) | signoff-9 (commit 914d529), release-5, fast-1, fast-2, fill-2, drc-2, capture-2 | fast grade at 7.5 ns; the three revisions as in 1.3 |
+| 1.4 | a2ab4f9 (flow and layouts of 914d529) | signoff-9 (commit 914d529), release-5, fast-1, fast-2, fill-2, drc-2, capture-2 | fast grade at 7.5 ns; the three revisions as in 1.3 |
 
-Release 1.3's commit e5c0933 still builds its layouts, and the flow of
-release 1.4 rebuilds the same three layouts from the same sources. Release
+Between 914d529 and a2ab4f9 only the documents, the run records and the
+pin comparison's reading of a LEF changed (same verdicts on the same
+views), and the commit after a2ab4f9 changes only this README. Release
+1.3's commit e5c0933 still builds its layouts, and the flow of release 1.4
+rebuilds the same three layouts from the same sources. Release
 1.1 rebuilt from its commit to GDS during release 1.2's work gave
 signoff-6's 33,160 cells, 758,866 um2, and 0.186 ns of skew and 1.378 ns of
 insertion by its own clock report.
