@@ -423,8 +423,8 @@ most congested region and the densest cells sit around the population rows.
 ``make fast-pictures RUN=signoff-9`` drew the fast grade's final layout of
 signoff-9 the same way (``doc/layout_fast.png``,
 ``signoff-9_congestion.png`` and ``signoff-9_density.png``). Its floorplan is
-the base revision's, and its spine and centre channel read more congested,
-with the repair cells that 7.5 ns takes.
+the base revision's, and its spine and centre channel read more congested
+than signoff-7's.
 
 Records
 -------

@@ -39,13 +39,14 @@ base revision's floorplan: the same macro places and orientations, channel,
 keep-out and pin groups. The paths at 7.5 ns did not call for a macro move,
 since repair after the clock tree met every path class and the SRAM clock
 offsets met the reads ([runs/fast_grade.rst](runs/fast_grade.rst)). What
-differs is inside the rows: the faster clock takes more and larger repair
-cells on the walkers' step loop and the deal path, so the spine and the
-centre channel are denser and more congested than in the base layout, as
+differs is inside the rows. The cell count and area are close to the base
+revision's (33,500 cells and 781,843 um2, against 33,649 and 780,078), but
 the congestion map
-[runs/signoff-9_congestion.png](runs/signoff-9_congestion.png) and the
-density map [runs/signoff-9_density.png](runs/signoff-9_density.png) show
-beside signoff-7's.
+[runs/signoff-9_congestion.png](runs/signoff-9_congestion.png) shows the
+spine and the centre channel more congested than signoff-7's at the same
+scale, where repair at 7.5 ns sized and buffered the deal path and the
+walkers' step loop. The density map is
+[runs/signoff-9_density.png](runs/signoff-9_density.png).
 
 ## Status
 
