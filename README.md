@@ -146,9 +146,10 @@ commit and runs:
 
 Between 914d529 and a2ab4f9 only the documents, the run records and the
 pin comparison's reading of a LEF changed (same verdicts on the same
-views), and the commit after a2ab4f9 changes only this README. Release
-1.3's commit e5c0933 still builds its layouts, and the flow of release 1.4
-rebuilds the same three layouts from the same sources. Release
+views), and the commits after a2ab4f9 change only this README and one
+sentence of the run table. Release 1.3 stays at commit e5c0933, unchanged,
+and the flow of release 1.4 rebuilds the same three layouts from the same
+sources (signoff-9). Release
 1.1 rebuilt from its commit to GDS during release 1.2's work gave
 signoff-6's 33,160 cells, 758,866 um2, and 0.186 ns of skew and 1.378 ns of
 insertion by its own clock report.
