@@ -831,7 +831,9 @@ in the base revision end 0.67 ns (sparse bank address) and 0.535 ns (axon
 bank enable) inside 8.5 ns, so they must gain what the read takes. The flow
 chooses each macro's offset from its measured input and read slack, up to
 0.5 ns, and where both sides are short the input logic must be made
-shorter within the same cycle.
+shorter within the same cycle. Because that slack is measured before
+timing repair, the fast grade clocks every SRAM at least 0.1 ns ahead of
+its registers, and repair then takes the input side (run fast-2).
 
 The base revision's figures at 8.5 ns come from signoff-8, where its worst
 setup path ends at a sparse bank's address (+0.670 ns) and the metal
