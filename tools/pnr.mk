@@ -10,7 +10,7 @@ PNR_SDC := $(wildcard $(SDC_DIR)/*.sdc)
 .PHONY: floorplan place picture pictures check_floorplan check_place
 
 # Floorplan, scan swap, pins and grid
-$(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) flow/settings.tcl $(FLOW_EXTRA) flow/floorplan.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl))
+$(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) flow/settings.tcl $(FLOW_EXTRA) flow/floorplan.tcl flow/macros_*.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl))
 $(BUILD)/stamps/pnr_floorplan.sha: $(PNR_NETLIST)
 
 $(PNR)/1_floorplan.odb: $(BUILD)/stamps/pnr_floorplan.sha
