@@ -237,6 +237,52 @@ fast-checks: $(FAST_DIR)/pnr/6_final.odb
 	$(FAST_MAKE) equiv EQUIV_NETLIST=$(FAST_DIR)/pnr/6_final.v || status=1; \
 	exit $$status
 
+# Compact derivative: the metal revision's function at the base revision's
+# clocks in a smaller outline
+# Its sources are the metal revision's patched copy, as the fast grade's, and
+# its constraints are the base revision's (constraints/). It has its own
+# design description, layout settings (flow/settings_compact.tcl, with its
+# floorplan in flow/floorplan_compact.tcl) and feed points, and a new layout
+# of every layer, built by the base revision's flow in build/compact.
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_SRC := $(COMPACT_DIR)/src
+COMPACT_SETTINGS := flow/settings_compact.tcl
+COMPACT_RTL_FILES := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_DIR) RTL_FILES="$(COMPACT_RTL_FILES)" SDC_DIR=constraints FLOW_EXTRA=$(COMPACT_SETTINGS)
+
+$(eval $(call content_stamp,compact_src,$(METAL_INPUTS) $(wildcard constraints/*.sdc)))
+
+.PHONY: compact-src compact-model-check compact-lint compact-bench compact-synth compact-floorplan compact-place compact-layout
+compact-src: $(COMPACT_DIR)/design.json
+
+$(COMPACT_DIR)/design.json: $(BUILD)/stamps/compact_src.sha $(METAL_DIR)/design.json
+	rm -rf $(COMPACT_SRC) $@
+	mkdir -p $(COMPACT_SRC)
+	tar -cf - -C $(METAL_SRC) --exclude=__pycache__ . | tar -xf - -C $(COMPACT_SRC)
+	python3 eco/make_design.py $(COMPACT_SRC)/design.json $(COMPACT_SRC) --sdc constraints/func.sdc --output $@
+
+compact-model-check: compact-src
+	python3 $(COMPACT_SRC)/model/test_model.py
+
+compact-lint: compact-src
+	$(MAKE) lint-patched LINT_FILES="$(COMPACT_RTL_FILES)"
+
+# Every run of the base, ECO and metal benches on the derivative's RTL
+compact-bench: compact-src
+	BUILD_DIR=$(abspath $(COMPACT_DIR))/bench THREADS=4 RUNS="$(METAL_BENCH_RUNS)" $(COMPACT_SRC)/tests/run_bench.sh
+
+compact-synth: compact-src
+	$(COMPACT_MAKE) synth
+
+compact-floorplan: compact-src
+	$(COMPACT_MAKE) floorplan
+
+compact-place: compact-src
+	$(COMPACT_MAKE) place
+
+compact-layout: compact-src
+	$(COMPACT_MAKE) final gds
+
 # Sign-off of the sources, and of the placed design's constraints
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 

@@ -300,12 +300,20 @@ target_ratio = number("aspect_width") / number("aspect_height")
 check("outline", abs(ratio / target_ratio - 1) < 0.005,
       f"die {die_width:.2f} x {die_height:.2f} um, {ratio:.4f} wide against {target_ratio:.4f}")
 
+if "die_area_max" in settings:
+    check("die area", die_width * die_height <= number("die_area_max"),
+          f"{die_width * die_height:.0f} um2 against at most {number('die_area_max'):.0f} um2")
+
 target = 100 * number("start_utilization")
 print(f"check_floorplan: reading {args.floorplan}", flush=True)
 floorplan = read_def(args.floorplan)
 start = utilization(floorplan)
-check("utilization", abs(start - target) <= 1.0,
-      f"{start:.2f}% at the floorplan against {target:.0f}% (within 1 point)")
+if settings.get("start_utilization_floor") == "1":
+    check("utilization", target <= start <= target + 1.0,
+          f"{start:.2f}% at the floorplan against at least {target:.0f}% (and within 1 point above)")
+else:
+    check("utilization", abs(start - target) <= 1.0,
+          f"{start:.2f}% at the floorplan against {target:.0f}% (within 1 point)")
 print(f"note: utilization of the placed design {utilization(placed):.2f}%, repair cells included")
 
 # Check the keep-out
@@ -354,51 +362,103 @@ check("macro count", counts_right and len(macros) == 8,
 if not counts_right:
     fail_and_exit("macro plan: the banks are not all there")
 
-plan = {
-    banks["population"][0]: ("upper row, west", "N"),
-    banks["population"][1]: ("upper row, east", "N"),
-    banks["population"][2]: ("lower row, west", "FS"),
-    banks["population"][3]: ("lower row, east", "FS"),
-    banks["axon"][0]: ("on the upper row, west end", "FS"),
-    banks["axon"][1]: ("on the upper row, west end", "FS"),
-    banks["sparse"][0]: ("under the lower row, west end", "N"),
-    banks["sparse"][1]: ("under the lower row, west end", "N"),
-}
-wrong = [f"{name} is {macros[name]['orient']}" for name, (_, orient) in plan.items() if macros[name]["orient"] != orient]
-check("macro orientation", not wrong, "; ".join(wrong) or "population 0 and 1 face down, 2 and 3 and the axon banks "
-      "face up, sparse banks face down")
+if settings.get("floorplan_plan", "base") == "compact":
+    plan = {
+        banks["population"][0]: ("upper row, west", "N"),
+        banks["population"][1]: ("upper row, east", "N"),
+        banks["population"][2]: ("lower row, west", "FS"),
+        banks["population"][3]: ("lower row, east", "FS"),
+        banks["axon"][0]: ("in the spine, east end", "FS"),
+        banks["axon"][1]: ("in the spine, east end", "FS"),
+        banks["sparse"][0]: ("under the lower row, west end", "N"),
+        banks["sparse"][1]: ("under the lower row, west end", "N"),
+    }
+    wrong = [f"{name} is {macros[name]['orient']}" for name, (_, orient) in plan.items() if macros[name]["orient"] != orient]
+    check("macro orientation", not wrong, "; ".join(wrong) or "population 0 and 1 face down, 2 and 3 and the axon banks "
+          "face up, sparse banks face down")
 
-unfixed = [name for name, entry in macros.items() if entry["status"] != "FIXED"]
-check("macro status", not unfixed, f"{len(unfixed)} macros not fixed")
+    unfixed = [name for name, entry in macros.items() if entry["status"] != "FIXED"]
+    check("macro status", not unfixed, f"{len(unfixed)} macros not fixed")
 
-box = {name: component_box(entry) for name, entry in macros.items()}
-tolerance = round(0.01 * units)
-row = round(number("row_height") * units)
-core_left = die[0] + round(margin_x * units)
-core_right = die[2] - round(margin_x * units)
-back_gap = round(number("macro_back_gap") * units)
-spine = round(number("spine_height") * units)
-upper = [box[name] for name in banks["population"][:2]]
-lower = [box[name] for name in banks["population"][2:]]
-rules = [
-    ("upper row level", upper[0][1] == upper[1][1]),
-    ("lower row level", lower[0][1] == lower[1][1]),
-    ("west banks flush with the core", abs(upper[0][0] - core_left) <= tolerance and abs(lower[0][0] - core_left) <= tolerance),
-    ("east banks flush with the core", abs(upper[1][2] - core_right) <= tolerance and abs(lower[1][2] - core_right) <= tolerance),
-    ("lower row on the keep-out", keepout_box[3] <= lower[1][1] < keepout_box[3] + row),
-    ("spine height", 0 <= upper[0][1] - lower[0][3] - spine < row),
-    ("axon banks back to back with the upper row",
-     all(abs(box[name][1] - upper[0][3] - back_gap) <= tolerance for name in banks["axon"])),
-    ("sparse banks back to back with the lower row",
-     all(abs(lower[0][1] - box[name][3] - back_gap) <= tolerance for name in banks["sparse"])),
-    ("axon and sparse banks at the west end",
-     min(box[name][0] for name in banks["axon"] + banks["sparse"]) == core_left
-     and max(box[name][2] for name in banks["axon"] + banks["sparse"]) < (core_left + core_right) / 2),
-]
-broken = [rule for rule, kept in rules if not kept]
-check("macro rows", not broken, "; ".join(f"{rule} broken" for rule in broken) or
-      f"sparse, lower, upper and axon rows at {box[banks['sparse'][0]][1] / units:.2f}, "
-      f"{lower[0][1] / units:.2f}, {upper[0][1] / units:.2f} and {box[banks['axon'][0]][1] / units:.2f} um")
+    box = {name: component_box(entry) for name, entry in macros.items()}
+    tolerance = round(0.01 * units)
+    row = round(number("row_height") * units)
+    core_left = die[0] + round(margin_x * units)
+    core_right = die[2] - round(margin_x * units)
+    back_gap = round(number("macro_back_gap") * units)
+    spine = round(number("spine_height") * units)
+    lift = round(number("axon_lift") * units)
+    upper = [box[name] for name in banks["population"][:2]]
+    lower = [box[name] for name in banks["population"][2:]]
+    axon = [box[name] for name in banks["axon"]]
+    rules = [
+        ("upper row level", upper[0][1] == upper[1][1]),
+        ("lower row level", lower[0][1] == lower[1][1]),
+        ("west banks flush with the core", abs(upper[0][0] - core_left) <= tolerance and abs(lower[0][0] - core_left) <= tolerance),
+        ("east banks flush with the core", abs(upper[1][2] - core_right) <= tolerance and abs(lower[1][2] - core_right) <= tolerance),
+        ("lower row on the keep-out", keepout_box[3] <= lower[1][1] < keepout_box[3] + row),
+        ("spine height", 0 <= upper[0][1] - lower[0][3] - spine < row),
+        ("axon banks level, in the spine", axon[0][1] == axon[1][1]
+         and 0 <= axon[0][1] - lower[0][3] - lift < row and axon[0][3] < upper[0][1]),
+        ("axon banks at the east end", max(b[2] for b in axon) == core_right
+         and min(b[0] for b in axon) > (core_left + core_right) / 2),
+        ("sparse banks back to back with the lower row",
+         all(abs(lower[0][1] - box[name][3] - back_gap) <= tolerance for name in banks["sparse"])),
+        ("sparse banks at the west end",
+         min(box[name][0] for name in banks["sparse"]) == core_left
+         and max(box[name][2] for name in banks["sparse"]) < (core_left + core_right) / 2),
+    ]
+    broken = [rule for rule, kept in rules if not kept]
+    check("macro rows", not broken, "; ".join(f"{rule} broken" for rule in broken) or
+          f"sparse, lower, axon and upper rows at {box[banks['sparse'][0]][1] / units:.2f}, "
+          f"{lower[0][1] / units:.2f}, {axon[0][1] / units:.2f} and {upper[0][1] / units:.2f} um")
+
+else:
+    plan = {
+        banks["population"][0]: ("upper row, west", "N"),
+        banks["population"][1]: ("upper row, east", "N"),
+        banks["population"][2]: ("lower row, west", "FS"),
+        banks["population"][3]: ("lower row, east", "FS"),
+        banks["axon"][0]: ("on the upper row, west end", "FS"),
+        banks["axon"][1]: ("on the upper row, west end", "FS"),
+        banks["sparse"][0]: ("under the lower row, west end", "N"),
+        banks["sparse"][1]: ("under the lower row, west end", "N"),
+    }
+    wrong = [f"{name} is {macros[name]['orient']}" for name, (_, orient) in plan.items() if macros[name]["orient"] != orient]
+    check("macro orientation", not wrong, "; ".join(wrong) or "population 0 and 1 face down, 2 and 3 and the axon banks "
+          "face up, sparse banks face down")
+
+    unfixed = [name for name, entry in macros.items() if entry["status"] != "FIXED"]
+    check("macro status", not unfixed, f"{len(unfixed)} macros not fixed")
+
+    box = {name: component_box(entry) for name, entry in macros.items()}
+    tolerance = round(0.01 * units)
+    row = round(number("row_height") * units)
+    core_left = die[0] + round(margin_x * units)
+    core_right = die[2] - round(margin_x * units)
+    back_gap = round(number("macro_back_gap") * units)
+    spine = round(number("spine_height") * units)
+    upper = [box[name] for name in banks["population"][:2]]
+    lower = [box[name] for name in banks["population"][2:]]
+    rules = [
+        ("upper row level", upper[0][1] == upper[1][1]),
+        ("lower row level", lower[0][1] == lower[1][1]),
+        ("west banks flush with the core", abs(upper[0][0] - core_left) <= tolerance and abs(lower[0][0] - core_left) <= tolerance),
+        ("east banks flush with the core", abs(upper[1][2] - core_right) <= tolerance and abs(lower[1][2] - core_right) <= tolerance),
+        ("lower row on the keep-out", keepout_box[3] <= lower[1][1] < keepout_box[3] + row),
+        ("spine height", 0 <= upper[0][1] - lower[0][3] - spine < row),
+        ("axon banks back to back with the upper row",
+         all(abs(box[name][1] - upper[0][3] - back_gap) <= tolerance for name in banks["axon"])),
+        ("sparse banks back to back with the lower row",
+         all(abs(lower[0][1] - box[name][3] - back_gap) <= tolerance for name in banks["sparse"])),
+        ("axon and sparse banks at the west end",
+         min(box[name][0] for name in banks["axon"] + banks["sparse"]) == core_left
+         and max(box[name][2] for name in banks["axon"] + banks["sparse"]) < (core_left + core_right) / 2),
+    ]
+    broken = [rule for rule, kept in rules if not kept]
+    check("macro rows", not broken, "; ".join(f"{rule} broken" for rule in broken) or
+          f"sparse, lower, upper and axon rows at {box[banks['sparse'][0]][1] / units:.2f}, "
+          f"{lower[0][1] / units:.2f}, {upper[0][1] / units:.2f} and {box[banks['axon'][0]][1] / units:.2f} um")
 
 # Check that nothing stands in front of a pin row
 depth = round(20 * units)
@@ -439,7 +499,10 @@ reserve = [limit for limit in limits if limit["density"] == number("eco_reserve_
 cells = [entry for entry in placed["components"].values()
          if entry["master"] in masters and not masters[entry["master"]]["block"] and not excluded(entry["master"])]
 mean_area = sum(masters[entry["master"]]["size"][0] * masters[entry["master"]]["size"][1] for entry in cells) / max(len(cells), 1)
-if len(reserve) == 1:
+if settings.get("floorplan_plan", "base") == "compact":
+    print("note: no ECO reserve is checked, because the compact derivative's floorplan has none: "
+          "its RTL already holds the ECO and metal functions")
+elif len(reserve) == 1:
     region = reserve[0]["box"]
     free = (1 - cell_density(region)) * (region[2] - region[0]) * (region[3] - region[1]) / units ** 2
     needed = 2 * number("eco_cells") * mean_area

@@ -43,6 +43,9 @@ set keepout_fraction 0.2
 # Core frozen at RTL freeze from 659,832 um2 of scan-inserted cells at 52%
 set frozen_core {2071.68 1546.02}
 set spine_height 300.0
+# Macro places, blockages and density limits of the floorplan
+set macro_script flow/macros_base.tcl
+set floorplan_plan base
 set macro_back_gap 3.78
 set macro_side_gap 4.8
 set macro_halo 4.0
