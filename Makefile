@@ -252,7 +252,7 @@ COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_DIR) RTL_FILES="$(COMPACT_RTL_FILES)" SDC
 
 $(eval $(call content_stamp,compact_src,$(METAL_INPUTS) $(wildcard constraints/*.sdc)))
 
-.PHONY: compact-src compact-model-check compact-lint compact-bench compact-synth compact-floorplan compact-place compact-layout
+.PHONY: compact-src compact-model-check compact-lint compact-bench compact-synth compact-demand compact-floorplan compact-place compact-layout
 compact-src: $(COMPACT_DIR)/design.json
 
 $(COMPACT_DIR)/design.json: $(BUILD)/stamps/compact_src.sha $(METAL_DIR)/design.json
@@ -273,6 +273,11 @@ compact-bench: compact-src
 
 compact-synth: compact-src
 	$(COMPACT_MAKE) synth
+
+# Route demand at the cut lines of each floorplan studied (doc/plan.rst)
+compact-demand: compact-synth
+	python3 flow/cut_demand.py $(COMPACT_DIR)/synth/spike_router.v --plan flow/demand_units.csv --cuts flow/demand_cuts.csv \
+	  --out $(COMPACT_DIR)/demand.csv
 
 compact-floorplan: compact-src
 	$(COMPACT_MAKE) floorplan

@@ -887,6 +887,322 @@ The power goal keeps the base revision's energy per cycle: 16.0 mW at
 corner is 18.1 mW. The IR drop limit stays at 3% per rail, on the workload
 and in scan shift.
 
+Compact derivative
+------------------
+
+The compact derivative ``spike_router_compact`` gives area back to the chip.
+Its RTL is the fast grade's, the metal revision's sources with both patches
+applied, and its clocks, constraints, port budgets and targets are the base
+revision's (``clk_core`` 8.5 ns, ``clk_reg`` and scan shift 40 ns, files in
+``constraints/``). ``OUT_DEPTH`` stays 9, and the eight SRAMs, every unit,
+the latency of at most 12 cycles and the throughput of 2.0 entries a cycle
+stay as they are. The layout is new on every layer. The derivative is not
+pin-compatible with the base revision, so the top level takes new views of
+it. The power goal on the workload at the typical corner is 16.0 mW, as for
+the base revision.
+
+Outline
+~~~~~~~
+
+Starting utilization is measured as for the base revision: the
+standard-cell area of the scan-inserted netlist plus the macro area, over
+the core area less the part of the keep-out inside the core. It must be 65%
+or more, and the die area at most 2,645,000 um2 (the locked limit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, scan inserted (synthesis of commit 7137bad)
+     - 661,944 um2
+   * - macros
+     - 919,289 um2
+   * - free core area needed at 65%
+     - 2,432,666 um2
+   * - core from the bisection on the die width
+     - 1,854.72 x 1,383.48 um, 64.99% once snapped to sites and rows
+   * - core, one site narrower
+     - 1,854.24 x 1,383.48 um (core margins 10.08 um and 11.34 um)
+   * - die
+     - 1,874.40 x 1,406.16 um, 2,635,706 um2, 4:3 within 0.03%
+   * - keep-out side
+     - 375.36 um (one fifth of the die width, rounded up to whole sites)
+   * - starting utilization
+     - 65.01%
+
+The core is frozen at this size in ``flow/settings_compact.tcl``. The
+floorplan stage still reports the core that the netlist asks for, and the
+floorplan check fails below 65%. The margin is 0.01 point, about 160 um2 of
+cells, so a synthesis that shrinks the netlist by more moves the outline.
+
+Route demand
+~~~~~~~~~~~~
+
+Each net between two units of the synthesized netlist must cross every cut
+line between their places. ``flow/cut_demand.py`` gives every flop and
+macro its unit by name, passes the unit on to the unnamed logic around it,
+and counts the nets between each pair of units (``make compact-demand``).
+Of 3,171 nets that join two or more units, the largest groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Nets
+   * - crossbar and walker 0
+     - 160
+   * - population fetch and each walker
+     - 145 and 140
+   * - population fetch and the register file
+     - 138
+   * - each population bank and the population fetch, its own address and data
+     - 70 to 77
+   * - the SRAMs' shared write data (register file to all banks)
+     - 35 to 67 between any two banks
+   * - each input FIFO and the arbiter
+     - 46
+   * - the crossbar and each output queue
+     - 46 to 47
+   * - each port's pins and its FIFO or queue
+     - 41 to 42
+   * - each axon bank and the lookup
+     - 78
+
+Each floorplan below was given a place for every unit, and the nets that
+cross each cut line were set against the tracks that the line's free span
+holds on the layers that cross it, after the global router's adjustments
+(Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15). About 30% of those
+tracks must stay spare for the nets inside each region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Cut line
+     - Nets
+     - Free span
+     - Tracks
+     - Use
+   * - base revision's bands, scaled
+     - upper population row (axon banks north)
+     - 460
+     - 278 um channel
+     - 695
+     - 66%
+   * -
+     - lower population row
+     - 477
+     - 278 um channel
+     - 695
+     - 69%
+   * - rows, axon banks in the spine (place-1)
+     - upper population row
+     - 350
+     - 278 um channel
+     - 695
+     - 50%
+   * -
+     - lower population row
+     - 477
+     - 278 um channel
+     - 695
+     - 69%
+   * - upright banks (place-3)
+     - north band to the middle zone
+     - 350
+     - 888 um (strips and spine)
+     - 2,220
+     - 16%
+   * -
+     - south band, between the sparse banks
+     - 477
+     - 656 um
+     - 1,639
+     - 29%
+   * -
+     - over the west pair, Metal5 only
+     - 462
+     - 784 um
+     - 1,587
+     - 29%
+   * -
+     - over the east pair, Metal5 only
+     - 371
+     - 784 um
+     - 1,587
+     - 23%
+
+A population bank is 784.48 um wide, so two of them in a row leave a
+channel of 285 um in a core 1,854 um wide, whatever their order. The scaled
+bands also leave the spine 246 um tall for about 385,000 um2 of placed
+logic, 84% of its area, because the keep-out holds the lower row 378 um up.
+Moving the axon banks into the spine fixed the area and the upper channel
+(place-1), but that placement still overflowed by 1,952 tracks, most of it
+east to west beside the axon banks, where the lookup and banks 1 and 3
+share two strips of 111 and 141 um. The rows were therefore given up.
+
+Floorplan
+~~~~~~~~~
+
+The population banks stand upright (turned a quarter), back to back in two
+pairs, and the spine between the pairs runs north to south through the
+middle zone. The spine meets the north band's core units and the south
+band's link units along its whole width, with no macro row in between, and
+its east-west traffic crosses the upright banks on Metal5, which the SRAMs
+leave free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Place (um)
+     - Content
+   * - west strip
+     - x 10.08 to 120.00
+     - register port and file, bank 2's capture flops, the west pins
+   * - west pair
+     - x 120.00 to 507.66
+     - bank 2 (R90 turned to face west, DEF ``E``) and bank 0 (facing east
+       into the spine, DEF ``W``), 4.8 um apart back to back
+   * - spine
+     - x 507.66 to 1,155.36 (648 um)
+     - arbiter, population fetch and capture of banks 0 and 1, walkers,
+       crossbar and credits, sparse arbiter
+   * - east pair
+     - x 1,155.36 to 1,543.02
+     - bank 1 (facing west into the spine) and bank 3 (facing east)
+   * - east strip
+     - x 1,543.02 to 1,672.98
+     - bank 3's capture flops, the axon lookup's capture and tag compare
+   * - axon banks
+     - x 1,672.98 to 1,864.32, y 378.00 to 1,218.00
+     - both upright at the east edge, facing west, bank 0 below bank 1
+
+The middle zone runs from y 378.00, the first row above the keep-out, to
+1,162.48, the banks' upright height. The north band above it is 232 um tall
+and holds the core FIFOs and queues under the core pins. The south band
+below it holds the link FIFOs and queues west of the keep-out, and the two
+sparse banks at y 182.88, back to back with the pairs and facing south:
+bank 0 under the west strip and west pair (x 10.08), bank 1 under the east
+pair against the keep-out (x 1,082.40). The pairs block Metal1 to Metal4 above
+them anyway, so the spine's south edge stays open to the link units. A
+first upright floorplan (place-2) put both sparse banks side by side at the
+west end, as the base revision does, and its global route overflowed by 263
+tracks in the 307 um that were left between them and the east pair.
+
+Each macro's place follows from its traffic:
+
+- Banks 0 and 1 face the spine, where the walkers take their entries.
+  Banks 2 and 3 face outwards into the strips, and their captured words cross
+  the pair on Metal5 to the spine in the next cycle.
+- The axon banks stand at the east edge, which has no pins, and over the
+  keep-out's columns, where only upright macros and the east pair fit. Their
+  lookup sits in the east strip beside bank 3's capture flops.
+- The sparse banks take the south band's spare area, which the keep-out's
+  height leaves larger than the link units need, and stand where the pairs
+  already block the routing layers.
+- Every macro's pin row faces at least 110 um of logic, and no macro
+  stands in front of another's pins.
+
+Gaps of a few microns (inside each pair, beside the axon banks, beside the
+sparse banks at the west edge) are closed on Metal1 to Metal4, as in the
+base revision, and rows are cut 4 um around every macro.
+
+Keep-out and pins
+~~~~~~~~~~~~~~~~~
+
+The keep-out is the square of 375.36 um at the south-east corner, with a
+placement blockage, routing blockages on Metal1 to Metal5 and TopMetal1, and
+no grid. Sparse bank 1 abuts it on the west, because a gap there leaves a
+Metal1 rail that the grid can't reach, and the axon banks and the east pair
+stand on the first row above it.
+
+The pins keep the base revision's edges and order (``flow/pin_order.csv``)
+and are spread over the new edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Range (um)
+     - Slot per pin
+   * - north (core ports)
+     - 336
+     - Metal4
+     - 30.08 to 1,844.32
+     - 5.15 um, 10 tracks
+   * - south, west of the keep-out (link ports)
+     - 336
+     - Metal4
+     - 30.08 to 1,479.04
+     - 4.06 um, 8 tracks
+   * - west (register port, clocks, resets, ``age_tick``, scan)
+     - 106
+     - Metal3
+     - 398.00 to 1,142.48, the middle zone
+     - 6.68 um, 15 tracks
+
+Groups on one edge are 12 um apart. The south edge is the tightest, with
+two pins in every 8.1 um, against 4.6 um a pin in the base revision.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the base revision's construction: Metal1 follow-pin rails,
+TopMetal1 straps 3 um wide at a 75 um pitch as the supply pins, and the
+SRAMs' Metal4 supply pins joined to TopMetal1. Over the sparse banks,
+which lie flat, Metal5 straps 2 um wide at a 24 um pitch cross those pins as
+before. On an upright bank the Metal4 supply pins run east to west under the
+TopMetal1 straps, which take them through via stacks with no Metal5 strap
+(276 stacks a bank in the first upright floorplan), so Metal5 stays free
+over them for signals.
+
+The pitch holds for the denser rows. At 65% the rows carry about 1.25 times
+the base revision's current per um, so a rail between straps 75 um apart
+drops about 0.05 mV instead of 0.04 mV. The placement stage's analysis at a
+flat 20% activity read 0.57% on ``VDD`` and 0.75% on ``VSS`` (place-3),
+against 0.6% for the base revision. The feed points are the crossings of
+the TopMetal1 straps with the top level's TopMetal2 straps (horizontal,
+75.6 um pitch, 10 um wide, as for the base revision), found anew on the
+derivative's layout by ``flow/power_sources.py`` and kept in
+``signoff/spike_router_compact_power.toml``.
+
+SRAM clock, tree and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as for the base revision, with its root at the middle
+of the spine fed from the ``clk_core`` pin on the west edge, and the same
+targets: skew at most 0.20 ns among registers and insertion delay at most
+1.5 ns, both by the project's clock report. Each SRAM's clock is taken
+ahead of its registers by what its input setup can spare before repair, up
+to 0.5 ns, with no least offset, as in the base revision. An early SRAM
+clock adds its offset to the hold margin of the macro's inputs, whose hold
+requirement is up to 0.41 ns at the fast corner. A macro that gets no offset
+needs hold repair on its inputs instead. In place-3 the sparse banks had
+0.22 and 0.02 ns of input slack before repair and got none, so their
+address and write data will take delay cells.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are the base revision's kinds, in clusters 24 um wide on two
+rows laid over the placed cells as for the base revision, with every logic
+cell within 150 um of each kind. The denser rows need the same number of
+clusters for a smaller area, so the share of spare cells stays within 1% to
+2%. Place-3 laid 55 clusters of 495 cells, 1.67% of 29,670 placed cells.
+
+Power
+~~~~~
+
+The goal is the base revision's 16.0 mW on the workload at the typical
+corner. The derivative's logic is the fast grade's, which drew 16.52 mW at
+7.5 ns (signoff-9), or 14.6 mW at 8.5 ns with the same energy per cycle.
+Its wires are shorter on the smaller die, so the goal holds about 1.4 mW
+of margin, most of it in the tree, whose share is up to 7 mW.
+
 RTL freeze
 ----------
 

@@ -124,8 +124,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("--pins", default="flow/pin_order.csv")
-    parser.add_argument("--plan", help="CSV of unit,x,y (um): each unit's region centre")
-    parser.add_argument("--cuts", help="CSV of name,axis,at,span_from,span_to,layers,pitch_um")
+    parser.add_argument("--plan", help="CSV of floorplan,unit,x,y (um): each unit's region centre")
+    parser.add_argument("--cuts", help="CSV of floorplan,name,axis,at,span_from,span_to,layers,pitch_um")
+    parser.add_argument("--floorplan", action="append", default=[], help="floorplans of the CSVs to count")
     parser.add_argument("--adjustment", default="Metal2=0.65,Metal3=0.5,Metal4=0.15,Metal5=0.15")
     parser.add_argument("--pairs", type=int, default=40, help="unit pairs to print")
     parser.add_argument("--out", help="CSV of the cut lines' demand")
@@ -170,43 +171,52 @@ def main():
 
     if not args.plan:
         return 0
-    plan = {}
+    plans = {}
     with open(args.plan) as source:
         for row in csv.DictReader(line for line in source if not line.startswith("#")):
-            plan[row["unit"]] = (float(row["x"]), float(row["y"]))
-    units = {unit for group in net_units.values() for unit in group}
-    missing = sorted(units - set(plan))
-    if missing:
-        print(f"cut_demand: FAIL, the plan places no {' '.join(missing)}")
-        return 2
+            plans.setdefault(row["floorplan"], {})[row["unit"]] = (float(row["x"]), float(row["y"]))
+    with open(args.cuts) as source:
+        cut_rows = [row for row in csv.DictReader(line for line in source if not line.startswith("#"))]
+    names = args.floorplan or list(plans)
     adjustment = {}
     for item in args.adjustment.split(","):
         layer, value = item.split("=")
         adjustment[layer] = float(value)
-
+    units = {unit for group in net_units.values() for unit in group}
     rows = []
-    with open(args.cuts) as source:
-        for cut in csv.DictReader(line for line in source if not line.startswith("#")):
-            axis = cut["axis"]
+    for name in names:
+        plan = plans.get(name)
+        if plan is None:
+            print(f"cut_demand: FAIL, no floorplan {name} in {args.plan}")
+            return 2
+        missing = sorted(units - set(plan))
+        if missing:
+            print(f"cut_demand: FAIL, floorplan {name} places no {' '.join(missing)}")
+            return 2
+        cuts = [cut for cut in cut_rows if cut["floorplan"] == name]
+        if not cuts:
+            print(f"cut_demand: FAIL, floorplan {name} has no cut line")
+            return 2
+        print(f"floorplan {name}")
+        for cut in cuts:
+            side = 1 if cut["axis"] == "y" else 0
             at = float(cut["at"])
             span = float(cut["span_to"]) - float(cut["span_from"])
-            side = 1 if axis == "y" else 0
             demand = 0
             by_pair = collections.Counter()
-            for net, group in net_units.items():
+            for group in net_units.values():
                 below = [unit for unit in group if plan[unit][side] < at]
                 above = [unit for unit in group if plan[unit][side] >= at]
                 if below and above:
                     demand += 1
                     by_pair[(min(below), min(above))] += 1
-            tracks = 0.0
-            for layer in cut["layers"].split():
-                tracks += span / float(cut["pitch_um"]) * (1.0 - adjustment.get(layer, 0.0))
+            tracks = sum(span / float(cut["pitch_um"]) * (1.0 - adjustment.get(layer, 0.0))
+                         for layer in cut["layers"].split())
             use = demand / tracks if tracks else float("inf")
-            rows.append({"cut": cut["name"], "demand": demand, "span_um": round(span, 1),
+            rows.append({"floorplan": name, "cut": cut["name"], "demand": demand, "span_um": round(span, 1),
                          "tracks": round(tracks), "use_pct": round(100 * use, 1)})
             top = ", ".join(f"{a}/{b} {n}" for (a, b), n in by_pair.most_common(4))
-            print(f"cut {cut['name']}: {demand} nets over {span:.0f} um, {tracks:.0f} tracks after adjustment, "
+            print(f"  cut {cut['name']}: {demand} nets over {span:.0f} um, {tracks:.0f} tracks after adjustment, "
                   f"{100 * use:.0f}% used ({top})")
     if args.out:
         with open(args.out, "w", newline="") as target:

@@ -116,10 +116,12 @@ proc block_keepout {} {
 source $macro_script
 
 # Place the pins in the written order
-set spine_bottom [expr {$lower_row + $sram_height}]
+# The west pins stand at the spine's height, between the population rows
+# unless the macro script gives another span.
+if {![info exists west_pin_span]} { set west_pin_span [list [expr {$lower_row + $sram_height}] $upper_row] }
 set edge_range(north) [list [expr {$core_left + $pin_edge_clearance}] [expr {$core_right - $pin_edge_clearance}]]
 set edge_range(south) [list [expr {$core_left + $pin_edge_clearance}] [expr {$die_width - $keepout_side - $pin_edge_clearance}]]
-set edge_range(west) [list [expr {$spine_bottom + $pin_edge_clearance}] [expr {$upper_row - $pin_edge_clearance}]]
+set edge_range(west) [list [expr {[lindex $west_pin_span 0] + $pin_edge_clearance}] [expr {[lindex $west_pin_span 1] - $pin_edge_clearance}]]
 
 array set pin_groups {north {} south {} west {}}
 set pin_file [open flow/pin_order.csv]

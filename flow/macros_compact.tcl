@@ -1,20 +1,5 @@
-# Macro places of the compact derivative's floorplan, sourced by floorplan.tcl
-#
-# The population banks keep two rows facing a spine, because a bank is 784 um
-# wide and two of them fill all but 286 um of the core's width whatever their
-# order. What the rows' channel must carry was counted from the netlist by
-# flow/cut_demand.py (doc/plan.rst, Compact derivative): with the axon banks
-# on the upper row, as in the base revision, its channel would carry 460 nets
-# against 695 tracks, and the spine would have 84% of its area in cells.
-# The axon banks therefore stand in the spine at its east end, which takes
-# their 110 nets off the upper channel (350 nets, 50% of its tracks) and gives
-# the north band back to the core ports. The sparse banks stay under the lower
-# row at the west end, where the keep-out leaves the south band taller than
-# the link units need (477 nets, 69% of the lower channel's tracks).
+# Compact derivative's macro places
 
-# Population rows
-# Banks 2 and 3 face up into the spine from below, banks 0 and 1 face down into it
-# from above. Bank 3 stands on the keep-out, so the lower row starts at its top edge.
 set wide [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set narrow [$db findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
 set wide_width [ord::dbu_to_microns [$wide getWidth]]
@@ -23,66 +8,69 @@ set sram_height [ord::dbu_to_microns [$wide getHeight]]
 
 set core_left $core_margin_x
 set core_right [expr {$core_margin_x + $core_width}]
-set lower_row [expr {ceil($keepout_side / $row_height) * $row_height}]
-set upper_row [expr {ceil(($lower_row + $sram_height + $spine_height) / $row_height) * $row_height}]
-set east_column [expr {$core_right - $wide_width}]
+set core_top [expr {$core_margin_y + $core_height}]
 
-place_macro -macro_name [lindex $population_banks 0] -location [list $core_left $upper_row] -orientation R0 -exact
-place_macro -macro_name [lindex $population_banks 1] -location [list $east_column $upper_row] -orientation R0 -exact
-place_macro -macro_name [lindex $population_banks 2] -location [list $core_left $lower_row] -orientation MX -exact
-place_macro -macro_name [lindex $population_banks 3] -location [list $east_column $lower_row] -orientation MX -exact
+proc snap_x {value} { upvar #0 site_width site; return [expr {round($value / $site) * $site}] }
+proc snap_y {value} { upvar #0 row_height row; return [expr {ceil($value / $row - 1e-9) * $row}] }
 
-# Sparse banks under the lower row at the west end, facing the south band
-# Their address comes from the walkers through the lower channel, as in the
-# base revision, and their read data goes into capture flops below them.
-set sparse_row [expr {$lower_row - $macro_back_gap - $sram_height}]
-set second_column [expr {$core_left + $narrow_width + $macro_side_gap}]
+# Middle zone
+# The upright banks start on the first row above the keep-out, because the
+# east pair and the axon banks stand over its columns.
+set zone_bottom [snap_y $keepout_side]
+set zone_top [expr {$zone_bottom + $wide_width}]
+
+# Columns, west to east
+set west_pair [snap_x [expr {$core_left + $west_strip_width}]]
+set west_inner [snap_x [expr {$west_pair + $sram_height + $macro_pair_gap}]]
+set spine_left [expr {$west_inner + $sram_height}]
+set axon_column [expr {$core_right - $sram_height}]
+set east_outer [snap_x [expr {$axon_column - $east_strip_width - $sram_height}]]
+set east_inner [snap_x [expr {$east_outer - $macro_pair_gap - $sram_height}]]
+set spine_right $east_inner
+
+# Population banks, upright (R90 faces east, R270 faces west)
+place_macro -macro_name [lindex $population_banks 2] -location [list $west_pair $zone_bottom] -orientation R270 -exact
+place_macro -macro_name [lindex $population_banks 0] -location [list $west_inner $zone_bottom] -orientation R90 -exact
+place_macro -macro_name [lindex $population_banks 1] -location [list $east_inner $zone_bottom] -orientation R270 -exact
+place_macro -macro_name [lindex $population_banks 3] -location [list $east_outer $zone_bottom] -orientation R90 -exact
+
+# Axon banks, upright at the east edge, facing west into the east strip
+set axon_low $zone_bottom
+set axon_high [snap_y [expr {$axon_low + $narrow_width + $macro_back_gap}]]
+place_macro -macro_name [lindex $axon_banks 0] -location [list $axon_column $axon_low] -orientation R270 -exact
+place_macro -macro_name [lindex $axon_banks 1] -location [list $axon_column $axon_high] -orientation R270 -exact
+
+# Sparse banks under the two pairs, facing the south band
+# The pairs block Metal1 to Metal4 above them anyway, so the spine's south
+# edge stays open to the link units. Bank 1 abuts the keep-out, because a
+# gap there leaves a rail that the grid can't reach.
+set sparse_row [expr {$zone_bottom - $macro_back_gap - $sram_height}]
+set sparse_east [snap_x [expr {$die_width - $keepout_side - $narrow_width}]]
 place_macro -macro_name [lindex $sparse_banks 0] -location [list $core_left $sparse_row] -orientation R0 -exact
-place_macro -macro_name [lindex $sparse_banks 1] -location [list $second_column $sparse_row] -orientation R0 -exact
-
-# Axon banks in the spine at its east end, facing up
-# They stand axon_lift above bank 3's pin row, which leaves that row's capture
-# flops their strip, and face the strip under bank 1's pin row, where the
-# lookup's capture and tag compare sit. Nothing stands in front of a pin row.
-set axon_row [expr {ceil(($lower_row + $sram_height + $axon_lift) / $row_height) * $row_height}]
-set axon_east [expr {$core_right - $narrow_width}]
-set axon_west [expr {$axon_east - $macro_side_gap - $narrow_width}]
-place_macro -macro_name [lindex $axon_banks 0] -location [list $axon_west $axon_row] -orientation MX -exact
-place_macro -macro_name [lindex $axon_banks 1] -location [list $axon_east $axon_row] -orientation MX -exact
+place_macro -macro_name [lindex $sparse_banks 1] -location [list $sparse_east $sparse_row] -orientation R0 -exact
 
 foreach inst $macros { $inst setPlacementStatus FIRM }
-puts [format "floorplan: sparse row %.2f, lower row %.2f, axon row %.2f, upper row %.2f, channel %.2f um" \
-  $sparse_row $lower_row $axon_row $upper_row [expr {$east_column - $core_left - $wide_width}]]
-puts [format "floorplan: strips of %.2f um under the axon banks and %.2f um over them, north band %.2f um" \
-  [expr {$axon_row - $lower_row - $sram_height}] [expr {$upper_row - $axon_row - $sram_height}] \
-  [expr {$core_margin_y + $core_height - $upper_row - $sram_height}]]
+puts [format "floorplan: middle zone %.2f to %.2f um, west strip %.2f, spine %.2f to %.2f (%.2f wide), east strip %.2f um" \
+  $zone_bottom $zone_top [expr {$west_pair - $core_left}] $spine_left $spine_right [expr {$spine_right - $spine_left}] \
+  [expr {$axon_column - $east_outer - $sram_height}]]
+puts [format "floorplan: axon banks at %.2f and %.2f um, sparse row %.2f um, north band %.2f um" \
+  $axon_low $axon_high $sparse_row [expr {$core_top - $zone_top}]]
+
+# The west pins stand along the middle zone, the spine's height here
+set west_pin_span [list $zone_bottom $zone_top]
 
 # Block the keep-out
 block_keepout
 
-# Close the slivers beside the macros
-# Gaps of a few microns hold too few Metal2 to Metal4 tracks for the nets that
-# crowd into them, so they are closed as in the base revision.
-foreach row [list $lower_row $upper_row] {
-  obstruct [list 0 $row $core_left [expr {$row + $sram_height}]] {Metal1 Metal2 Metal3 Metal4}
-  obstruct [list $core_right $row $die_width [expr {$row + $sram_height}]] {Metal1 Metal2 Metal3 Metal4}
-}
-set pair_right [expr {$second_column + $narrow_width}]
-obstruct [list 0 $sparse_row $core_left [expr {$sparse_row + $sram_height}]] {Metal1 Metal2 Metal3 Metal4}
-obstruct [list [expr {$core_left + $narrow_width}] $sparse_row $second_column [expr {$sparse_row + $sram_height}]] {Metal1 Metal2 Metal3 Metal4}
-obstruct [list $core_left [expr {$sparse_row + $sram_height}] $pair_right $lower_row] {Metal1 Metal2 Metal3 Metal4}
-obstruct [list $core_right $axon_row $die_width [expr {$axon_row + $sram_height}]] {Metal1 Metal2 Metal3 Metal4}
-obstruct [list [expr {$axon_west + $narrow_width}] $axon_row $axon_east [expr {$axon_row + $sram_height}]] {Metal1 Metal2 Metal3 Metal4}
+# Close the slivers
+# The gaps inside a pair, beside the axon banks and beside the sparse banks
+# hold too few tracks for the nets that would crowd into them.
+set metal {Metal1 Metal2 Metal3 Metal4}
+obstruct [list [expr {$west_pair + $sram_height}] $zone_bottom $west_inner $zone_top] $metal
+obstruct [list [expr {$east_inner + $sram_height}] $zone_bottom $east_outer $zone_top] $metal
+obstruct [list $core_right $zone_bottom $die_width [expr {$axon_high + $narrow_width}]] $metal
+obstruct [list $axon_column [expr {$axon_low + $narrow_width}] $core_right $axon_high] $metal
+obstruct [list 0 $sparse_row $core_left [expr {$sparse_row + $sram_height}]] $metal
 
 # Cut rows under macros and the keep-out
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
-
-# Limit density in the rows' channel
-# Every north-south net squeezes between the population banks here, and the clock
-# tree and repair need room for buffers beside the pin rows.
-set channel_left [expr {$core_left + $wide_width + $macro_halo}]
-set channel_right [expr {$east_column - $macro_halo}]
-foreach row [list $lower_row $upper_row] {
-  create_blockage -region [list $channel_left $row $channel_right [expr {$row + $sram_height}]] \
-    -max_density $channel_max_density
-}

@@ -31,9 +31,21 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Build the SRAM grid
 # Metal5 straps cross the SRAM's upright Metal4 supply pins.
+# Upright SRAMs (turned a quarter) have their Metal4 supply pins lying east to
+# west, under the TopMetal1 straps, which then take them through via stacks
+# with no Metal5 strap. A floorplan with upright SRAMs sets sram_turned_grid.
+if {[info exists sram_turned_grid] && $sram_turned_grid} {
+  define_pdn_grid -name sram -macro -cells [join $sram_masters |] -orient {R0 R180 MX MY} -grid_over_boundary
+  add_pdn_stripe -grid sram -layer Metal5 -width $macro_metal5_width -pitch $macro_metal5_pitch -offset $macro_metal5_offset
+  add_pdn_connect -grid sram -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+  define_pdn_grid -name sram_turned -macro -cells [join $sram_masters |] -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
+  add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
+} else {
 define_pdn_grid -name sram -macro -cells [join $sram_masters |] -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_metal5_width -pitch $macro_metal5_pitch -offset $macro_metal5_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+}
 
 pdngen

@@ -20,5 +20,7 @@ set die_area_max 2645000
 # Macro places
 set macro_script flow/macros_compact.tcl
 set floorplan_plan compact
-set spine_height 440.0
-set axon_lift 110.0
+set west_strip_width 110.0
+set east_strip_width 130.0
+set macro_pair_gap 4.8
+set sram_turned_grid 1
