@@ -7,7 +7,7 @@ LAYPNR := laypnr -no_splash -exit -threads $(PNR_THREADS)
 PNR_ENV := PNR_DIR=$(PNR) NETLIST=$(PNR_NETLIST) $(SDC_ENV)
 PNR_SDC := $(wildcard $(SDC_DIR)/*.sdc)
 
-.PHONY: floorplan place picture pictures check_floorplan check_place
+.PHONY: floorplan place picture pictures check_floorplan check_place liberty-compare
 
 # Floorplan, scan swap, pins and grid
 $(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) flow/settings.tcl $(FLOW_EXTRA) flow/floorplan.tcl flow/macros_*.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl))
@@ -51,6 +51,10 @@ pictures:
 	  magick $$picture -colors 64 -set comment "made by make pictures RUN=$(RUN) (flow/picture.tcl, flow/picture_maps.tcl)" \
 	    -define png:exclude-chunk=date,time PNG8:$$picture; \
 	done
+
+# Slack of the same paths under the kit's and the flow platform's standard-cell Liberty
+liberty-compare: $(PNR)/3_place.odb
+	$(PNR_ENV) $(LAYPNR) -log $(PNR)/logs/liberty_compare.log flow/liberty_compare.tcl
 
 floorplan: $(PNR)/1_floorplan.odb
 place: $(PNR)/3_place.odb

@@ -16,7 +16,7 @@ SHIFT_SIM = poppy sim --threads 3 --build-threads 3 --seed $(SHIFT_SEED)
 SHIFT_OPENROAD := openroad -no_splash -exit -threads 4
 SHIFT_ENV = POWER_DEF=$(SHIFT_DEF) POWER_OUT=$(SHIFT_OUT) POWER_SOURCES=$(SHIFT_SOURCES) POWER_THREADS=4 $(SDC_ENV)
 
-.PHONY: shift-power shift-power-eco shift-power-metal shift-power-fast shift-power-revisions
+.PHONY: shift-power shift-power-eco shift-power-metal shift-power-fast shift-power-compact shift-power-revisions
 
 # Simulate the shift, then time power and IR drop in shift and on the workload
 # Every step runs only when the one before it passed. The read of the shift
@@ -77,6 +77,11 @@ shift-power-fast:
 	$(MAKE) shift-power SHIFT_NETLIST=$(SHIFT_FROM)/fast/pnr/6_final.v SDC_DIR=$(FAST_SDC_DIR) FLOW_EXTRA=$(FAST_SETTINGS) \
 	  SHIFT_WORKLOAD=$(SHIFT_FROM)/signoff/$(TOP)_fast/activity/activity.tcl SHIFT_OUT=$(BUILD)/shift_power/$(TOP)_fast
 
+shift-power-compact:
+	$(MAKE) shift-power SHIFT_NETLIST=$(SHIFT_FROM)/compact/pnr/6_final.v FLOW_EXTRA=$(COMPACT_SETTINGS) \
+	  SHIFT_SOURCES=signoff/$(TOP)_compact_power.toml \
+	  SHIFT_WORKLOAD=$(SHIFT_FROM)/signoff/$(TOP)_compact/activity/activity.tcl SHIFT_OUT=$(BUILD)/shift_power/$(TOP)_compact
+
 shift-power-revisions:
 	status=0; \
 	$(MAKE) shift-power SHIFT_NETLIST=$(SHIFT_FROM)/pnr/6_final.v \
@@ -114,4 +119,6 @@ capture-power-revisions:
 	$(MAKE) capture-power SHIFT_NETLIST=$(SHIFT_FROM)/metal/pnr/6_final.v SHIFT_OUT=$(BUILD)/shift_power/$(TOP)_metal || status=1; \
 	$(MAKE) capture-power SHIFT_NETLIST=$(SHIFT_FROM)/fast/pnr/6_final.v SHIFT_OUT=$(BUILD)/shift_power/$(TOP)_fast \
 	  SDC_DIR=$(FAST_SDC_DIR) FLOW_EXTRA=$(FAST_SETTINGS) || status=1; \
+	$(MAKE) capture-power SHIFT_NETLIST=$(SHIFT_FROM)/compact/pnr/6_final.v SHIFT_OUT=$(BUILD)/shift_power/$(TOP)_compact \
+	  FLOW_EXTRA=$(COMPACT_SETTINGS) SHIFT_SOURCES=signoff/$(TOP)_compact_power.toml || status=1; \
 	exit $$status
