@@ -252,7 +252,7 @@ COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_DIR) RTL_FILES="$(COMPACT_RTL_FILES)" SDC
 
 $(eval $(call content_stamp,compact_src,$(METAL_INPUTS) $(wildcard constraints/*.sdc)))
 
-.PHONY: compact-src compact-model-check compact-lint compact-bench compact-synth compact-demand compact-floorplan compact-place compact-layout
+.PHONY: compact-src compact-model-check compact-lint compact-bench compact-synth compact-demand compact-floorplan compact-place compact-layout compact-liberty-compare
 compact-src: $(COMPACT_DIR)/design.json
 
 $(COMPACT_DIR)/design.json: $(BUILD)/stamps/compact_src.sha $(METAL_DIR)/design.json
@@ -288,10 +288,55 @@ compact-place: compact-src
 compact-layout: compact-src
 	$(COMPACT_MAKE) final gds
 
+# Standard-cell Liberty of the flow against the sign-off's, on the placed design
+compact-liberty-compare: compact-place
+	$(COMPACT_MAKE) liberty-compare
+
+# Views of the derivative, one session a corner, and its hand-off lists
+.PHONY: compact-views compact-handoff-lists compact-checks compact-pictures compact-fill-estimate
+compact-views: compact-src
+	$(COMPACT_MAKE) views
+
+compact-handoff-lists: $(COMPACT_DIR)/pnr/6_final.gds
+	@mkdir -p $(COMPACT_DIR)/views
+	python3 flow/spare_map.py --def $(COMPACT_DIR)/pnr/6_final.def --out $(COMPACT_DIR)/views/spare_map.csv
+	cp $(COMPACT_DIR)/pnr/reports/scan_chains.csv $(COMPACT_DIR)/views/scan_chains.csv
+	$(MASK_PYTHON) flow/density_table.py $(COMPACT_DIR)/pnr/final.gds --def $(COMPACT_DIR)/pnr/final.def \
+	  --out $(COMPACT_DIR)/views/density.csv --threads 5
+	$(MASK_PYTHON) flow/fill_keepout.py $(COMPACT_DIR)/pnr/final.def --out $(COMPACT_DIR)/views/spike_router_nofill.gds
+
+# Pictures of the derivative's final layout for one run, as in
+# make compact-pictures RUN=signoff-10
+compact-pictures:
+	$(COMPACT_MAKE) pictures RUN=$(RUN) LAYOUT_PICTURE=doc/layout_compact.png
+
+# Timing of the derivative with the top level's metal fill, as for the base
+compact-fill-estimate: compact-src
+	$(COMPACT_MAKE) fill-estimate
+
+# Own checks of the derivative
+# Its feed points must fall on its own straps, and its floorplan is its own.
+# Its shift power needs the workload activity of its sign-off, so it runs
+# apart (shift-power-compact).
+compact-checks: $(COMPACT_DIR)/pnr/6_final.odb
+	status=0; \
+	$(COMPACT_MAKE) check_clock_final || status=1; \
+	$(COMPACT_MAKE) check_floorplan size-report || status=1; \
+	FLOW_EXTRA=$(COMPACT_SETTINGS) python3 flow/check_floorplan.py --def $(COMPACT_DIR)/pnr/6_final.def \
+	  --floorplan $(COMPACT_DIR)/pnr/1_floorplan.def || status=1; \
+	$(COMPACT_MAKE) check_spares SPARES_DEF=$(COMPACT_DIR)/pnr/6_final.def || status=1; \
+	python3 flow/power_sources.py --check --def $(COMPACT_DIR)/pnr/final.def --out signoff/$(TOP)_compact_power.toml || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(COMPACT_DIR)/pnr/6_final.v RTL_FILES="$(COMPACT_RTL_FILES)" CHECKS_DIR=$(COMPACT_DIR)/checks || status=1; \
+	$(MAKE) scan-check SCAN_NETLIST=$(COMPACT_DIR)/pnr/6_final.v SCAN_LISTING=$(COMPACT_DIR)/pnr/reports/scan_chains.csv \
+	  CHECKS_DIR=$(COMPACT_DIR)/checks || status=1; \
+	$(COMPACT_MAKE) equiv EQUIV_NETLIST=$(COMPACT_DIR)/pnr/6_final.v || status=1; \
+	exit $$status
+
 # Sign-off of the sources, and of the placed design's constraints
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: signoff-sources eco-signoff-sources metal-signoff-sources fast-signoff-sources signoff-early size-report
+.PHONY: signoff-sources eco-signoff-sources metal-signoff-sources fast-signoff-sources compact-signoff-sources \
+	compact-signoff-early fast-signoff-early signoff-early size-report
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_sources
 
@@ -304,9 +349,19 @@ metal-signoff-sources: metal-src
 fast-signoff-sources: fast-src
 	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_fast_sources
 
+compact-signoff-sources: compact-src
+	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_compact_sources
+
+# Early sign-off of the derivative's placed design and of the fast grade's netlist
+compact-signoff-early: compact-place
+	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_DIR)/pnr/3_place.def --out $(BUILD)/signoff_compact_early
+
+fast-signoff-early: fast-synth
+	signoff run signoff/$(TOP)_fast.toml --early $(FAST_DIR)/synth/spike_router.v --out $(BUILD)/signoff_fast_early
+
 # Read each hand-off constraint file alone in OpenSTA, with its view's
 # netlist, SPEF and the kit's Liberty files of its corner
-VIEW_CHECK_DIRS ?= $(BUILD)/views $(BUILD)/eco/views $(BUILD)/metal/views $(BUILD)/fast/views
+VIEW_CHECK_DIRS ?= $(BUILD)/views $(BUILD)/eco/views $(BUILD)/metal/views $(BUILD)/fast/views $(BUILD)/compact/views
 .PHONY: views-check
 views-check:
 	@status=0; \
@@ -360,8 +415,28 @@ mask_diff:
 	$(MASK_PYTHON) flow/mask_diff.py $(MASK_FROM) $(MASK_TO) --out $(MASK_OUT) --threads 4
 
 # Integration run, the test command of the README
-.PHONY: ci
+# The patched sources are made first, and then each level's jobs run side by
+# side, each with its log in build/logs, which is printed when all are done.
+CI_JOBS := ci-base ci-eco ci-metal ci-fast ci-compact
+
+.PHONY: ci $(CI_JOBS)
 ci:
+	$(MAKE) eco-src metal-src fast-src compact-src
+	@mkdir -p $(BUILD)/logs
+	@status=0; pids=""; \
+	for job in $(CI_JOBS); do \
+	  $(MAKE) $$job > $(BUILD)/logs/$$job.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	set -- $(CI_JOBS); \
+	for pid in $$pids; do \
+	  if wait $$pid; then echo "ci: $$1 passed"; else echo "ci: FAIL $$1, log follows"; cat $(BUILD)/logs/$$1.log; status=1; fi; \
+	  shift; \
+	done; \
+	for job in $(CI_JOBS); do echo "== $$job"; grep -E '^(PASS|FAIL|SIGNOFF|check_|ci|equiv|xcheck|scan|place|floorplan|size)' $(BUILD)/logs/$$job.log || true; done; \
+	if [ $$status = 0 ]; then echo "ci: every step passed"; else echo "ci: FAIL"; fi; \
+	exit $$status
+
+ci-base:
 	$(MAKE) model-check
 	$(MAKE) cases-check
 	$(MAKE) signoff-sources
@@ -373,17 +448,30 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/pnr/place.v
 	$(MAKE) scan-check
+
+ci-eco:
 	$(MAKE) eco-model-check
 	$(MAKE) eco-lint
 	$(MAKE) eco-signoff-sources
+
+ci-metal:
 	$(MAKE) metal-model-check
 	$(MAKE) metal-lint
 	$(MAKE) metal-signoff-sources
+
+ci-fast:
 	$(MAKE) fast-constraints-check
 	$(MAKE) fast-model-check
 	$(MAKE) fast-lint
 	$(MAKE) fast-signoff-sources
-	@echo "ci: every step passed"
+	$(MAKE) fast-signoff-early
+
+ci-compact:
+	$(MAKE) compact-place
+	$(COMPACT_MAKE) check_place
+	$(COMPACT_MAKE) check_floorplan
+	$(MAKE) compact-signoff-early
+	$(MAKE) compact-signoff-sources
 
 # Own checks of the ECO revision
 # The grid check compares the special nets of both layouts, which the ECO
@@ -461,8 +549,8 @@ density:
 	  test -s $(BUILD)/density/$$level/report.json || { echo "density: FAIL, no report for $$level"; exit 1; }; \
 	done
 
-# Whole sign-off of the three revisions and the fast grade, and the project's
-# own checks
+# Whole sign-off of the three revisions, the fast grade and the compact
+# derivative, and the project's own checks
 # The base revision is built first, the ECO revision from its routed database
 # and the metal revision from the ECO's. The fast grade is a layout of its own
 # from the metal revision's sources. Every check runs even after a failure,
@@ -471,17 +559,21 @@ density:
 # The four levels' sign-offs run side by side, a minute apart, each with its
 # log in build/logs. Each spends most of its time in the kit's extra DRC
 # decks, whose longest part runs on one core for about 40 minutes, so four at
-# once take little longer than one. The fast grade's own checks run beside
-# the others', with their log in build/logs as well.
+# once take little longer than one. They hold up to 47 GB of the machine's
+# 48, so the compact derivative's sign-off starts only when they are done,
+# beside the own checks, which need far less. The fast grade's and the
+# derivative's own checks run beside the others', with their logs in
+# build/logs as well.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final gds views
-	status=0; eco=0; metal=0; fast=0; \
+	status=0; eco=0; metal=0; fast=0; compact=0; \
 	$(MAKE) eco-layout eco-views || { status=1; eco=1; metal=1; echo "signoff: FAIL, the ECO revision was not built"; }; \
 	if [ $$eco = 0 ]; then $(MAKE) metal-src metal-layout metal-views || { status=1; metal=1; echo "signoff: FAIL, the metal revision was not built"; }; fi; \
 	$(MAKE) fast-src fast-layout fast-views || { status=1; fast=1; echo "signoff: FAIL, the fast grade was not built"; }; \
+	$(MAKE) compact-src compact-layout compact-views || { status=1; compact=1; echo "signoff: FAIL, the compact derivative was not built"; }; \
 	levels="$(TOP)"; \
 	if [ $$eco = 0 ]; then levels="$$levels $(TOP)_eco"; fi; \
 	if [ $$metal = 0 ]; then levels="$$levels $(TOP)_metal"; fi; \
@@ -493,6 +585,10 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $$levels; do cat $(BUILD)/logs/signoff_$$level.log; done; \
+	if [ $$compact = 0 ]; then \
+	  signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_$(TOP)_compact.log 2>&1 & compactpid=$$!; \
+	  $(MAKE) compact-checks compact-handoff-lists > $(BUILD)/logs/compact_checks.log 2>&1 & compactcheckpid=$$!; \
+	fi; \
 	if [ $$fast = 0 ]; then $(MAKE) fast-checks fast-handoff-lists > $(BUILD)/logs/fast_checks.log 2>&1 & fastpid=$$!; fi; \
 	$(MAKE) check_clock_final || status=1; \
 	$(MAKE) check_floorplan size-report || status=1; \
@@ -507,9 +603,15 @@ signoff:
 	if [ $$metal = 0 ]; then $(MAKE) metal-checks || status=1; fi; \
 	if [ $$metal = 0 ]; then $(MAKE) handoff-lists || status=1; fi; \
 	if [ $$fast = 0 ]; then wait $$fastpid || status=1; cat $(BUILD)/logs/fast_checks.log; fi; \
+	if [ $$compact = 0 ]; then \
+	  wait $$compactpid || status=1; cat $(BUILD)/logs/signoff_$(TOP)_compact.log; \
+	  wait $$compactcheckpid || status=1; cat $(BUILD)/logs/compact_checks.log; \
+	  $(MAKE) shift-power-compact || status=1; \
+	fi; \
 	dirs="$(BUILD)/views"; \
 	if [ $$metal = 0 ]; then dirs="$$dirs $(BUILD)/eco/views $(BUILD)/metal/views"; fi; \
 	if [ $$fast = 0 ]; then dirs="$$dirs $(BUILD)/fast/views"; fi; \
+	if [ $$compact = 0 ]; then dirs="$$dirs $(BUILD)/compact/views"; fi; \
 	$(MAKE) views-check VIEW_CHECK_DIRS="$$dirs" || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run and check passed"; else echo "signoff: FAIL, see above"; fi; \
 	exit $$status

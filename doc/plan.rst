@@ -922,18 +922,20 @@ or more, and the die area at most 2,645,000 um2 (the locked limit).
      - 2,432,666 um2
    * - core from the bisection on the die width
      - 1,854.72 x 1,383.48 um, 64.99% once snapped to sites and rows
-   * - core, one site narrower
-     - 1,854.24 x 1,383.48 um (core margins 10.08 um and 11.34 um)
+   * - core one site narrower
+     - 1,854.24 x 1,383.48 um, 64.9995%
+   * - core two sites narrower, frozen
+     - 1,853.76 x 1,383.48 um (core margins 10.08 um and 11.34 um)
    * - die
-     - 1,874.40 x 1,406.16 um, 2,635,706 um2, 4:3 within 0.03%
+     - 1,873.92 x 1,406.16 um, 2,635,031 um2, 4:3 within 0.05%
    * - keep-out side
-     - 375.36 um (one fifth of the die width, rounded up to whole sites)
+     - 374.88 um, one fifth of the die width and a whole number of sites
    * - starting utilization
-     - 65.01%
+     - 65.02%
 
 The core is frozen at this size in ``flow/settings_compact.tcl``. The
 floorplan stage still reports the core that the netlist asks for, and the
-floorplan check fails below 65%. The margin is 0.01 point, about 160 um2 of
+floorplan check fails below 65%. The margin is 0.02 point, about 400 um2 of
 cells, so a synthesis that shrinks the netlist by more moves the outline.
 
 Route demand

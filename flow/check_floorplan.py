@@ -364,18 +364,18 @@ if not counts_right:
 
 if settings.get("floorplan_plan", "base") == "compact":
     plan = {
-        banks["population"][0]: ("upper row, west", "N"),
-        banks["population"][1]: ("upper row, east", "N"),
-        banks["population"][2]: ("lower row, west", "FS"),
-        banks["population"][3]: ("lower row, east", "FS"),
-        banks["axon"][0]: ("in the spine, east end", "FS"),
-        banks["axon"][1]: ("in the spine, east end", "FS"),
-        banks["sparse"][0]: ("under the lower row, west end", "N"),
-        banks["sparse"][1]: ("under the lower row, west end", "N"),
+        banks["population"][0]: ("west pair, facing east", "W"),
+        banks["population"][1]: ("east pair, facing west", "E"),
+        banks["population"][2]: ("west pair, facing west", "E"),
+        banks["population"][3]: ("east pair, facing east", "W"),
+        banks["axon"][0]: ("east edge, facing west", "E"),
+        banks["axon"][1]: ("east edge, facing west", "E"),
+        banks["sparse"][0]: ("under the west pair, facing south", "N"),
+        banks["sparse"][1]: ("under the east pair, facing south", "N"),
     }
     wrong = [f"{name} is {macros[name]['orient']}" for name, (_, orient) in plan.items() if macros[name]["orient"] != orient]
-    check("macro orientation", not wrong, "; ".join(wrong) or "population 0 and 1 face down, 2 and 3 and the axon banks "
-          "face up, sparse banks face down")
+    check("macro orientation", not wrong, "; ".join(wrong) or "population banks upright, 0 and 3 facing east, 1 and 2 "
+          "facing west, axon banks upright facing west, sparse banks facing south")
 
     unfixed = [name for name, entry in macros.items() if entry["status"] != "FIXED"]
     check("macro status", not unfixed, f"{len(unfixed)} macros not fixed")
@@ -383,35 +383,39 @@ if settings.get("floorplan_plan", "base") == "compact":
     box = {name: component_box(entry) for name, entry in macros.items()}
     tolerance = round(0.01 * units)
     row = round(number("row_height") * units)
+    site = round(site_width * units)
     core_left = die[0] + round(margin_x * units)
     core_right = die[2] - round(margin_x * units)
     back_gap = round(number("macro_back_gap") * units)
-    spine = round(number("spine_height") * units)
-    lift = round(number("axon_lift") * units)
-    upper = [box[name] for name in banks["population"][:2]]
-    lower = [box[name] for name in banks["population"][2:]]
+    pair_gap = round(number("macro_pair_gap") * units)
+    population = [box[name] for name in banks["population"]]
     axon = [box[name] for name in banks["axon"]]
+    sparse = [box[name] for name in banks["sparse"]]
+    zone_bottom = population[0][1]
+    zone_top = population[0][3]
+    west_strip = round(number("west_strip_width") * units)
+    east_strip = round(number("east_strip_width") * units)
     rules = [
-        ("upper row level", upper[0][1] == upper[1][1]),
-        ("lower row level", lower[0][1] == lower[1][1]),
-        ("west banks flush with the core", abs(upper[0][0] - core_left) <= tolerance and abs(lower[0][0] - core_left) <= tolerance),
-        ("east banks flush with the core", abs(upper[1][2] - core_right) <= tolerance and abs(lower[1][2] - core_right) <= tolerance),
-        ("lower row on the keep-out", keepout_box[3] <= lower[1][1] < keepout_box[3] + row),
-        ("spine height", 0 <= upper[0][1] - lower[0][3] - spine < row),
-        ("axon banks level, in the spine", axon[0][1] == axon[1][1]
-         and 0 <= axon[0][1] - lower[0][3] - lift < row and axon[0][3] < upper[0][1]),
-        ("axon banks at the east end", max(b[2] for b in axon) == core_right
-         and min(b[0] for b in axon) > (core_left + core_right) / 2),
-        ("sparse banks back to back with the lower row",
-         all(abs(lower[0][1] - box[name][3] - back_gap) <= tolerance for name in banks["sparse"])),
-        ("sparse banks at the west end",
-         min(box[name][0] for name in banks["sparse"]) == core_left
-         and max(box[name][2] for name in banks["sparse"]) < (core_left + core_right) / 2),
+        ("population banks level", all(bank[1] == zone_bottom for bank in population)),
+        ("middle zone on the first row above the keep-out", keepout_box[3] <= zone_bottom < keepout_box[3] + row),
+        ("west pair after the west strip", abs(population[2][0] - core_left - west_strip) <= site),
+        ("west pair back to back", abs(population[0][0] - population[2][2] - pair_gap) <= site),
+        ("east pair back to back", abs(population[3][0] - population[1][2] - pair_gap) <= site),
+        ("axon banks flush with the east edge", all(bank[2] == core_right for bank in axon)),
+        ("east strip between the east pair and the axon banks", abs(axon[0][0] - population[3][2] - east_strip) <= site),
+        ("axon banks stacked from the middle zone's foot", axon[0][1] == zone_bottom and axon[1][1] > axon[0][3]),
+        ("sparse banks back to back with the pairs",
+         all(abs(zone_bottom - bank[3] - back_gap) <= tolerance for bank in sparse)),
+        ("sparse bank 0 at the west edge", sparse[0][0] == core_left),
+        ("sparse bank 1 against the keep-out", sparse[1][2] == keepout_box[0]),
     ]
     broken = [rule for rule, kept in rules if not kept]
     check("macro rows", not broken, "; ".join(f"{rule} broken" for rule in broken) or
-          f"sparse, lower, axon and upper rows at {box[banks['sparse'][0]][1] / units:.2f}, "
-          f"{lower[0][1] / units:.2f}, {axon[0][1] / units:.2f} and {upper[0][1] / units:.2f} um")
+          f"middle zone {zone_bottom / units:.2f} to {zone_top / units:.2f} um, spine {population[0][2] / units:.2f} to "
+          f"{population[1][0] / units:.2f} um, sparse row {sparse[0][1] / units:.2f} um")
+    # The pins' west span and the channel limits of this floorplan
+    spine_low, spine_high = zone_bottom, zone_top
+    upper = [population[0], population[1]]
 
 else:
     plan = {
@@ -459,13 +463,19 @@ else:
     check("macro rows", not broken, "; ".join(f"{rule} broken" for rule in broken) or
           f"sparse, lower, upper and axon rows at {box[banks['sparse'][0]][1] / units:.2f}, "
           f"{lower[0][1] / units:.2f}, {upper[0][1] / units:.2f} and {box[banks['axon'][0]][1] / units:.2f} um")
+    spine_low, spine_high = lower[0][3], upper[0][1]
 
 # Check that nothing stands in front of a pin row
 depth = round(20 * units)
 covered = []
 for name, entry in macros.items():
     left, bottom, right, top = box[name]
-    front = (left, bottom - depth, right, bottom) if entry["orient"] in ("N", "FN") else (left, top, right, top + depth)
+    front = {
+        "N": (left, bottom - depth, right, bottom), "FN": (left, bottom - depth, right, bottom),
+        "S": (left, top, right, top + depth), "FS": (left, top, right, top + depth),
+        "W": (right, bottom, right + depth, top), "FW": (left - depth, bottom, left, top),
+        "E": (left - depth, bottom, left, top), "FE": (right, bottom, right + depth, top),
+    }[entry["orient"]]
     covered += [f"{other} before {name}" for other in macros if other != name and overlaps(box[other], front)]
 check("macro pin rows", not covered, "; ".join(covered) or "20 um clear in front of every pin row")
 
@@ -491,9 +501,12 @@ limits = [blockage for blockage in floorplan["blockages"]
 channel = [limit for limit in limits if limit["density"] == number("channel_max_density")
            and limit["box"][0] >= upper[0][2] and limit["box"][2] <= upper[1][0]]
 densities = [100 * cell_density(limit["box"]) for limit in channel]
-check("channel density", len(channel) == 2 and max(densities) <= number("channel_max_density"),
-      f"{len(channel)} channel limits, cells at {', '.join(f'{value:.1f}%' for value in densities)} "
-      f"against {number('channel_max_density'):.0f}%")
+if settings.get("floorplan_plan", "base") == "compact":
+    print("note: no channel density limit is checked, because the compact derivative's spine has no macro channel")
+else:
+    check("channel density", len(channel) == 2 and max(densities) <= number("channel_max_density"),
+          f"{len(channel)} channel limits, cells at {', '.join(f'{value:.1f}%' for value in densities)} "
+          f"against {number('channel_max_density'):.0f}%")
 
 reserve = [limit for limit in limits if limit["density"] == number("eco_reserve_max_density")]
 cells = [entry for entry in placed["components"].values()
@@ -530,8 +543,6 @@ listed = [name for names in edges.values() for name in names]
 check("pin list", sorted(listed) == sorted(signal_pins),
       f"{len(listed)} ports listed, {len(signal_pins)} in the layout")
 
-spine_low = lower[0][3]
-spine_high = upper[0][1]
 misplaced = []
 for edge, names in edges.items():
     positions = []

@@ -61,7 +61,7 @@ set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 # Round the keep-out up to whole sites, because a side off the manufacturing
 # grid leaves the grid's straps and rails ending off grid at its edge.
-set keepout_side [expr {ceil($die_width * $keepout_fraction / $site_width) * $site_width}]
+set keepout_side [expr {ceil($die_width * $keepout_fraction / $site_width - 1e-9) * $site_width}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

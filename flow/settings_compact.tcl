@@ -5,16 +5,11 @@
 # derivative).
 
 # Outline
-# The scan-inserted netlist of commit 7137bad's sources has 661,944 um2 of
-# cells with scan flops and 919,289 um2 of macros. At 65% over the core less
-# the keep-out that asks for 2,432,666 um2, which the bisection of
-# floorplan.tcl gives as a core of 1,854.72 x 1,383.48 um. Rounded to the
-# nearest site that reads 64.99%, so the core is frozen one site narrower:
-# 1,854.24 x 1,383.48 um, a die of 1,874.40 x 1,406.16 um (2,635,706 um2,
-# 4:3 within 0.03%), keep-out 375.36 um, 65.01%.
+# Frozen from the scan-inserted netlist of commit 7137bad's sources at 65%
+# or more, as doc/plan.rst (Compact derivative) derives it
 set start_utilization 0.65
 set start_utilization_floor 1
-set frozen_core {1854.24 1383.48}
+set frozen_core {1853.76 1383.48}
 set die_area_max 2645000
 
 # Macro places
@@ -24,3 +19,20 @@ set west_strip_width 110.0
 set east_strip_width 130.0
 set macro_pair_gap 4.8
 set sram_turned_grid 1
+
+# Standard-cell Liberty
+# The layout is timed with the flow platform's standard-cell Liberty, which
+# the sign-off reads, in place of the kit's newer one. On the placed design
+# the kit's read every compared path up to 0.26 ns slower (run
+# liberty-compare-1), which at 65% costs repair area and power and set the
+# fast grade's first SRAM offsets wrong. The SRAM views stay the kit's.
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters { lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+if {[info exists fast_libs]} {
+  set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  set typical_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+  foreach master $sram_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    lappend typical_libs $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+  }
+}
