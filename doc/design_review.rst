@@ -10,7 +10,12 @@ the plan alone while the metal change was being built, and the tape-out
 checks of release 1.3 (DR-54 to DR-63) from the same two documents before
 the work on them was integrated. The fast grade (DR-64 to DR-72) was reviewed
 from the requirements, the plan and the kit's Liberty files before its
-layout was integrated. Each finding below was
+layout was integrated, and the compact derivative's level and floorplan
+(DR-73 to DR-77) from the requirements and the plan alone, after its
+placement and global-route trials and before its first layout. That review
+worked eight cases, and found the spine's cut lines, the pin pitch, the
+keep-out's neighbours, IR drop, the axon enable paths, spare reach, the
+clock tree and power to hold. Each finding below was
 shown with a failing case. The table keeps the finding, its
 severity, the change it made and the testbench run or layout run that covers
 it. Runs are named by their ``+test`` value in the testbench.
@@ -859,3 +864,64 @@ it. Runs are named by their ``+test`` value in the testbench.
        by path class and for each SRAM, from its placement and its final
        layout, next to the base figures of signoff-8.
      - the plan (Speed grade)
+   * - DR-73
+     - The compact derivative's keep-out of 375.36 um was one fifth of the
+       bisection's die (1,874.88 um) rounded up, not of the die in the
+       outline (1,874.40 um), where one fifth is exactly 374.88 um. With
+       that keep-out the starting utilization is 64.9995%, so the floorplan
+       check fails, and the planned 65.01% held only because the keep-out was
+       one site too large.
+     - moderate
+     - The floorplan rounds one fifth of the final die width up to whole
+       sites with a small tolerance, as the floorplan check does (the base
+       revision's keep-out is unchanged), and the core was sized again
+       (DR-74).
+     - the floorplan check (utilization and keep-out blockages) in CI and
+       in ``compact-checks``
+   * - DR-74
+     - Even corrected, the outline kept 420 um2 of cells above 65%, about
+       19 cells. A new synthesis of the sparse banks' input logic, which the
+       plan expects where input and read slack are both short, could take
+       that away and move the frozen outline, pins and grid.
+     - minor
+     - The core is frozen at 1,851.36 x 1,379.70 um (die 1,871.52 x
+       1,402.38 um, keep-out 374.40 um), 65.28% with about 6,800 um2 of
+       cells in hand and 4:3 within 0.09%.
+     - the floorplan check in CI
+   * - DR-75
+     - The Metal5 tracks over each upright pair (1,587 after adjustment)
+       were counted as free, but every via stack from TopMetal1 to an
+       upright bank's Metal4 supply pins lands a pad on Metal5, and a track
+       that meets one can't cross the pair. With pads 1.7 to 2.1 um tall in
+       up to 216 rows, the 462 nets over the west pair would take 69% to
+       95% of what is left, so the only east-west path between the strips
+       and the spine was not shown to hold.
+     - serious
+     - Counted on the floorplan: the pads of both banks line up in 136
+       bands that take 382 of 784 um, which leaves 957 tracks over each
+       pair, 813 after adjustment, so the west pair is at 57% and the east
+       at 46%. The plan gives the figures. The global route of place-5
+       overflowed on no tile over a pair.
+     - place-5 and the routed layouts in ``runs/compact_floorplan.rst``
+   * - DR-76
+     - The plan named bank 2 "R90, DEF ``E``", but R90 is DEF ``W`` and
+       turns an R0 bank's south-facing pins east. A script written from the
+       plan would face bank 2's pins against bank 0's back, 4.8 um away,
+       and the other upright banks' orientations were not named.
+     - minor
+     - The plan names every macro's orientation (banks 0 and 3 R90, banks
+       1 and 2 and the axon banks R270, the sparse banks R0).
+     - the floorplan check's macro orientation and pin-row rules
+   * - DR-77
+     - Timed before repair, the sparse banks had 0.22 and 0.02 ns of input
+       slack in place-3 and got no clock offset, so their inputs needed
+       the slow corner's 1.05 ns hold requirement from delay cells on
+       paths with 0.02 ns of setup to spare. The split banks also stand
+       1,072 um apart, which lengthens one bank's address path.
+     - moderate
+     - The plan states the slow corner's hold requirement. The derivative's
+       layout is timed with the sign-off's standard-cell Liberty, which
+       read the same paths up to 0.26 ns faster, and the tree then gave
+       the sparse banks 0.35 and 0.24 ns of offset (place-5). Setup and hold
+       at every sparse bank input are read at both corners in the sign-off.
+     - ``slack`` in the derivative's sign-off, and ``4_cts_sram_clock.txt``

@@ -922,21 +922,23 @@ or more, and the die area at most 2,645,000 um2 (the locked limit).
      - 2,432,666 um2
    * - core from the bisection on the die width
      - 1,854.72 x 1,383.48 um, 64.99% once snapped to sites and rows
-   * - core one site narrower
-     - 1,854.24 x 1,383.48 um, 64.9995%
-   * - core two sites narrower, frozen
-     - 1,853.76 x 1,383.48 um (core margins 10.08 um and 11.34 um)
+   * - the same core with the keep-out at one fifth of the die width
+     - 64.9995%
+   * - core frozen, five sites narrower and one row lower
+     - 1,851.36 x 1,379.70 um (core margins 10.08 um and 11.34 um)
    * - die
-     - 1,873.92 x 1,406.16 um, 2,635,031 um2, 4:3 within 0.05%
+     - 1,871.52 x 1,402.38 um, 2,624,602 um2, 4:3 within 0.09%
    * - keep-out side
-     - 374.88 um, one fifth of the die width and a whole number of sites
+     - 374.40 um, one fifth of the die width rounded up to whole sites
    * - starting utilization
-     - 65.02%
+     - 65.28%
 
 The core is frozen at this size in ``flow/settings_compact.tcl``. The
 floorplan stage still reports the core that the netlist asks for, and the
-floorplan check fails below 65%. The margin is 0.02 point, about 400 um2 of
-cells, so a synthesis that shrinks the netlist by more moves the outline.
+floorplan check fails below 65%. The core that the bisection gives holds
+65% only by a few hundred um2 of cells, which any new synthesis of the input
+logic can take away (DR-73, DR-74), so the frozen core keeps about 6,800 um2
+of cells in hand.
 
 Route demand
 ~~~~~~~~~~~~
@@ -1010,30 +1012,30 @@ tracks must stay spare for the nets inside each region.
      - 278 um channel
      - 695
      - 69%
-   * - upright banks (place-3)
+   * - upright banks (place-5 and on)
      - north band to the middle zone
      - 350
      - 888 um (strips and spine)
      - 2,220
      - 16%
    * -
-     - south band, between the sparse banks
+     - south band into the spine
      - 477
-     - 656 um
-     - 1,639
-     - 29%
+     - 573 um
+     - 1,432
+     - 33%
    * -
-     - over the west pair, Metal5 only
+     - over the west pair, Metal5 clear of the via stacks
      - 462
-     - 784 um
-     - 1,587
-     - 29%
+     - 402 of 784 um
+     - 814
+     - 57%
    * -
-     - over the east pair, Metal5 only
+     - over the east pair, Metal5 clear of the via stacks
      - 371
-     - 784 um
-     - 1,587
-     - 23%
+     - 402 of 784 um
+     - 814
+     - 46%
 
 A population bank is 784.48 um wide, so two of them in a row leave a
 channel of 285 um in a core 1,854 um wide, whatever their order. The scaled
@@ -1065,30 +1067,32 @@ leave free.
      - register port and file, bank 2's capture flops, the west pins
    * - west pair
      - x 120.00 to 507.66
-     - bank 2 (R90 turned to face west, DEF ``E``) and bank 0 (facing east
-       into the spine, DEF ``W``), 4.8 um apart back to back
+     - bank 2 (R270, DEF ``E``, facing west) and bank 0 (R90, DEF ``W``,
+       facing east into the spine), 4.8 um apart back to back
    * - spine
-     - x 507.66 to 1,155.36 (648 um)
+     - x 507.66 to 1,152.48 (645 um)
      - arbiter, population fetch and capture of banks 0 and 1, walkers,
        crossbar and credits, sparse arbiter
    * - east pair
-     - x 1,155.36 to 1,543.02
-     - bank 1 (facing west into the spine) and bank 3 (facing east)
+     - x 1,152.48 to 1,540.14
+     - bank 1 (R270, facing west into the spine) and bank 3 (R90, facing
+       east)
    * - east strip
-     - x 1,543.02 to 1,672.98
+     - x 1,540.14 to 1,670.10
      - bank 3's capture flops, the axon lookup's capture and tag compare
    * - axon banks
-     - x 1,672.98 to 1,864.32, y 378.00 to 1,218.00
-     - both upright at the east edge, facing west, bank 0 below bank 1
+     - x 1,670.10 to 1,861.44, y 378.00 to 1,218.00
+     - both R270, facing west, bank 0 below bank 1
 
-The middle zone runs from y 378.00, the first row above the keep-out, to
-1,162.48, the banks' upright height. The north band above it is 232 um tall
+A bank in R0 faces south, so R90 turns its pins east and R270 west. The
+middle zone runs from y 378.00, the first row above the keep-out, to
+1,162.48, the banks' upright height. The north band above it is 229 um tall
 and holds the core FIFOs and queues under the core pins. The south band
 below it holds the link FIFOs and queues west of the keep-out, and the two
-sparse banks at y 182.88, back to back with the pairs and facing south:
+sparse banks (R0, facing south) at y 182.88, back to back with the pairs:
 bank 0 under the west strip and west pair (x 10.08), bank 1 under the east
-pair against the keep-out (x 1,082.40). The pairs block Metal1 to Metal4 above
-them anyway, so the spine's south edge stays open to the link units. A
+pair against the keep-out (x 1,080.48). The pairs block Metal1 to Metal4
+above them anyway, so the spine's south edge stays open to the link units. A
 first upright floorplan (place-2) put both sparse banks side by side at the
 west end, as the base revision does, and its global route overflowed by 263
 tracks in the 307 um that were left between them and the east pair.
@@ -1114,7 +1118,7 @@ base revision, and rows are cut 4 um around every macro.
 Keep-out and pins
 ~~~~~~~~~~~~~~~~~
 
-The keep-out is the square of 375.36 um at the south-east corner, with a
+The keep-out is the square of 374.40 um at the south-east corner, with a
 placement blockage, routing blockages on Metal1 to Metal5 and TopMetal1, and
 no grid. Sparse bank 1 abuts it on the west, because a gap there leaves a
 Metal1 rail that the grid can't reach, and the axon banks and the east pair
@@ -1134,12 +1138,12 @@ and are spread over the new edges.
    * - north (core ports)
      - 336
      - Metal4
-     - 30.08 to 1,844.32
-     - 5.15 um, 10 tracks
+     - 30.08 to 1,841.44
+     - 5.14 um, 10 tracks
    * - south, west of the keep-out (link ports)
      - 336
      - Metal4
-     - 30.08 to 1,479.04
+     - 30.08 to 1,477.12
      - 4.06 um, 8 tracks
    * - west (register port, clocks, resets, ``age_tick``, scan)
      - 106
@@ -1159,12 +1163,17 @@ SRAMs' Metal4 supply pins joined to TopMetal1. Over the sparse banks,
 which lie flat, Metal5 straps 2 um wide at a 24 um pitch cross those pins as
 before. On an upright bank the Metal4 supply pins run east to west under the
 TopMetal1 straps, which take them through via stacks with no Metal5 strap
-(276 stacks a bank in the first upright floorplan), so Metal5 stays free
-over them for signals.
+(276 stacks a bank). Each stack lands a pad on Metal5, and a Metal5 track
+that meets one can't cross the pair. The pads of both banks of a pair line
+up in 136 bands that take 382 of the pair's 784 um, which leaves 957
+tracks, 813 after the router's adjustment. The 462 nets over the west pair
+then use 57% of them and the 371 over the east pair 46% (DR-75). The global
+route of place-5 overflowed on no tile over a pair.
 
-The pitch holds for the denser rows. At 65% the rows carry about 1.25 times
-the base revision's current per um, so a rail between straps 75 um apart
-drops about 0.05 mV instead of 0.04 mV. The placement stage's analysis at a
+The pitch holds for the denser rows. The cells cover 44% of the free core
+area against 31% in the base revision, so a rail carries about 1.4 times
+the current per um and drops about 0.06 mV between straps 75 um apart
+instead of 0.04 mV. The placement stage's analysis at a
 flat 20% activity read 0.57% on ``VDD`` and 0.75% on ``VSS`` (place-3),
 against 0.6% for the base revision. The feed points are the crossings of
 the TopMetal1 straps with the top level's TopMetal2 straps (horizontal,
@@ -1182,10 +1191,33 @@ targets: skew at most 0.20 ns among registers and insertion delay at most
 ahead of its registers by what its input setup can spare before repair, up
 to 0.5 ns, with no least offset, as in the base revision. An early SRAM
 clock adds its offset to the hold margin of the macro's inputs, whose hold
-requirement is up to 0.41 ns at the fast corner. A macro that gets no offset
-needs hold repair on its inputs instead. In place-3 the sparse banks had
-0.22 and 0.02 ns of input slack before repair and got none, so their
-address and write data will take delay cells.
+requirement is up to 1.05 ns at the slow corner and 0.41 ns at the fast
+one. A macro that gets no offset needs hold repair on its inputs instead,
+on paths whose setup may be short too (DR-77). Timed with the kit's
+standard-cell Liberty, place-3 gave the sparse banks 0.22 and 0.02 ns of
+input slack before repair and no offset. Timed with the sign-off's, as the
+derivative's flow now is (Standard-cell Liberty below), place-5 gave them
+0.35 and 0.24 ns of offset.
+
+Standard-cell Liberty
+~~~~~~~~~~~~~~~~~~~~~
+
+The released levels are laid out with the kit's standard-cell Liberty
+(revision 0.1.4) and signed off with the flow platform's (0.1.3). On the
+derivative's placed design (place-4, placed with the kit's), one run of
+``flow/liberty_compare.tcl`` (``make compact-liberty-compare``) loaded both
+at the slow corner, one as each of two corners with the same SRAM views, and
+timed the worst 200 endpoints of every path group under each. On the 840
+endpoints the platform's Liberty gave 0.000 to 0.259 ns more setup slack,
+0.083 ns on average, and never less. The worst endpoint, sparse bank 1's
+address, read +0.040 ns under the kit's and +0.254 ns under the platform's.
+
+The derivative's layout is therefore timed with the platform's
+standard-cell Liberty at all three corners, so that repair fixes what the
+sign-off sees, spends no area or power on delay that the sign-off doesn't
+count, and sets the SRAM offsets from the same delays (DR-77). The typical
+and fast corners were not compared. Synthesis and the released levels keep
+the kit's Liberty.
 
 Spare cells
 ~~~~~~~~~~~

@@ -9,7 +9,7 @@
 # or more, as doc/plan.rst (Compact derivative) derives it
 set start_utilization 0.65
 set start_utilization_floor 1
-set frozen_core {1853.76 1383.48}
+set frozen_core {1851.36 1379.70}
 set die_area_max 2645000
 
 # Macro places
