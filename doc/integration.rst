@@ -181,6 +181,47 @@ Fill must keep 2 um clear of the clock wires as on the other revisions.
 Fill everywhere took the fast grade's insertion to 1.495 ns, 0.005 ns under
 its limit, and fill kept clear to 1.437 ns (run fill-2).
 
+Compact derivative
+------------------
+
+The compact derivative ``spike_router_compact`` has the fast grade's
+function (the metal revision's, with ``CORE_DISABLE`` and
+``CONTROL.age_check_off``) at the base revision's clocks: ``clk_core`` at
+8.5 ns, ``clk_reg`` and scan shift at 40 ns, with the base revision's
+constraints and port budgets. It is a new layout of every layer in an
+outline of 1,871.52 x 1,402.38 um (2,624,582 um2, 80% of the base
+revision's 3,281,469 um2). ``make compact-views`` writes its views under
+``build/compact/views/`` with the file names of the table above, and
+``make signoff`` adds its spare map, chain listing, density table and
+no-fill shapes.
+
+The derivative does not fit the base revision's place. The top level
+changes:
+
+- the outline, the abstract (``spike_router.lef``) and every pin's place.
+  The pins keep their edges, layers and order: core ports on the north edge
+  (Metal4, 30.08 to 1,841.44 um), link ports on the south edge west of the
+  keep-out (Metal4, 30.08 to 1,477.12 um), and the register port, clocks,
+  resets, ``age_tick`` and scan ports on the west edge (Metal3, 398.00 to
+  1,142.48 um). Take the places from the LEF, not from the base revision.
+- the keep-out, which is the square of 374.40 um at the south-east corner,
+  with routing blockages on Metal1 to Metal5 and TopMetal1 and no grid.
+  Bring the monitor's analog supply in there.
+- the grid: the TopMetal1 straps keep the base revision's width (3 um),
+  pitch (75 um) and offset from the core's west edge, so on the narrower die
+  the VDD straps carry 436 and the VSS straps 425 feed points at the
+  TopMetal2 crossings (``signoff/spike_router_compact_power.toml``). Feed
+  them as the base revision's.
+- the timing views, parasitics, netlist, GDS and hand-off constraints,
+  which are the derivative's own, with the clock insertion of its tree.
+- the test patterns, for chains of 1,161 and 1,162 flops on ``clk_core``
+  and 88 on ``clk_reg``.
+
+It keeps the module name, the ports, the port budgets and the drivers and
+loads they assume, the scan ports and chain count, and ``scan_en`` and
+``test_mode`` as above. Fill must keep 2 um clear of the clock wires, as on
+the other levels.
+
 Pins
 ----
 

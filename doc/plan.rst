@@ -927,7 +927,7 @@ or more, and the die area at most 2,645,000 um2 (the locked limit).
    * - core frozen, five sites narrower and one row lower
      - 1,851.36 x 1,379.70 um (core margins 10.08 um and 11.34 um)
    * - die
-     - 1,871.52 x 1,402.38 um, 2,624,602 um2, 4:3 within 0.09%
+     - 1,871.52 x 1,402.38 um, 2,624,582 um2, 4:3 within 0.09%
    * - keep-out side
      - 374.40 um, one fifth of the die width rounded up to whole sites
    * - starting utilization
