@@ -22,11 +22,13 @@ all: place
 # Content stamps
 # A stamp is rewritten only when the hashes of its files change, so a stage
 # reruns when an input's content changes and never for a new date alone.
+# Each make writes its own temporary file, because the integration run's
+# jobs check the shared stamps side by side.
 define content_stamp
 $(BUILD)/stamps/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp $(1): inputs changed"; fi
+	@sha256sum $(2) > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm -f $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; echo "stamp $(1): inputs changed"; fi
 endef
 
 FORCE:
@@ -470,6 +472,7 @@ ci-compact:
 	$(MAKE) compact-place
 	$(COMPACT_MAKE) check_place
 	$(COMPACT_MAKE) check_floorplan
+	$(COMPACT_MAKE) equiv
 	$(MAKE) compact-signoff-early
 	$(MAKE) compact-signoff-sources
 

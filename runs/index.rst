@@ -404,6 +404,76 @@ otherwise.
      - not run
      - 33,500
      - 781,843
+   * - compact-place-1
+     - 92cd75c, compact derivative, population rows
+     - placement
+     - -0.310
+     - -1.57
+     - not timed
+     - 1,952 (estimate)
+     - not run
+     - 30,001
+     - 712,785
+   * - compact-place-2
+     - before 52c35fb, upright pairs, sparse banks at the west end
+     - global route (stopped there)
+     - +0.499
+     - 0
+     - +0.097
+     - 263 over the reduced capacity
+     - not run
+     - 29,839
+     - not recorded
+   * - compact-place-3
+     - 52c35fb, sparse banks under the pairs
+     - global route (stopped there)
+     - +0.932
+     - 0
+     - +0.100
+     - 30 over the reduced capacity
+     - not run
+     - 29,670
+     - not recorded
+   * - compact-place-4
+     - 99d3918 with the kit's Liberty, keep-out at one fifth
+     - placement
+     - +0.040
+     - 0
+     - not timed
+     - 10 (estimate)
+     - not run
+     - 29,649
+     - not recorded
+   * - liberty-compare-1
+     - 99d3918, on the placement of compact-place-4
+     - ``make compact-liberty-compare``, 840 endpoints
+     - +0.040 kit, +0.254 platform
+     - not recorded
+     - not timed
+     - not applicable
+     - not run
+     - 29,649
+     - not recorded
+   * - compact-place-5
+     - 99d3918, timed with the platform's Liberty
+     - global route (stopped there)
+     - +1.099
+     - 0
+     - +0.100
+     - 26 over the reduced capacity
+     - not run
+     - 29,685
+     - not recorded
+   * - compact-1
+     - 38b51d9, core 1,851.36 x 1,379.70 um
+     - final layout, then the whole sign-off as so-compact-1
+     - +0.916 (flow)
+     - 0
+     - +0.071 (fast, flow)
+     - 7 over the reduced capacity
+     - 0 router violations
+     - 34,020
+     - 773,167
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
@@ -457,3 +527,4 @@ Records
    signoff_8
    fast_grade
    signoff_9
+   compact_floorplan

@@ -761,3 +761,34 @@ its final DEF. A copy of the fast-2 DEF with one VDD strap moved by 0.96 um
 failed::
 
   power_sources: the feed points of $SCRATCH/strap_moved.def differ from signoff/spike_router_power.toml; run flow/power_sources.py for the base revision
+
+Compact derivative's floorplan
+------------------------------
+
+``flow/check_floorplan.py`` reads the derivative's settings through
+``FLOW_EXTRA`` and holds its layout to its own plan: the die area against
+the locked 2,645,000 um2, utilization at 65% or more (and within a point
+above), the keep-out at one fifth of the die width with its blockages, the
+upright banks' orientations and places (pairs back to back after the west
+strip, axon banks flush with the east edge, sparse banks under the pairs,
+bank 1 against the keep-out), the pin rows clear, the west pins along the
+middle zone, the chains and the layers. It has no channel limit or ECO
+reserve to check there and says so. Two copies of the placed DEF of
+compact-1 failed: population bank 0 turned to R0, and sparse bank 1 moved
+4.8 um west, off the keep-out::
+
+  FAIL macro orientation: u_population.g_bank[0].u_bank.u_macro is N
+  FAIL macro pin rows: u_sparse.g_bank[0].u_bank.u_macro before u_population.g_bank[0].u_bank.u_macro; ...
+  FAIL pin sides: reg_addr[2] off the west edge; ...
+  20 passed, 3 failed
+  FAIL macro rows: sparse bank 1 against the keep-out broken
+  22 passed, 1 failed
+
+The turned bank also moved the middle zone that the west pins are measured
+against, so the pin sides failed with it.
+
+``flow/cut_demand.py`` is an estimate, not a check. It stops with exit
+status 2 when a floorplan in ``flow/demand_units.csv`` places no unit that a
+net joins, or has no cut line. The unit of an unnamed cell is taken from the
+named cells around it, so a net that the placer puts elsewhere is counted
+where its units' regions are, not where it is routed.
