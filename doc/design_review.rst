@@ -925,3 +925,43 @@ it. Runs are named by their ``+test`` value in the testbench.
        the sparse banks 0.35 and 0.24 ns of offset (place-5). Setup and hold
        at every sparse bank input are read at both corners in the sign-off.
      - ``slack`` in the derivative's sign-off, and ``4_cts_sram_clock.txt``
+
+The cases of the compact derivative's review that held are kept here with
+the figure that was worked and the run that measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - Worked figure
+     - Covered by
+   * - cut lines into the spine, grid's tracks taken out
+     - 350 nets on 1,477 tracks from the north band (24%), 477 on about
+       1,311 from the south band (36%)
+     - the global routes of compact-place-5 and compact-1
+   * - pin pitch and layers on the shorter edges, west pins at the spine
+     - 5.14 um (10 Metal4 tracks) north, 4.06 um (8 tracks) south, 6.68 um
+       (15 Metal3 tracks) west along the middle zone
+     - the floorplan check's pin sides, and ``routing`` in the sign-off
+   * - keep-out against the macros above it and the link pins
+     - east pair and axon banks on the first row above it, sparse bank 1
+       against its west edge, link pins ending 20 um clear of it
+     - the floorplan check's keep-out and macro rows
+   * - IR drop at the new feed points with denser rows
+     - 1.6 mV on the workload and 0.4 mV in shift, scaled from the base
+       revision, against 36 mV
+     - ``ir`` in the sign-off and ``make shift-power-compact``
+   * - axon bank enable paths
+     - about +5.2 ns at 8.5 ns over 1,030 um from the spine
+     - ``slack`` in the sign-off
+   * - spare clusters and reach in denser rows
+     - about 51 clusters needed, 54 laid
+     - ``make check_spares`` in ``compact-checks``
+   * - insertion delay, skew and hold on a smaller die
+     - farthest sinks 1,657 um from the root against 2,090 um in the base
+       outline
+     - the project's clock report in ``compact-checks``, and ``slack``
+   * - power against 16.0 mW
+     - 16.52 mW x 7.5 / 8.5 = 14.58 mW
+     - ``power`` in the sign-off
