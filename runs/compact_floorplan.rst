@@ -63,7 +63,12 @@ and the router's own verdict is given beside it.
 
 Every global route above was judged routable by the router (no area over
 100% of what detailed routing fills). Setup at global route is after the
-stage's repair, with propagated clocks.
+stage's repair, with propagated clocks. The congestion maps of the first
+three placements (``compact-place-1_congestion.png`` to
+``compact-place-3_congestion.png``) come from ``flow/picture_maps.tcl``,
+which routes each placed DEF globally again with the router's layers and
+reductions. The macros and the keep-out read as full there, because their
+routing layers are blocked.
 
 Population rows (compact-place-1)
 ---------------------------------
@@ -126,6 +131,15 @@ timed on the platform's (place-5), the tree took the sparse banks 0.35 and
 0.24 ns ahead of their registers, where place-3 had given them no offset,
 and the global route ended with 26 tracks over, all single tracks in the
 spine's middle, and none over the pairs (DR-75).
+
+Against the estimate: the cut-line count put the most demand on Metal5 over
+the west pair (57% of the tracks clear of the via stacks) and 33% on the
+spine's south edge, and the global route overflowed on neither. Its tight
+tiles were in the middle of the spine, where the walkers, the crossbar and
+the population fetch exchange most of their nets (160 between the crossbar
+and walker 0 alone). Those nets stay inside one region, so the cut lines
+don't count them, and the router's verdict asked 94% to 95% there of what
+detailed routing fills with ease.
 
 First layout (compact-1)
 ------------------------

@@ -17,8 +17,12 @@ ticks are aligned. It is made on the ECO revision's routed database by
 rewiring spare cells alone, so it keeps the ECO revision's base layers. The
 fast grade `spike_router_fast` has the metal revision's function with
 `clk_core` at 7.5 ns (133.3 MHz), as a new layout of every layer with the
-base revision's outline, pins and power grid. All four fit the same place at
-the top level.
+base revision's outline, pins and power grid. These four fit the same place
+at the top level. The compact derivative `spike_router_compact` has the fast
+grade's function at the base revision's 8.5 ns in a new outline of
+1,871.52 x 1,402.38 um, 80% of the base revision's area at 65.28% starting
+utilization, with its own floorplan, pins and grid, so the top level takes
+new views of it.
 
 ![Routed spike_router](doc/layout.png)
 
@@ -47,6 +51,24 @@ spine and the centre channel more congested than signoff-7's at the same
 scale, where repair at 7.5 ns sized and buffered the deal path and the
 walkers' step loop. The density map is
 [runs/signoff-9_density.png](runs/signoff-9_density.png).
+
+![Routed spike_router_compact](doc/layout_compact.png)
+
+The compact derivative's routed block of run signoff-10, drawn the same way,
+has a floorplan of its own ([runs/compact_floorplan.rst](runs/compact_floorplan.rst)).
+Two population banks side by side leave a channel of only 285 um in its
+1,852 um core, so the banks stand upright in two pairs, back to back, beside
+a spine that runs north to south: the spine then meets the core units of the
+north band and the link units of the south band along its whole width, and
+its east-west traffic crosses the pairs on Metal5. The axon banks stand
+upright at the east edge over the keep-out's columns, and the sparse banks
+lie under the two pairs. Against the base revision's map
+([runs/signoff-7_congestion.png](runs/signoff-7_congestion.png)), the
+derivative's ([runs/signoff-10_congestion.png](runs/signoff-10_congestion.png))
+has no macro channel, and its most congested tiles are the walkers and the
+crossbar in the middle of the spine, where the final global route left 7
+tracks over the router's reduced capacity. The density map is
+[runs/signoff-10_density.png](runs/signoff-10_density.png).
 
 ## Status
 
@@ -96,6 +118,37 @@ same. Figures of release 1.1 are from signoff-6 (commit 5092e40).
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | equivalence of the routed netlist | proved | proved (sign-off and the project's own job) | proved against the patched RTL | proved against the metal RTL | proved against its RTL |
 | hand-off constraints read alone in OpenSTA | no warning, every check met | met at all three corners | met | met | met at all three corners |
+
+The compact derivative's targets are the base revision's, with its own die
+area goal. Its figures are from signoff-10 unless a row names another run;
+its layout is that of commit 38b51d9 (run compact-1), which the recorded
+build at commit 535e913 rebuilt line for line.
+
+| Target | Specification | Compact derivative | Run |
+|---|---|---|---|
+| die area (goal) | at most 2,645,000 um2 | 1,871.52 x 1,402.38 um, 2,624,582 um2 | signoff-10 |
+| starting utilization, scan-inserted cells and macros over the core less the keep-out | at least 65% | 65.28% (core frozen two sites and one row inside the 65.0% outline) | floorplan check, signoff-10 |
+| core clock, setup at slow corner with 5% OCV | 8.5 ns | +0.955 ns (`func`, a link output), +1.084 ns register to register (a sparse bank's address), +2.149 ns (`shift`) | signoff-10 |
+| hold at slow and fast corners | met | +0.077 ns fast, +0.224 ns slow | signoff-10 |
+| hold after the routed clock balance (guard) | not negative, or the build stops | +0.050 ns fast, +0.224 ns slow, no delay cell added | compact-1 |
+| clock skew among registers, slow corner | at most 0.20 ns | 0.177 ns by the project's clock report, 0.189 ns by the sign-off's | signoff-10 |
+| clock insertion delay, slow corner | at most 1.5 ns | 1.478 ns by the project's clock report | signoff-10 |
+| clock slew at the registers, typical corner | at most 150 ps | 95 ps | signoff-10 |
+| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met, port skew 0.105 ns | signoff-10 |
+| power on the workload, typical corner (goal) | at most 16.0 mW | 14.40 mW (clock 5.56) | signoff-10 |
+| static IR drop per rail on the workload, fed at its own 436 and 425 TopMetal2 crossings | at most 3% | 0.080% (0.96 mV, `VSS`) | signoff-10 |
+| static IR drop in scan shift, worst rail (own check) | at most 3% | 0.047% (0.56 mV); shift power 30.64 mW typical, 37.77 mW fast | shift-3 |
+| one capture cycle at 25 MHz (own check) | no limit | 12.52 mW typical, 15.39 mW fast; drop 0.28 mV | capture-3 |
+| throughput, latency | at least 2.0 entries a cycle, at most 12 cycles | 2.000, 12 | signoff-10 |
+| size, placed cells after placement repair | about 30,000 | 30,372 with spares and their ties; 34,020 cells and 773,167 um2 at the end of the flow | compact-1 |
+| spare cells | 1% to 2% of the placed logic cells, every cell within 150 um of each kind | 486 in 54 clusters, 1.43%, farthest 136.3 um | compact-1 |
+| full scan, balanced chains | every flop on a chain | 8,219 flops, chains of 1,161 and 1,162 flops and 88 on `clk_reg` | compact-1 |
+| DRC, the kit's main and extra rules (862) | clean | clean | signoff-10 |
+| LVS, routing, antennas | clean | clean | signoff-10 |
+| fill's effect on the clock (fill as a grounded net) | within the clock limits | insertion 1.524 ns and fast skew 0.205 ns with fill everywhere, over the limits; 1.480 ns and 0.192 ns with fill 2 um clear of the clock wires | fill-3 |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 98.9%; 30 of 30, 20 of 20 | signoff-10 |
+| equivalence of the routed netlist | proved | proved (sign-off and the project's own job) | signoff-10 |
+| hand-off constraints read alone in OpenSTA | no warning, every check met | met at all three corners, hold +0.058 ns at the fast corner | signoff-10 |
 
 The kit's extra DRC rules had not run since the first routed layout. Run
 drc-1 ran them with the density rules on the three layouts of release 1.2,
@@ -196,10 +249,10 @@ Open: nothing in `signoff/pending`. Points to know:
 
 | Document | Content |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | specification of the implementation: units, pipeline, clocks, resets, floorplan, power, budgets, spare cells, the ECO and metal revisions, the speed grade |
+| [doc/plan.rst](doc/plan.rst) | specification of the implementation: units, pipeline, clocks, resets, floorplan, power, budgets, spare cells, the ECO and metal revisions, the speed grade, the compact derivative |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, routing rules and concurrency outcomes, complete enough to verify from |
-| [doc/integration.rst](doc/integration.rst) | the hand-off views of the three revisions and the fast grade, what the chip's top level provides and receives, test, density and fill |
-| [doc/design_review.rst](doc/design_review.rst) | review findings DR-1 to DR-72 and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | the hand-off views of the three revisions, the fast grade and the compact derivative, what the chip's top level provides and receives, test, density and fill |
+| [doc/design_review.rst](doc/design_review.rst) | review findings DR-1 to DR-77 and the tests that cover them |
 | [runs/index.rst](runs/index.rst) | table of layout and sign-off runs, and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the EDA tools, their versions and which one runs each step |
 
@@ -215,17 +268,22 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the reference model and the generated cases, runs `signoff` on the
-sources (lock, design, the testbench runs, coverage and mutants), synthesizes
-and places the design, checks the placement against its constraints and the
-floorplan targets, counts the placed cells, proves the placed netlist equal
-to the RTL, runs `signoff --early` on the placed DEF, and runs the reset X
-check and the scan shift check. It then applies the ECO patches to a copy of
-the sources, checks the patched model, lints the patched RTL and runs
-`signoff` on the ECO revision's sources, and does the same for the metal
-revision's patches on top of the ECO's. Last it checks that the fast grade's
-constraints equal their generator's output, and runs the model check, the
-lint and `signoff` on the fast grade's sources.
+It first makes the patched sources of the ECO and metal revisions, the fast
+grade and the compact derivative, then runs each level's jobs side by side
+(logs in `build/logs/`). For the base revision it checks the reference model
+and the generated cases, runs `signoff` on the sources (lock, design, the
+testbench runs, coverage and mutants), synthesizes and places the design,
+checks the placement against its constraints and the floorplan targets,
+counts the placed cells, proves the placed netlist equal to the RTL, runs
+`signoff --early` on the placed DEF, and runs the reset X check and the scan
+shift check. For the ECO and metal revisions it checks the patched model,
+lints the patched RTL and runs `signoff` on the sources. For the fast grade
+it checks that its constraints equal their generator's output, runs the
+model check, the lint and `signoff` on its sources, and `signoff --early` on
+its synthesized netlist. For the compact derivative it synthesizes and
+places the design, checks the placement and the floorplan targets, proves
+the placed netlist equal to the RTL, and runs `signoff --early` on the placed
+DEF and `signoff` on its sources.
 
 Other targets:
 
@@ -238,14 +296,19 @@ Other targets:
 | `make eco-layout`, `make eco-views` | the ECO revision's layout in `build/eco/pnr/` and its views in `build/eco/views/`, from the base layout |
 | `make metal-layout`, `make metal-views` | the metal revision's layout in `build/metal/pnr/` and its views in `build/metal/views/`, by rewiring spare cells of the ECO layout |
 | `make metal-checks`, `make handoff-lists` | the metal revision's own checks, and the spare maps, chain listings, density tables and no-fill shapes of the three revisions, with the metal change's mask list, in their views |
-| `make signoff` | the three revisions and the fast grade from a clean checkout, the whole `signoff` run on each (side by side, logs in `build/logs/`) and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on |
+| `make signoff` | the three revisions, the fast grade and the compact derivative from a clean checkout, the whole `signoff` run on each (the first four side by side, the derivative's after them; logs in `build/logs/`) and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on |
 | `make fast-src`, `make fast-layout`, `make fast-views` | the fast grade's sources (the metal revision's, in `build/fast/src/`), its layout in `build/fast/pnr/` and its views in `build/fast/views/` |
 | `make fast-checks`, `make fast-handoff-lists` | the fast grade's own checks, the pin comparison and feed points included, and its spare map, chain listing, density table and no-fill shapes |
 | `make fast-bench`, `make fast-signoff-sources` | every base, ECO and metal testbench run on the fast grade's RTL, and `signoff` on its sources |
 | `make fast-fill-estimate`, `make fast-pictures RUN=name` | the fill estimate and the pictures (`doc/layout_fast.png`) of the fast grade |
+| `make compact-src`, `make compact-place`, `make compact-layout`, `make compact-views` | the compact derivative's sources (the fast grade's RTL, in `build/compact/src/`), its placement and layout in `build/compact/pnr/` and its views in `build/compact/views/` |
+| `make compact-checks`, `make compact-handoff-lists`, `make shift-power-compact` | the derivative's own checks (clock report, floorplan, size, spares, feed points, X check, scan shift, equivalence), its spare map, chain listing, density table and no-fill shapes, and its shift power |
+| `make compact-demand`, `make compact-liberty-compare` | the route demand at each studied floorplan's cut lines, and the two standard-cell Liberty files on the same paths of the placed derivative |
+| `make compact-signoff-sources`, `make compact-signoff-early`, `make fast-signoff-early` | `signoff` on the derivative's sources and on its placed DEF, and on the fast grade's netlist |
+| `make compact-fill-estimate`, `make compact-pictures RUN=name` | the fill estimate and the pictures (`doc/layout_compact.png`) of the derivative |
 | `make pin-compare` | compares `PIN_CANDIDATE`'s LEF with `PIN_REFERENCE`'s (the fast grade's and the base revision's by default): outline, pins, edge order, supply pins and keep-out |
 | `python3 flow/fast_constraints.py` | writes `constraints/fast/` from the base constraints; `make fast-constraints-check` compares them |
-| `make views-check` | reads every hand-off constraint file of the four levels alone in OpenSTA |
+| `make views-check` | reads every hand-off constraint file of the five levels alone in OpenSTA |
 | `make clock_power`, `make check_clock` | the clock tree's power on the workload's gate activity, and its skew and insertion delay, at the tree stage |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `tests/run_bench.sh` | builds the testbench in Verilator and runs its twelve runs |
