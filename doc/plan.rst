@@ -1038,7 +1038,7 @@ tracks must stay spare for the nets inside each region.
      - 46%
 
 A population bank is 784.48 um wide, so two of them in a row leave a
-channel of 285 um in a core 1,854 um wide, whatever their order. The scaled
+channel of 282 um in the frozen core, 1,851 um wide, whatever their order. The scaled
 bands also leave the spine 246 um tall for about 385,000 um2 of placed
 logic, 84% of its area, because the keep-out holds the lower row 378 um up.
 Moving the axon banks into the spine fixed the area and the upper channel
@@ -1173,9 +1173,9 @@ route of place-5 overflowed on no tile over a pair.
 The pitch holds for the denser rows. The cells cover 44% of the free core
 area against 31% in the base revision, so a rail carries about 1.4 times
 the current per um and drops about 0.06 mV between straps 75 um apart
-instead of 0.04 mV. The placement stage's analysis at a
-flat 20% activity read 0.57% on ``VDD`` and 0.75% on ``VSS`` (place-3),
-against 0.6% for the base revision. The feed points are the crossings of
+instead of 0.04 mV. The placement stage's analysis at a flat 20% activity
+read 0.57% on ``VDD`` and 0.58% on ``VSS`` (compact-1), against 0.6% for
+the base revision. The feed points are the crossings of
 the TopMetal1 straps with the top level's TopMetal2 straps (horizontal,
 75.6 um pitch, 10 um wide, as for the base revision), found anew on the
 derivative's layout by ``flow/power_sources.py`` and kept in
@@ -1226,7 +1226,9 @@ The spares are the base revision's kinds, in clusters 24 um wide on two
 rows laid over the placed cells as for the base revision, with every logic
 cell within 150 um of each kind. The denser rows need the same number of
 clusters for a smaller area, so the share of spare cells stays within 1% to
-2%. Place-3 laid 55 clusters of 495 cells, 1.67% of 29,670 placed cells.
+2%. The first layout (compact-1) laid 54 clusters of 486 cells, 1.43% of
+its 34,020 placed logic cells, with every cell within 136.3 um of each
+kind.
 
 Power
 ~~~~~
@@ -1235,7 +1237,8 @@ The goal is the base revision's 16.0 mW on the workload at the typical
 corner. The derivative's logic is the fast grade's, which drew 16.52 mW at
 7.5 ns (signoff-9), or 14.6 mW at 8.5 ns with the same energy per cycle.
 Its wires are shorter on the smaller die, so the goal holds about 1.4 mW
-of margin, most of it in the tree, whose share is up to 7 mW.
+of margin, most of it in the tree, whose share is up to 7 mW. The first
+layout drew 14.40 mW, 5.56 mW of it in the tree (so-compact-1).
 
 RTL freeze
 ----------

@@ -474,6 +474,39 @@ otherwise.
      - 0 router violations
      - 34,020
      - 773,167
+   * - so-compact-1
+     - 38b51d9, on the layout of compact-1
+     - whole sign-off of the derivative (main and extra DRC rules), every
+       check passed but ``record``
+     - +0.955
+     - 0
+     - +0.077 (fast)
+     - not applicable
+     - 0, main and extra rules
+     - 34,020
+     - 782,770
+   * - fill-3
+     - 38b51d9, on the layout of compact-1
+     - ``make compact-fill-estimate``
+     - +0.882 without fill, +0.869 filled, +0.878 filled 2 um clear of the
+       clock (clock report's timing)
+     - not recorded
+     - +0.074, +0.076 and +0.075 (fast)
+     - not applicable
+     - not run
+     - 34,020
+     - 773,167
+   * - shift-3, capture-3
+     - 38b51d9, on the layout of compact-1
+     - ``make shift-power-compact`` and ``make capture-power`` on the
+       derivative
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not run
+     - 34,020
+     - 773,167
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
@@ -528,3 +561,4 @@ Records
    fast_grade
    signoff_9
    compact_floorplan
+   compact_tapeout
