@@ -213,14 +213,21 @@ changes:
   TopMetal2 crossings (``signoff/spike_router_compact_power.toml``). Feed
   them as the base revision's.
 - the timing views, parasitics, netlist, GDS and hand-off constraints,
-  which are the derivative's own, with the clock insertion of its tree.
+  which are the derivative's own. Its clock insertion is 1.478 ns at the
+  slow corner and 0.721 ns at the fast one by the project's clock report
+  (compact-1), so balance the top's tree to the latency that its Liberty
+  views give.
+- the power figures: 14.40 mW on the workload at the typical corner, and
+  30.64 mW typical and 37.77 mW fast in scan shift.
 - the test patterns, for chains of 1,161 and 1,162 flops on ``clk_core``
   and 88 on ``clk_reg``.
 
 It keeps the module name, the ports, the port budgets and the drivers and
 loads they assume, the scan ports and chain count, and ``scan_en`` and
 ``test_mode`` as above. Fill must keep 2 um clear of the clock wires, as on
-the other levels.
+the other levels: fill everywhere took the derivative's insertion to
+1.524 ns and its fast-corner skew to 0.205 ns, over their limits, and fill
+kept clear to 1.480 and 0.192 ns (run fill-3).
 
 Pins
 ----
