@@ -3,7 +3,7 @@ Compact derivative's tape-out checks (so-compact-1, fill-3, shift-3, capture-3)
 
 The tape-out checks of release 1.3 ran on the compact derivative's first
 layout, compact-1, built at commit 38b51d9 in ``build/compact``. The
-recorded build of signoff-10 gave the same final DEF line for line, so these
+recorded build of signoff-11 gave the same final DEF line for line, so these
 figures stand for it.
 
 Whole sign-off (so-compact-1)
@@ -21,7 +21,7 @@ of its 30). Every check passed but ``record``, because
   SIGNOFF FAIL spike_router_compact (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
 Its figures: setup +0.955 ns, hold +0.077 ns, power 14.397 mW on the
-workload, die area 2,624,582 um2. The recorded run is signoff-10.
+workload, die area 2,624,582 um2. The recorded run is signoff-11.
 
 Hold guard
 ----------

@@ -54,7 +54,7 @@ walkers' step loop. The density map is
 
 ![Routed spike_router_compact](doc/layout_compact.png)
 
-The compact derivative's routed block of run signoff-10, drawn the same way,
+The compact derivative's routed block of run signoff-11, drawn the same way,
 has a floorplan of its own ([runs/compact_floorplan.rst](runs/compact_floorplan.rst)).
 Two population banks side by side leave a channel of only 285 um in its
 1,852 um core, so the banks stand upright in two pairs, back to back, beside
@@ -64,11 +64,16 @@ its east-west traffic crosses the pairs on Metal5. The axon banks stand
 upright at the east edge over the keep-out's columns, and the sparse banks
 lie under the two pairs. Against the base revision's map
 ([runs/signoff-7_congestion.png](runs/signoff-7_congestion.png)), the
-derivative's ([runs/signoff-10_congestion.png](runs/signoff-10_congestion.png))
-has no macro channel, and its most congested tiles are the walkers and the
-crossbar in the middle of the spine, where the final global route left 7
-tracks over the router's reduced capacity. The density map is
-[runs/signoff-10_density.png](runs/signoff-10_density.png).
+derivative's ([runs/signoff-11_congestion.png](runs/signoff-11_congestion.png))
+has no macro channel. The base revision's congestion gathers in a cross
+along its centre channel and spine, where every north-south net passes
+between the population rows. The derivative's spreads over the middle of
+its spine, where the walkers, the crossbar and the population fetch exchange
+their nets and the final global route left 7 tracks over the router's
+reduced capacity, and its strips and bands read cooler. The whole map reads
+warmer than the base revision's at the same scale, because the same cells
+and nets fill 80% of the area. The density map is
+[runs/signoff-11_density.png](runs/signoff-11_density.png).
 
 ## Status
 
@@ -120,35 +125,35 @@ same. Figures of release 1.1 are from signoff-6 (commit 5092e40).
 | hand-off constraints read alone in OpenSTA | no warning, every check met | met at all three corners | met | met | met at all three corners |
 
 The compact derivative's targets are the base revision's, with its own die
-area goal. Its figures are from signoff-10 unless a row names another run;
+area goal. Its figures are from signoff-11 unless a row names another run;
 its layout is that of commit 38b51d9 (run compact-1), which the recorded
-build at commit 535e913 rebuilt line for line.
+build at commit 7210618 rebuilt line for line.
 
 | Target | Specification | Compact derivative | Run |
 |---|---|---|---|
-| die area (goal) | at most 2,645,000 um2 | 1,871.52 x 1,402.38 um, 2,624,582 um2 | signoff-10 |
-| starting utilization, scan-inserted cells and macros over the core less the keep-out | at least 65% | 65.28% (core frozen two sites and one row inside the 65.0% outline) | floorplan check, signoff-10 |
-| core clock, setup at slow corner with 5% OCV | 8.5 ns | +0.955 ns (`func`, a link output), +1.084 ns register to register (a sparse bank's address), +2.149 ns (`shift`) | signoff-10 |
-| hold at slow and fast corners | met | +0.077 ns fast, +0.224 ns slow | signoff-10 |
+| die area (goal) | at most 2,645,000 um2 | 1,871.52 x 1,402.38 um, 2,624,582 um2 | signoff-11 |
+| starting utilization, scan-inserted cells and macros over the core less the keep-out | at least 65% | 65.28% (core frozen two sites and one row inside the 65.0% outline) | floorplan check, signoff-11 |
+| core clock, setup at slow corner with 5% OCV | 8.5 ns | +0.955 ns (`func`, a link output), +1.084 ns register to register (a sparse bank's address), +2.149 ns (`shift`) | signoff-11 |
+| hold at slow and fast corners | met | +0.077 ns fast, +0.224 ns slow | signoff-11 |
 | hold after the routed clock balance (guard) | not negative, or the build stops | +0.050 ns fast, +0.224 ns slow, no delay cell added | compact-1 |
-| clock skew among registers, slow corner | at most 0.20 ns | 0.177 ns by the project's clock report, 0.189 ns by the sign-off's | signoff-10 |
-| clock insertion delay, slow corner | at most 1.5 ns | 1.478 ns by the project's clock report | signoff-10 |
-| clock slew at the registers, typical corner | at most 150 ps | 95 ps | signoff-10 |
-| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met, port skew 0.105 ns | signoff-10 |
-| power on the workload, typical corner (goal) | at most 16.0 mW | 14.40 mW (clock 5.56) | signoff-10 |
-| static IR drop per rail on the workload, fed at its own 436 and 425 TopMetal2 crossings | at most 3% | 0.080% (0.96 mV, `VSS`) | signoff-10 |
+| clock skew among registers, slow corner | at most 0.20 ns | 0.177 ns by the project's clock report, 0.189 ns by the sign-off's | signoff-11 |
+| clock insertion delay, slow corner | at most 1.5 ns | 1.478 ns by the project's clock report | signoff-11 |
+| clock slew at the registers, typical corner | at most 150 ps | 95 ps | signoff-11 |
+| port budgets (core 3.4 ns, link 4.25 ns, register 18 ns) | met | met, port skew 0.105 ns | signoff-11 |
+| power on the workload, typical corner (goal) | at most 16.0 mW | 14.40 mW (clock 5.56) | signoff-11 |
+| static IR drop per rail on the workload, fed at its own 436 and 425 TopMetal2 crossings | at most 3% | 0.080% (0.96 mV, `VSS`) | signoff-11 |
 | static IR drop in scan shift, worst rail (own check) | at most 3% | 0.047% (0.56 mV); shift power 30.64 mW typical, 37.77 mW fast | shift-3 |
 | one capture cycle at 25 MHz (own check) | no limit | 12.52 mW typical, 15.39 mW fast; drop 0.28 mV | capture-3 |
-| throughput, latency | at least 2.0 entries a cycle, at most 12 cycles | 2.000, 12 | signoff-10 |
+| throughput, latency | at least 2.0 entries a cycle, at most 12 cycles | 2.000, 12 | signoff-11 |
 | size, placed cells after placement repair | about 30,000 | 30,372 with spares and their ties; 34,020 cells and 773,167 um2 at the end of the flow | compact-1 |
 | spare cells | 1% to 2% of the placed logic cells, every cell within 150 um of each kind | 486 in 54 clusters, 1.43%, farthest 136.3 um | compact-1 |
 | full scan, balanced chains | every flop on a chain | 8,219 flops, chains of 1,161 and 1,162 flops and 88 on `clk_reg` | compact-1 |
-| DRC, the kit's main and extra rules (862) | clean | clean | signoff-10 |
-| LVS, routing, antennas | clean | clean | signoff-10 |
+| DRC, the kit's main and extra rules (862) | clean | clean | signoff-11 |
+| LVS, routing, antennas | clean | clean | signoff-11 |
 | fill's effect on the clock (fill as a grounded net) | within the clock limits | insertion 1.524 ns and fast skew 0.205 ns with fill everywhere, over the limits; 1.480 ns and 0.192 ns with fill 2 um clear of the clock wires | fill-3 |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 98.9%; 30 of 30, 20 of 20 | signoff-10 |
-| equivalence of the routed netlist | proved | proved (sign-off and the project's own job) | signoff-10 |
-| hand-off constraints read alone in OpenSTA | no warning, every check met | met at all three corners, hold +0.058 ns at the fast corner | signoff-10 |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 98.9%; 30 of 30, 20 of 20 | signoff-11 |
+| equivalence of the routed netlist | proved | proved (sign-off and the project's own job) | signoff-11 |
+| hand-off constraints read alone in OpenSTA | no warning, every check met | met at all three corners, hold +0.058 ns at the fast corner | signoff-11 |
 
 The kit's extra DRC rules had not run since the first routed layout. Run
 drc-1 ran them with the density rules on the three layouts of release 1.2,
