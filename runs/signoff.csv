@@ -16,6 +16,23 @@ spike_router,setup_slack_ns,0.669861
 spike_router,synth_cells,22849
 spike_router,timed_endpoints,36701
 spike_router,wire_length_um,3.28731e+06
+spike_router_compact,bench_entries_per_cycle,2
+spike_router_compact,bench_latency_cycles,12
+spike_router_compact,bench_steady_end_ns,142439
+spike_router_compact,bench_steady_start_ns,124980
+spike_router_compact,cell_area_um2,782768
+spike_router_compact,core_area_um2,2.55432e+06
+spike_router_compact,die_area_um2,2.62458e+06
+spike_router_compact,excepted_endpoints,2158
+spike_router_compact,exceptions,14
+spike_router_compact,hold_slack_ns,0.07685
+spike_router_compact,max_delays_ns,48.5
+spike_router_compact,period_ns,8.5
+spike_router_compact,power_mw,14.397
+spike_router_compact,setup_slack_ns,0.955312
+spike_router_compact,synth_cells,22972
+spike_router_compact,timed_endpoints,36883
+spike_router_compact,wire_length_um,2.99286e+06
 spike_router_eco,bench_entries_per_cycle,2
 spike_router_eco,bench_latency_cycles,12
 spike_router_eco,bench_steady_end_ns,142439
