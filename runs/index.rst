@@ -507,6 +507,39 @@ otherwise.
      - not run
      - 34,020
      - 773,167
+   * - signoff-10
+     - 535e913, fresh clone
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the five levels; the four
+       sign-offs passed, the derivative's DRC stopped on a full disk, run
+       stopped
+     - as signoff-11
+     - 0
+     - as signoff-11
+     - not applicable
+     - four levels 0; the derivative's extra rules not finished
+     - as signoff-11
+     - as signoff-11
+   * - signoff-11
+     - 7210618, fresh clone
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the five levels, SIGNOFF
+       PASS on each with the main and extra DRC rules
+     - +0.670, +0.660, +0.535, +0.226 (fast grade) and +0.955 (compact)
+     - 0
+     - +0.102, +0.102, +0.102, +0.104 and +0.077 (fast)
+     - not applicable
+     - 0, main and extra rules
+     - 33,649, 33,827, 33,827, 33,500 and 34,020
+     - 780,078, 782,195, 782,195, 781,843 and 782,768
+   * - release-6
+     - 7210618, on the build of signoff-11
+     - ``--release`` on the compact derivative, SIGNOFF PASS
+     - +0.955
+     - 0
+     - +0.077 (fast)
+     - not applicable
+     - 0, main rules
+     - 34,020
+     - 782,768
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
@@ -522,6 +555,12 @@ final placement with the router's layers and capacity reductions, because the
 layout's own guides can't feed it. The macros and the keep-out read as full
 there, because their routing layers are blocked. The centre channel is the
 most congested region and the densest cells sit around the population rows.
+
+``make compact-pictures RUN=signoff-11`` drew the compact derivative's final
+layout of signoff-11 (``doc/layout_compact.png``, ``signoff-11_congestion.png``
+and ``signoff-11_density.png``), with ``PNR`` pointed at the recorded build.
+Its spine has no macro channel, and its most congested tiles lie in the
+middle of the spine.
 
 ``make fast-pictures RUN=signoff-9`` drew the fast grade's final layout of
 signoff-9 the same way (``doc/layout_fast.png``,
@@ -562,3 +601,4 @@ Records
    signoff_9
    compact_floorplan
    compact_tapeout
+   signoff_11

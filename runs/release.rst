@@ -133,3 +133,25 @@ on the same GDS, and the density is left to the top level (run drc-2). The
 other notes leave out the same as release-4's. The run took 12 minutes,
 while the project's own checks of signoff-9 ran beside it.
 
+
+Release 1.5 (release-6)
+-----------------------
+
+The sign-off command ran with ``--release`` on the compact derivative, on
+the build of signoff-11 (commit 7210618), with its own output folder, after
+signoff-11 had added the derivative's rows to the record file. The four
+other levels' layouts equal release 1.4's, so their release runs stand and
+were not repeated.
+
+::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS spike_router_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run passed ``record`` and ``goals``, the die area goal of 2,645,000 um2
+and the power goal of 16.0 mW included. Its DRC check noted ``the kit's
+extra rules were not run: this is a release of over 10,000 cells`` and
+``density was not checked``. The 862 main and extra rules ran without a
+marker in signoff-11 on the same GDS, and the density is left to the top
+level. The run took 11 minutes, while the derivative's shift power and the
+views check of signoff-11 ran beside it.

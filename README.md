@@ -77,21 +77,28 @@ and nets fill 80% of the area. The density map is
 
 ## Status
 
-Release 1.4 adds the fast grade `spike_router_fast` at 7.5 ns and keeps the
-three released revisions exactly as release 1.3 delivered them.
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 914d529
-(run signoff-9) rebuilt the four levels from the sources, with layouts of
-the three revisions equal to release 1.3's line for line, and gave
-`SIGNOFF PASS` on each level (29 checks for the base revision, 30 for the ECO, 30 for the metal revision and 29 for the fast grade), the four side by side, each with
-the kit's 862 main and extra DRC rules. Every own check of the project
-passed, the fast grade's included. The `--release` run on the fast grade on
-that build gave `SIGNOFF PASS` (30 checks, run release-5,
-[runs/release.rst](runs/release.rst)). The fast grade meets 7.5 ns at the
-slow corner with +0.226 ns of setup slack, so the period that its layout
-meets is 7.5 ns; nothing is pending. The figures below are from signoff-9
-([runs/signoff_9.rst](runs/signoff_9.rst)) unless a row names another run;
-the three revisions' figures equal signoff-8's, since their layouts are the
-same. Figures of release 1.1 are from signoff-6 (commit 5092e40).
+Release 1.5 adds the compact derivative `spike_router_compact` and keeps the
+four released levels exactly as release 1.4 delivered them.
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 7210618
+(run signoff-11) rebuilt the five levels from the sources, with layouts of
+the three revisions and the fast grade equal to release 1.4's line for line,
+and gave `SIGNOFF PASS` on each level (29 checks for the base revision, 30
+for the ECO, 30 for the metal revision, 29 for the fast grade and 29 for the
+derivative), each with the kit's 862 main and extra DRC rules, the first four
+side by side and the derivative's after them. Every own check of the
+project passed, the derivative's included. The `--release` run
+on the derivative on that build gave `SIGNOFF PASS` (30 checks, run
+release-6, [runs/release.rst](runs/release.rst)). The derivative meets every target
+of the base revision at 65.28% starting utilization in 2,624,582 um2, within
+its locked die area of 2,645,000 um2; nothing is pending. A first recorded
+run (signoff-10) stopped when the disk filled during the derivative's DRC
+check ([runs/signoff_11.rst](runs/signoff_11.rst)).
+
+The table below holds the four levels of release 1.4. Their figures are
+from signoff-9 ([runs/signoff_9.rst](runs/signoff_9.rst)), which signoff-11
+repeated on the same layouts, unless a row names another run; the three
+revisions' figures equal signoff-8's. Figures of release 1.1 are from
+signoff-6 (commit 5092e40). The compact derivative's table follows it.
 
 | Target | Specification | Base revision | ECO revision | Metal revision | Fast grade (7.5 ns) |
 |---|---|---|---|---|---|
@@ -201,13 +208,15 @@ commit and runs:
 | 1.2 | 75fa768 | signoff-7 (layouts of 5b58e92), release-3 | spare cells, routed clock balance, metal revision |
 | 1.3 | e5c0933 (flow and layouts of 8a6d701) | signoff-8 (commit 8a6d701), release-4, drc-1, fill-1, shift-1, capture-1 | tape-out checks |
 | 1.4 | a2ab4f9 (flow and layouts of 914d529) | signoff-9 (commit 914d529), release-5, fast-1, fast-2, fill-2, drc-2, capture-2 | fast grade at 7.5 ns; the three revisions as in 1.3 |
+| 1.5 | @COMMIT@ (flow and layouts of 7210618) | signoff-11 (commit 7210618), release-6, compact-place-1 to compact-place-5, liberty-compare-1, compact-1, so-compact-1, fill-3, shift-3, capture-3; signoff-10 stopped on a full disk | compact derivative at 65.28%; the four levels as in 1.4 |
 
-Between 914d529 and a2ab4f9 only the documents, the run records and the
-pin comparison's reading of a LEF changed (same verdicts on the same
-views), and the commits after a2ab4f9 change only this README and one
-sentence of the run table. Release 1.3 stays at commit e5c0933, unchanged,
-and the flow of release 1.4 rebuilds the same three layouts from the same
-sources (signoff-9). Release
+Between 7210618 and @COMMIT@ only the documents, the run records, the
+record file's rows of the derivative and its pictures changed, and the
+commits after @COMMIT@ change only this README. Release 1.4 stays at commit
+a2ab4f9 and release 1.3 at e5c0933, unchanged, and the flow of release 1.5
+rebuilds the same four layouts from the same sources (signoff-11). Between
+914d529 and a2ab4f9 only the documents, the run records and the pin
+comparison's reading of a LEF changed (same verdicts on the same views). Release
 1.1 rebuilt from its commit to GDS during release 1.2's work gave
 signoff-6's 33,160 cells, 758,866 um2, and 0.186 ns of skew and 1.378 ns of
 insertion by its own clock report.
@@ -220,15 +229,30 @@ Open: nothing in `signoff/pending`. Points to know:
   took 0.022 ns of setup and brought its insertion to 1.495 ns, 0.005 ns
   under the limit (fill-2). The top level's fill must keep 2 um clear of the
   clock wires on every revision.
-- The layout flow times with the kit's standard cell Liberty (revision
-  0.1.4) and the sign-off with the flow platform's copy (0.1.3). The flow
-  reads the fast grade's logic paths up to 0.25 ns slower, which errs on the
-  safe side but made the first layout's SRAM offsets wrong.
+- The released levels' layout flow times with the kit's standard cell
+  Liberty (revision 0.1.4) and the sign-off with the flow platform's copy
+  (0.1.3). The flow reads the fast grade's logic paths up to 0.25 ns slower,
+  which errs on the safe side but made the first layout's SRAM offsets
+  wrong. The compact derivative's flow times with the platform's copy, which
+  on its placed design read 840 endpoints 0.000 to 0.259 ns faster than the
+  kit's (liberty-compare-1). Only the slow corner was compared.
+- The compact derivative's insertion delay, 1.478 ns, has 0.022 ns to its
+  limit, its fast-corner hold +0.077 ns, and fill up to its clock wires
+  breaks both the insertion and the fast skew limits (fill-3), so the top
+  level's fill must keep 2 um clear there too. Its starting utilization
+  keeps 0.28 points, about 6,800 um2 of cells, above 65%.
+- The derivative's route demand was counted between units at cut lines, so
+  the nets inside the spine, where its global routes were tightest, were
+  not in the estimate. Its worst drops lie beside the axon banks and at the
+  west edge, for causes not traced. It is not pin-compatible with the base
+  revision, so the top level takes its own LEF, views and feed points.
 - At 7.5 ns the plan's sum for a path across a core port no longer fits
   with both sides at 3.4 ns, so the top level and the cores must agree that
   split again (DR-71, integration guide).
 - Four sign-offs side by side held up to 47.3 GB of the machine's 48.3 GB
-  (signoff-9), so run nothing else beside `make signoff`.
+  (signoff-9 and signoff-11), so run nothing else beside `make signoff`. One
+  recorded run writes about 25 GB, and signoff-10 stopped when the disk
+  filled.
 - The insertion delay of the three revisions, 1.473 to 1.477 ns, has 0.023
   ns to its limit, since the balance adds delay ahead of early leaves.
 - The base revision's setup slack fell from +1.132 to +0.670 ns in 1.2, now
@@ -248,7 +272,7 @@ Open: nothing in `signoff/pending`. Points to know:
   DRC rules, so `--release` runs check them only through the whole
   sign-off of the same build. The SRAMs are black boxes in DRC and LVS.
 - Other weaknesses found along the way are in the run records and in the
-  review findings DR-42 to DR-72.
+  review findings DR-42 to DR-77.
 
 ## Documents
 
