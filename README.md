@@ -208,11 +208,11 @@ commit and runs:
 | 1.2 | 75fa768 | signoff-7 (layouts of 5b58e92), release-3 | spare cells, routed clock balance, metal revision |
 | 1.3 | e5c0933 (flow and layouts of 8a6d701) | signoff-8 (commit 8a6d701), release-4, drc-1, fill-1, shift-1, capture-1 | tape-out checks |
 | 1.4 | a2ab4f9 (flow and layouts of 914d529) | signoff-9 (commit 914d529), release-5, fast-1, fast-2, fill-2, drc-2, capture-2 | fast grade at 7.5 ns; the three revisions as in 1.3 |
-| 1.5 | @COMMIT@ (flow and layouts of 7210618) | signoff-11 (commit 7210618), release-6, compact-place-1 to compact-place-5, liberty-compare-1, compact-1, so-compact-1, fill-3, shift-3, capture-3; signoff-10 stopped on a full disk | compact derivative at 65.28%; the four levels as in 1.4 |
+| 1.5 | 7578929 (flow and layouts of 7210618) | signoff-11 (commit 7210618), release-6, compact-place-1 to compact-place-5, liberty-compare-1, compact-1, so-compact-1, fill-3, shift-3, capture-3; signoff-10 stopped on a full disk | compact derivative at 65.28%; the four levels as in 1.4 |
 
-Between 7210618 and @COMMIT@ only the documents, the run records, the
+Between 7210618 and 7578929 only the documents, the run records, the
 record file's rows of the derivative and its pictures changed, and the
-commits after @COMMIT@ change only this README. Release 1.4 stays at commit
+commits after 7578929 change only this README. Release 1.4 stays at commit
 a2ab4f9 and release 1.3 at e5c0933, unchanged, and the flow of release 1.5
 rebuilds the same four layouts from the same sources (signoff-11). Between
 914d529 and a2ab4f9 only the documents, the run records and the pin
