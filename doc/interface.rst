@@ -528,3 +528,139 @@ outputs of a domain go low at once while its reset pin is low.
 
 Both clocks must run while a reset pin is low, for at least four cycles of
 the domain's clock, so that the reset reaches the logic.
+
+Large-table derivative
+----------------------
+
+The large-table derivative ``spike_router_large`` has the metal revision's
+function with every table twice as deep, for 2,048 source neurons, 4,096
+populations and 4,096 sparse targets. Its ports, packets, registers at 0x4000
+and up, resets, latency and throughput are those of the metal revision. Only
+the tables, the widths of indexes and pointers and the table addresses differ,
+as given here. Every other section of this page holds for it unchanged.
+
+Tables
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Base and revisions
+     - Large-table derivative
+     - Bank of an entry
+   * - axon
+     - 1,024 entries, key bits [9:0]
+     - 2,048 entries, key bits [10:0]
+     - index bit 10
+   * - population
+     - 2,048 entries of 64 bits
+     - 4,096 entries of 64 bits
+     - index bits [1:0]
+   * - sparse list
+     - 2,048 targets in 1,024 words
+     - 4,096 targets in 2,048 words
+     - word bit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Axon entry field in the derivative
+   * - [31]
+     - valid
+   * - [30:20]
+     - tag, compared with key bits [21:11]
+   * - [19:8]
+     - population pointer
+   * - [7:0]
+     - population count
+
+A key hits when the entry at key bits [10:0] is valid, its tag equals key
+bits [21:11] and ``KEY_PREFIX`` equals key bits [31:22]. A hit selects the
+``count`` population entries from ``pointer`` upwards, wrapping from 4,095 to
+0. A sparse population's target k is the sparse-list target at index
+(first + k) mod 4,096, where first is the low word's bits [15:0]. Target
+index t is in word t / 2, bits [15:0] for an even t and bits [31:16] for an
+odd t. The population entry's fields are those of the base revision.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Content in the derivative
+     - Base and revisions
+   * - 0x0000 to 0x07FF
+     - axon entry i at 0x0000 + i
+     - axon table at 0x0000 to 0x03FF
+   * - 0x0800 to 0x0FFF
+     - unmapped
+     - unmapped
+   * - 0x1000 to 0x2FFF
+     - population entry n, low word at 0x1000 + 2n, high word at
+       0x1000 + 2n + 1
+     - population table at 0x1000 to 0x1FFF, sparse list at 0x2000 to
+       0x23FF
+   * - 0x3000 to 0x37FF
+     - sparse word w at 0x3000 + w
+     - unmapped
+   * - 0x3800 to 0x3FFF
+     - unmapped
+     - unmapped
+   * - 0x4000 and up
+     - registers as in the metal revision
+     - registers
+
+As in every level, every address is acknowledged, an unmapped address reads
+0 and ignores writes, and no table changes. Note that 0x2000 to 0x23FF, the
+base revision's sparse list, holds population entries 2,048 to 2,559 in the
+derivative, so software for the base revision must not be run on it
+unchanged.
+
+Throughput conditions
+~~~~~~~~~~~~~~~~~~~~~
+
+The banks split the tables as in the base revision: the axon bank is the
+index's top bit, the population bank the index's two low bits and the sparse
+bank the word address's low bit. Two entries a cycle are therefore sustained
+under the conditions of Latency and throughput, with the same layout rule for
+sparse lists: every sparse list starts at an even target index, and a
+one-target list is written as a strided population of count 1. A list may
+cross the wrap from target 4,095 to 0, and a population run may cross from
+entry 4,095 to 0, at full rate.
+
+Concurrent requests in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - low-word write to entry n, then a high-word write to entry n + 2,048
+       or n - 2,048
+     - the entry numbers differ, so the high-word write is ignored and the
+       staged word stays; the staging register compares all 12 bits of the
+       entry number
+   * - low-word write to entry n above 2,047, then the high-word write to n
+     - the entry is committed as for any other entry
+   * - register access to an axon entry at or above 1,024 during traffic
+     - the access takes axon bank 1 for one cycle and a lookup of that bank
+       waits one cycle; no packet is lost
+   * - register access to a population entry during traffic
+     - the access takes the bank given by the entry's bits [1:0] for one
+       cycle and the population fetch of that bank waits one cycle; no
+       packet is lost
+   * - register access and a walker on one sparse bank
+     - as in the base revision, the register access is served first and the
+       walker reads in the next cycle
+   * - access to an unmapped address during traffic
+     - no bank is taken and routing is not disturbed
+
+A core reset keeps every table, the upper halves included, and empties the
+staging register. A register access in the first ``clk_core`` cycle after a
+core reset ends, or in the first ``clk_reg`` cycle after a register reset
+ends, is performed as described in Resets, at any table address.
