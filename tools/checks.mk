@@ -9,8 +9,7 @@ POPPY_SIM := poppy sim --threads 3 --build-threads 3 --seed 1
 CHECKS_MODELS := +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
 	-v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	-v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(foreach sram,$(SRAMS),$(CHECKS_KIT)/sg13g2_sram/verilog/$(sram).v) \
 	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: xcheck scan-check

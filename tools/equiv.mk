@@ -7,9 +7,10 @@ EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/pnr/place.v) $(BUILD)/synth/spi
 EQUIV_DIR = $(shell realpath -m $(BUILD))/equiv
 
 EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+comma := ,
+EQUIV_SRAM_LIBS = $(subst " ","$(comma) ",$(strip $(foreach sram,$(SRAMS),"@KIT@/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib")))
 EQUIV_LIBS = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+	$(foreach sram,$(SRAMS),$(EQUIV_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(BUILD)/synth/spike_router.v
@@ -26,7 +27,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth/spike_router.v
 	python3 tools/remove_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v spike_router scan_out
 	python3 tools/merge_gate_copies.py $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/netlist.v sg13g2_slgcp_1
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	sed 's|@KIT@|$(EQUIV_KIT)|g' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	sed -e 's|@SRAM_LIBS@|$(EQUIV_SRAM_LIBS)|' -e 's|@KIT@|$(EQUIV_KIT)|g' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 
 	@echo "equiv: eqcheck"
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml 2>&1 | grep -v 'search is at work' | tee eqcheck.out

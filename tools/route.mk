@@ -6,13 +6,13 @@ ROUTE_THREADS := 6
 ROUTE_LAYPNR := laypnr -no_splash -exit -threads $(ROUTE_THREADS)
 ROUTE_ENV := PNR_DIR=$(PNR) ROUTE_THREADS=$(ROUTE_THREADS) VIEW_DIR=$(VIEWS) $(SDC_ENV) ROUTED_REPAIR=tools/routed_repair.tcl ROUTABILITY=tools/routability.tcl
 ROUTE_SDC := $(wildcard $(SDC_DIR)/*.sdc)
-ROUTE_SETTINGS := flow/settings.tcl flow/settings_route.tcl $(FLOW_EXTRA)
+ROUTE_SETTINGS := flow/settings.tcl flow/settings_route.tcl $(FLOW_EXTRA) $(ROUTE_EXTRA)
 ROUTE_PYTHON := $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS := slow typ fast
 
 # Kit views for the GDS merge
 ROUTE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-ROUTE_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+ROUTE_SRAMS := $(SRAMS)
 ROUTE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(ROUTE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach sram,$(ROUTE_SRAMS),$(ROUTE_KIT)/sg13g2_sram/lef/$(sram).lef)
 ROUTE_GDS = $(ROUTE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

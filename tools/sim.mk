@@ -10,8 +10,7 @@ BENCH_SIM := poppy sim --threads 3 --build-threads 3 --cache $(BENCH_SIM_DIR)/ca
 BENCH_SIM_MODELS := +define+FUNCTIONAL --timescale 1ns/1ps \
 	-v $(BENCH_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	-v $(BENCH_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(BENCH_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-	$(BENCH_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(foreach sram,$(SRAMS),$(BENCH_SIM_KIT)/sg13g2_sram/verilog/$(sram).v) \
 	$(BENCH_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)

@@ -23,7 +23,7 @@ set_thread_count 4
 
 # Read the slow corner, macros last
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set srams $::env(SRAMS)
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $srams {
   read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
