@@ -5,12 +5,17 @@ SHELL := /bin/bash
 BUILD := build
 TOP := spike_router
 THREADS ?= 8
+# SRAM macros of the level in build, the base revision's by default
+SRAMS ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export SRAMS
 
 # Constraints and layout settings of the level in build, the base revision's
 # by default; the fast grade names its own (see Fast grade below)
 SDC_DIR ?= constraints
 FLOW_EXTRA ?=
 export FLOW_EXTRA
+ROUTE_EXTRA ?=
+export ROUTE_EXTRA
 SDC_ENV = SDC_FUNC=$(SDC_DIR)/func.sdc SDC_SHIFT=$(SDC_DIR)/shift.sdc SDC_COMMON=$(SDC_DIR)/common.sdc \
 	SDC_LAYOUT=$(SDC_DIR)/flow.sdc FLOW_EXTRA=$(FLOW_EXTRA)
 
@@ -82,8 +87,7 @@ eco-model-check: eco-src
 lint-patched:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module $(TOP) +define+FUNCTIONAL --timescale 1ns/1ps \
 	  eco/lint.vlt \
-	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(foreach sram,$(SRAMS),$(ECO_KIT)/sg13g2_sram/verilog/$(sram).v) \
 	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	  $(LINT_FILES)
@@ -334,11 +338,112 @@ compact-checks: $(COMPACT_DIR)/pnr/6_final.odb
 	$(COMPACT_MAKE) equiv EQUIV_NETLIST=$(COMPACT_DIR)/pnr/6_final.v || status=1; \
 	exit $$status
 
+# Large-table derivative: the metal revision's patched copy with
+# eco/large_rtl.patch (1024-word SRAMs, wider indexes and pointers, the moved
+# table addresses) and the derivative's testbench patch eco/large_tb.patch, in
+# build/large/src. It has the base revision's clocks and constraints, its own
+# layout settings (flow/settings_large.tcl) and feed points, and a new layout
+# of every layer in build/large.
+LARGE_DIR := $(BUILD)/large
+LARGE_SRC := $(LARGE_DIR)/src
+LARGE_SETTINGS := flow/settings_large.tcl
+LARGE_PATCHES := $(wildcard eco/large_rtl.patch eco/large_tb.patch)
+LARGE_SRAMS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+LARGE_RTL_FILES := $(addprefix $(LARGE_SRC)/,$(subst sram_512x,sram_1024x,$(RTL_FILES)))
+LARGE_MAKE = $(MAKE) BUILD=$(LARGE_DIR) RTL_FILES="$(LARGE_RTL_FILES)" SDC_DIR=constraints FLOW_EXTRA=$(LARGE_SETTINGS) \
+	ROUTE_EXTRA=flow/settings_large_route.tcl SRAMS="$(LARGE_SRAMS)"
+
+$(eval $(call content_stamp,large_src,$(METAL_INPUTS) $(LARGE_PATCHES) $(wildcard constraints/*.sdc)))
+
+.PHONY: large-src large-model-check large-lint large-bench large-synth large-floorplan large-place large-layout
+large-src: $(LARGE_DIR)/design.json
+
+$(LARGE_DIR)/design.json: $(BUILD)/stamps/large_src.sha $(METAL_DIR)/design.json
+	rm -rf $(LARGE_SRC) $@
+	mkdir -p $(LARGE_SRC)
+	tar -cf - -C $(METAL_SRC) --exclude=__pycache__ . | tar -xf - -C $(LARGE_SRC)
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(LARGE_SRC) < eco/large_rtl.patch
+	if [ -f eco/large_tb.patch ]; then patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(LARGE_SRC) < eco/large_tb.patch; fi
+	python3 eco/make_design.py $(LARGE_SRC)/design.json $(LARGE_SRC) --sdc constraints/func.sdc --output $@
+
+large-model-check: large-src
+	python3 $(LARGE_SRC)/model/test_model.py
+
+large-lint: large-src
+	$(MAKE) lint-patched LINT_FILES="$(LARGE_RTL_FILES)" SRAMS="$(LARGE_SRAMS)"
+
+# Every run of the base, ECO and metal benches with the derivative's table
+# sizes, and the runs that its testbench patch adds
+LARGE_TB_RUNS := $(if $(wildcard eco/large_tb.patch),$(shell sed -nE 's/^\+\s*"(\w+)"\s*:\s*test_\w+\(\);.*/\1/p' eco/large_tb.patch))
+LARGE_BENCH_RUNS := $(METAL_BENCH_RUNS) $(filter-out $(METAL_BENCH_RUNS),$(LARGE_TB_RUNS))
+
+large-bench: large-src
+	@echo "large-bench: $(words $(LARGE_BENCH_RUNS)) runs, $(words $(LARGE_TB_RUNS)) of them from eco/large_tb.patch"
+	BUILD_DIR=$(abspath $(LARGE_DIR))/bench THREADS=4 RUNS="$(LARGE_BENCH_RUNS)" $(LARGE_SRC)/tests/run_bench.sh
+
+large-synth: large-src
+	$(LARGE_MAKE) synth
+
+large-floorplan: large-src
+	$(LARGE_MAKE) floorplan
+
+large-place: large-src
+	$(LARGE_MAKE) place
+
+large-layout: large-src
+	$(LARGE_MAKE) final gds
+
+# Route demand of the derivative's floorplans, at the cut lines and inside
+# each region; 49.4 um is the base revision's routed wire per pin connection
+# (3,286,514 um over 66,569 connections, run signoff-11)
+large-demand: large-synth
+	python3 flow/cut_demand.py $(LARGE_DIR)/synth/spike_router.v --plan flow/demand_units.csv --cuts flow/demand_cuts.csv \
+	  --floorplan large_rows --regions flow/demand_regions.csv --wire-per-connection 49.4 \
+	  --out $(LARGE_DIR)/demand.csv --region-out $(LARGE_DIR)/demand_regions.csv
+
+# Hold at the fast corner under both standard-cell Liberty revisions
+large-liberty-compare: large-place
+	$(LARGE_MAKE) liberty-compare LIBERTY_CORNER=fast
+
+.PHONY: large-demand large-liberty-compare large-views large-handoff-lists large-checks large-pictures large-fill-estimate
+large-views: large-src
+	$(LARGE_MAKE) views
+
+large-handoff-lists: $(LARGE_DIR)/pnr/6_final.gds
+	@mkdir -p $(LARGE_DIR)/views
+	python3 flow/spare_map.py --def $(LARGE_DIR)/pnr/6_final.def --out $(LARGE_DIR)/views/spare_map.csv
+	cp $(LARGE_DIR)/pnr/reports/scan_chains.csv $(LARGE_DIR)/views/scan_chains.csv
+	$(MASK_PYTHON) flow/density_table.py $(LARGE_DIR)/pnr/final.gds --def $(LARGE_DIR)/pnr/final.def \
+	  --out $(LARGE_DIR)/views/density.csv --threads 5
+	$(MASK_PYTHON) flow/fill_keepout.py $(LARGE_DIR)/pnr/final.def --out $(LARGE_DIR)/views/spike_router_nofill.gds
+
+large-pictures:
+	$(LARGE_MAKE) pictures RUN=$(RUN) LAYOUT_PICTURE=doc/layout_large.png
+
+large-fill-estimate: large-src
+	$(LARGE_MAKE) fill-estimate
+
+# Own checks of the derivative, as for the compact derivative
+large-checks: $(LARGE_DIR)/pnr/6_final.odb
+	status=0; \
+	$(LARGE_MAKE) check_clock_final || status=1; \
+	$(LARGE_MAKE) check_floorplan size-report || status=1; \
+	FLOW_EXTRA=$(LARGE_SETTINGS) python3 flow/check_floorplan.py --def $(LARGE_DIR)/pnr/6_final.def \
+	  --floorplan $(LARGE_DIR)/pnr/1_floorplan.def || status=1; \
+	$(LARGE_MAKE) check_spares SPARES_DEF=$(LARGE_DIR)/pnr/6_final.def || status=1; \
+	python3 flow/power_sources.py --check --def $(LARGE_DIR)/pnr/final.def --out signoff/$(TOP)_large_power.toml || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(LARGE_DIR)/pnr/6_final.v RTL_FILES="$(LARGE_RTL_FILES)" SRAMS="$(LARGE_SRAMS)" CHECKS_DIR=$(LARGE_DIR)/checks || status=1; \
+	$(MAKE) scan-check SCAN_NETLIST=$(LARGE_DIR)/pnr/6_final.v SCAN_LISTING=$(LARGE_DIR)/pnr/reports/scan_chains.csv SRAMS="$(LARGE_SRAMS)" \
+	  CHECKS_DIR=$(LARGE_DIR)/checks || status=1; \
+	$(LARGE_MAKE) equiv EQUIV_NETLIST=$(LARGE_DIR)/pnr/6_final.v || status=1; \
+	exit $$status
+
 # Sign-off of the sources, and of the placed design's constraints
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: signoff-sources eco-signoff-sources metal-signoff-sources fast-signoff-sources compact-signoff-sources \
-	compact-signoff-early fast-signoff-early signoff-early size-report
+	compact-signoff-early fast-signoff-early signoff-early size-report \
+	large-signoff-sources large-signoff-early
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_sources
 
@@ -354,7 +459,13 @@ fast-signoff-sources: fast-src
 compact-signoff-sources: compact-src
 	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_compact_sources
 
-# Early sign-off of the derivative's placed design and of the fast grade's netlist
+large-signoff-sources: large-src
+	signoff run signoff/$(TOP)_large.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_large_sources
+
+# Early sign-off of the derivatives' placed designs and of the fast grade's netlist
+large-signoff-early: large-place
+	signoff run signoff/$(TOP)_large.toml --early $(LARGE_DIR)/pnr/3_place.def --out $(BUILD)/signoff_large_early
+
 compact-signoff-early: compact-place
 	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_DIR)/pnr/3_place.def --out $(BUILD)/signoff_compact_early
 
@@ -399,8 +510,7 @@ SPARES_DEF ?= $(BUILD)/pnr/6_final.def
 SPARES_USED ?=
 SPARES_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SPARES_LEFS = $(SPARES_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(SPARES_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-	$(SPARES_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	$(foreach sram,$(SRAMS),$(SPARES_KIT)/sg13g2_sram/lef/$(sram).lef)
 
 .PHONY: check_spares mask_diff
 check_spares:

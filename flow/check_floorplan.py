@@ -498,11 +498,16 @@ def cell_density(region):
 
 limits = [blockage for blockage in floorplan["blockages"]
           if blockage["kind"] == "PLACEMENT" and blockage["density"] is not None]
-channel = [limit for limit in limits if limit["density"] == number("channel_max_density")
+channel = [limit for limit in limits if settings.get("channel_max_density", "") != ""
+           and limit["density"] == number("channel_max_density")
            and limit["box"][0] >= upper[0][2] and limit["box"][2] <= upper[1][0]]
 densities = [100 * cell_density(limit["box"]) for limit in channel]
 if settings.get("floorplan_plan", "base") == "compact":
     print("note: no channel density limit is checked, because the compact derivative's spine has no macro channel")
+elif settings.get("channel_max_density", "") == "":
+    check("channel density", not channel,
+          f"no channel limit set, {len(channel)} found; the large-table derivative's channel is "
+          f"{(upper[1][0] - upper[0][2]) / units:.0f} um wide")
 else:
     check("channel density", len(channel) == 2 and max(densities) <= number("channel_max_density"),
           f"{len(channel)} channel limits, cells at {', '.join(f'{value:.1f}%' for value in densities)} "

@@ -264,11 +264,13 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set spine_bottom [$die yMin]
 set spine_top [$die yMax]
 set west_edge [$die xMin]
+set east_edge [$die xMax]
 foreach inst $srams {
   set box [$inst getBBox]
   if {[$box yMax] < $middle} { set spine_bottom [expr {max($spine_bottom, [$box yMax])}] }
   if {[$box yMin] > $middle} { set spine_top [expr {min($spine_top, [$box yMin])}] }
   if {[$box xMax] < ([$die xMin] + [$die xMax]) / 2} { set west_edge [expr {max($west_edge, [$box xMax])}] }
+  if {[$box xMin] > ([$die xMin] + [$die xMax]) / 2} { set east_edge [expr {min($east_edge, [$box xMin])}] }
 }
 set south_top $spine_bottom
 set north_bottom $spine_top
@@ -387,8 +389,11 @@ if {[llength $groups] <= $max_fanout} {
 puts "cts: bands of [join [lmap pins $bands { llength $pins }] {, }] gate-level sinks, $branch_count branch buffers"
 
 # Place the root at the channel's west edge in the spine
-# Every branch then runs away from the clock pin on the west edge.
+# Every branch then runs away from the clock pin on the west edge. On a die
+# wide enough that the east branches set the insertion delay, the root stands
+# at the channel's middle instead, at the end of a wide trunk.
 set root_x [expr {$west_edge + 2000}]
+if {$cts_root_at eq "middle"} { set root_x [expr {($west_edge + $east_edge) / 2}] }
 set root_y [expr {($spine_bottom + $spine_top) / 2}]
 set root [drive_pins $band_inputs $cts_trunk_buffer clk_core_root]
 [$root getInst] setLocation $root_x $root_y
@@ -406,6 +411,14 @@ create_ndr -name clock_trunk -spacing *2
 foreach inst [$block getInsts] {
   if {[$inst getName] ne "clk_core_trunk" && ![is_branch $inst]} { continue }
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
+}
+
+# Widen the trunk and the root's nets where the plan asks for it
+if {$cts_wide_nets} {
+  create_ndr -name clock_trunk_wide -spacing *2 -width *2
+  foreach name {clk_core_trunk clk_core_root} {
+    assign_ndr -ndr clock_trunk_wide -net [[[[$block findInst $name] findITerm X] getNet] getName]
+  }
 }
 detailed_placement
 

@@ -12,6 +12,12 @@ both sides of it. Each cut line names the free span that the nets crossing it
 must pass through (the channel between two macros, say), and its tracks are
 counted from that span, the layers that cross it and the global router's
 adjustments: the demand against those tracks is the planned use.
+
+A region (a box of free core area) holds the units whose centres lie in it.
+The nets whose units all lie in one region never cross a cut line, but they
+take that region's tracks: each pin connection of such a net (its pins less
+one) is priced at the routed wire per connection of a finished layout, and the
+sum is set against the Metal2 to Metal5 track length of the region's area.
 """
 
 import argparse
@@ -130,6 +136,10 @@ def main():
     parser.add_argument("--adjustment", default="Metal2=0.65,Metal3=0.5,Metal4=0.15,Metal5=0.15")
     parser.add_argument("--pairs", type=int, default=40, help="unit pairs to print")
     parser.add_argument("--out", help="CSV of the cut lines' demand")
+    parser.add_argument("--regions", help="CSV of floorplan,region,x0,y0,x1,y1 (um): boxes of free core area")
+    parser.add_argument("--wire-per-connection", type=float,
+                        help="routed wire per pin connection (um) of a finished layout, for the regions")
+    parser.add_argument("--region-out", help="CSV of the regions' demand")
     args = parser.parse_args()
 
     cells, ports = read_netlist(args.netlist)
@@ -162,6 +172,19 @@ def main():
         for i, first in enumerate(ordered):
             for second in ordered[i + 1:]:
                 pairs[(first, second)] += 1
+
+    # Count pin connections, every net's pins less one
+    connections = collections.Counter()
+    for net, members in net_cells.items():
+        base = net.lstrip("\\").split("[")[0]
+        pins = len(members) + (1 if base in port_unit else 0)
+        if pins < 2:
+            continue
+        units = frozenset(labels[index] for index in members if index in labels)
+        if base in port_unit:
+            units = units | {port_unit[base]}
+        connections[units] += pins - 1
+    print(f"cut_demand: {sum(connections.values())} pin connections in all")
 
     print(f"cut_demand: {len(cells)} cells, {len(cells) - unlabelled} given a unit, {unlabelled} left without")
     print(f"cut_demand: {len(net_units)} nets join two or more units")
@@ -218,6 +241,40 @@ def main():
             top = ", ".join(f"{a}/{b} {n}" for (a, b), n in by_pair.most_common(4))
             print(f"  cut {cut['name']}: {demand} nets over {span:.0f} um, {tracks:.0f} tracks after adjustment, "
                   f"{100 * use:.0f}% used ({top})")
+    if args.regions:
+        if not args.wire_per_connection:
+            print("cut_demand: FAIL, regions need --wire-per-connection")
+            return 2
+        with open(args.regions) as source:
+            boxes = [row for row in csv.DictReader(line for line in source if not line.startswith("#"))]
+        region_rows = []
+        for name in names:
+            plan = plans[name]
+            regions = [box for box in boxes if box["floorplan"] == name]
+            if not regions:
+                print(f"cut_demand: FAIL, floorplan {name} has no region")
+                return 2
+            print(f"floorplan {name}, nets inside each region")
+            for box in regions:
+                x0, y0, x1, y1 = (float(box[key]) for key in ("x0", "y0", "x1", "y1"))
+                inside = {unit for unit, (x, y) in plan.items() if x0 <= x < x1 and y0 <= y < y1}
+                count = sum(number for units, number in connections.items() if units and units <= inside)
+                demand = count * args.wire_per_connection
+                area = (x1 - x0) * (y1 - y0)
+                track_length = sum(area / pitch * (1.0 - adjustment.get(layer, 0.0))
+                                   for layer, pitch in (("Metal2", 0.48), ("Metal3", 0.42), ("Metal4", 0.48), ("Metal5", 0.42)))
+                use = demand / track_length
+                region_rows.append({"floorplan": name, "region": box["region"], "units": " ".join(sorted(inside)),
+                                    "connections": count, "demand_um": round(demand), "tracks_um": round(track_length),
+                                    "use_pct": round(100 * use, 1)})
+                print(f"  region {box['region']}: {count} connections of {len(inside)} units, "
+                      f"{demand / 1000:.0f} mm of wire in {track_length / 1000:.0f} mm of tracks, {100 * use:.0f}% used")
+        if args.region_out:
+            with open(args.region_out, "w", newline="") as target:
+                writer = csv.DictWriter(target, fieldnames=list(region_rows[0]))
+                writer.writeheader()
+                writer.writerows(region_rows)
+
     if args.out:
         with open(args.out, "w", newline="") as target:
             writer = csv.DictWriter(target, fieldnames=list(rows[0]))

@@ -4,18 +4,32 @@ source flow/settings.tcl
 set_thread_count $threads
 set layout $result_dir/3_place.odb
 if {[info exists ::env(COMPARE_DB)]} { set layout $::env(COMPARE_DB) }
-set out $result_dir/reports/liberty_compare
-file mkdir $out
 set path_count 200
-set kit_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set platform_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Compare setup at the slow corner, or hold at the fast one
+set check slow
+if {[info exists ::env(LIBERTY_CORNER)] && $::env(LIBERTY_CORNER) ne ""} { set check $::env(LIBERTY_CORNER) }
+if {$check eq "fast"} {
+  set out $result_dir/reports/liberty_compare_fast
+  set cell_suffix fast_1p32V_m40C
+  set sram_suffix fast_1p32V_m55C
+  set delay min
+} else {
+  set out $result_dir/reports/liberty_compare
+  set cell_suffix slow_1p08V_125C
+  set sram_suffix slow_1p08V_125C
+  set delay max
+}
+file mkdir $out
+set kit_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+set platform_lib $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
 
 # Read both libraries, one corner each, with the same SRAM views
 define_corners kit platform
 foreach corner {kit platform} lib [list $kit_lib $platform_lib] {
   read_liberty -corner $corner $lib
   foreach master $sram_masters {
-    read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_$sram_suffix.lib
   }
 }
 read_db $layout
@@ -28,7 +42,7 @@ estimate_parasitics -placement
 # only one library shows short is still compared.
 proc endpoint_slacks {corner count} {
   with_output_to_variable text {
-    report_checks -path_delay max -corner $corner -group_path_count $count -endpoint_path_count 1 -format end -digits 4
+    report_checks -path_delay $::delay -corner $corner -group_path_count $count -endpoint_path_count 1 -format end -digits 4
   }
   set slacks {}
   foreach line [split $text "\n"] {
@@ -60,7 +74,7 @@ foreach pin $endpoints {
   set slack {}
   foreach corner {kit platform} {
     with_output_to_variable text {
-      report_checks -path_delay max -corner $corner -to [endpoint $pin [lindex [dict get $kinds $pin] 0]] -format end -digits 4
+      report_checks -path_delay $delay -corner $corner -to [endpoint $pin [lindex [dict get $kinds $pin] 0]] -format end -digits 4
     }
     if {![regexp {\s(-?[\d.]+) \((MET|VIOLATED)\)} $text -> value]} { error "liberty_compare: no slack for $pin at $corner" }
     lappend slack $value
@@ -99,12 +113,12 @@ foreach corner {kit platform} worst [list $kit_worst $platform_worst] {
   set pin [lindex [dict keys $worst] 0]
   foreach timed {kit platform} {
     with_output_to_variable text {
-      report_checks -path_delay max -corner $timed -to [endpoint $pin [lindex [dict get $worst $pin] 0]] -fields {slew cap fanout} -digits 4
+      report_checks -path_delay $delay -corner $timed -to [endpoint $pin [lindex [dict get $worst $pin] 0]] -fields {slew cap fanout} -digits 4
     }
     set file [open $out/worst_${corner}_timed_${timed}.txt w]
     puts $file $text
     close $file
   }
 }
-puts [format "liberty_compare: %d endpoints, platform minus kit slack %.3f to %.3f ns, mean %.3f ns, %d worse under the platform's" \
+puts [format "liberty_compare: $check corner, %d endpoints, platform minus kit slack %.3f to %.3f ns, mean %.3f ns, %d worse under the platform's" \
   [llength $differences] [lindex $sorted 0] [lindex $sorted end] $mean $worse]

@@ -6,8 +6,8 @@
 # Place the population rows
 # Banks 2 and 3 face up into the spine from below, banks 0 and 1 face down into it
 # from above. Bank 3 stands on the keep-out, so the lower row starts at its top edge.
-set wide [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
-set narrow [$db findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
+set wide [$db findMaster [lsearch -inline $sram_masters *x64_*]]
+set narrow [$db findMaster [lsearch -inline $sram_masters *x32_*]]
 set wide_width [ord::dbu_to_microns [$wide getWidth]]
 set narrow_width [ord::dbu_to_microns [$narrow getWidth]]
 set sram_height [ord::dbu_to_microns [$wide getHeight]]
@@ -66,9 +66,11 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 # tree and repair need room for buffers beside the pin rows.
 set channel_left [expr {$core_left + $wide_width + $macro_halo}]
 set channel_right [expr {$east_column - $macro_halo}]
-foreach row [list $lower_row $upper_row] {
-  create_blockage -region [list $channel_left $row $channel_right [expr {$row + $sram_height}]] \
-    -max_density $channel_max_density
+if {$channel_max_density ne ""} {
+  foreach row [list $lower_row $upper_row] {
+    create_blockage -region [list $channel_left $row $channel_right [expr {$row + $sram_height}]] \
+      -max_density $channel_max_density
+  }
 }
 
 # Reserve room at the walkers for the disable-mask ECO

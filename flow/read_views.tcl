@@ -21,7 +21,7 @@ foreach file [list $view_dir/spike_router.v $view_dir/spike_router_$corner.spef 
 
 # Read the design
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
-foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_suffix.lib
 }
 read_verilog $view_dir/spike_router.v

@@ -24,6 +24,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(SRAMS)]} { set sram_masters $::env(SRAMS) }
 set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
   lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef

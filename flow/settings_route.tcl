@@ -29,6 +29,8 @@ set port_buffer sg13g2_buf_2
 # Clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_trunk_buffer sg13g2_buf_16
+set cts_root_at west
+set cts_wide_nets 0
 set cts_small_branch_buffer sg13g2_buf_8
 set cts_small_branch_span 200.0
 set cts_mid_buffer sg13g2_buf_8
@@ -117,3 +119,4 @@ if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
 
 # A level's own settings, as at the end of settings.tcl
 if {[info exists ::env(FLOW_EXTRA)] && $::env(FLOW_EXTRA) ne ""} { source $::env(FLOW_EXTRA) }
+if {[info exists ::env(ROUTE_EXTRA)] && $::env(ROUTE_EXTRA) ne ""} { source $::env(ROUTE_EXTRA) }

@@ -1,0 +1,107 @@
+include = ["signoff/spike_router_large.limits.toml"]
+design = "build/large/design.json"
+# The kit's extra rule decks took 38 minutes on the base revision's die in run drc-1
+patience = 8
+
+[files]
+synth = "build/large/synth/spike_router.v"
+def = "build/large/pnr/final.def"
+gds = "build/large/pnr/final.gds"
+
+# Power at the typical corner, fed where the top level's TopMetal2 straps cross
+# the derivative's own TopMetal1 straps (feed points in the included file, from
+# flow/power_sources.py)
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+
+# Power on the workload: the base revision's goal (doc/plan.rst, Compact
+# derivative)
+[[goal]]
+figure = "power_mw"
+max = 16.0
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low"
+
+# Shift-mode budgets of the functional ports, and the scan ports
+[[timing.port]]
+name = "core*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["age_tick"]
+reason = "the global age toggle comes from outside the block at any time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_file.acknowledge_level"]
+reason = "the register port's request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_address", "u_reg_port.held_write_data"]
+reason = "held stable from before the request level rises until the acknowledge has returned; copied only after the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+reason = "loaded before the acknowledge level rises and held until the request falls; taken into clk_reg only after the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_reg_n"]
+reason = "each reset pin is synchronized in its own domain, assertion and release"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_reg_n"]
+reason = "test_mode takes the resets straight from the pins, which stay high while chains shift"
+
+# Runs of the base and ECO benches beyond the twelve of the metal bench's list
+# They run on the patched RTL as well and count for coverage and mutants.
+[[extra_bench]]
+top = "spike_router_tb"
+files = ["build/large/src/tb/bench_pkg.sv", "build/large/src/tb/register_master.sv", "build/large/src/tb/input_driver.sv", "build/large/src/tb/output_monitor.sv", "build/large/src/tb/spike_router_tb.sv"]
+plusargs = ["+test=mask_between", "+test=mask_stuck", "+test=mask_clear", "+test=mask_resets", "+test=control", "+test=routing", "+test=backpressure", "+test=tables", "+test=age", "+test=reg_reset"]
