@@ -16,7 +16,7 @@ SHIFT_SIM = poppy sim --threads 3 --build-threads 3 --seed $(SHIFT_SEED)
 SHIFT_OPENROAD := openroad -no_splash -exit -threads 4
 SHIFT_ENV = POWER_DEF=$(SHIFT_DEF) POWER_OUT=$(SHIFT_OUT) POWER_SOURCES=$(SHIFT_SOURCES) POWER_THREADS=4 $(SDC_ENV)
 
-.PHONY: shift-power shift-power-eco shift-power-metal shift-power-fast shift-power-compact shift-power-revisions
+.PHONY: shift-power shift-power-eco shift-power-metal shift-power-fast shift-power-compact shift-power-large shift-power-revisions
 
 # Simulate the shift, then time power and IR drop in shift and on the workload
 # Every step runs only when the one before it passed. The read of the shift
@@ -82,6 +82,11 @@ shift-power-compact:
 	  SHIFT_SOURCES=signoff/$(TOP)_compact_power.toml \
 	  SHIFT_WORKLOAD=$(SHIFT_FROM)/signoff/$(TOP)_compact/activity/activity.tcl SHIFT_OUT=$(BUILD)/shift_power/$(TOP)_compact
 
+shift-power-large:
+	$(MAKE) shift-power SHIFT_NETLIST=$(SHIFT_FROM)/large/pnr/6_final.v FLOW_EXTRA=$(LARGE_SETTINGS) \
+	  SRAMS="$(LARGE_SRAMS)" SHIFT_SOURCES=signoff/$(TOP)_large_power.toml \
+	  SHIFT_WORKLOAD=$(SHIFT_FROM)/signoff/$(TOP)_large/activity/activity.tcl SHIFT_OUT=$(BUILD)/shift_power/$(TOP)_large
+
 shift-power-revisions:
 	status=0; \
 	$(MAKE) shift-power SHIFT_NETLIST=$(SHIFT_FROM)/pnr/6_final.v \
@@ -121,4 +126,6 @@ capture-power-revisions:
 	  SDC_DIR=$(FAST_SDC_DIR) FLOW_EXTRA=$(FAST_SETTINGS) || status=1; \
 	$(MAKE) capture-power SHIFT_NETLIST=$(SHIFT_FROM)/compact/pnr/6_final.v SHIFT_OUT=$(BUILD)/shift_power/$(TOP)_compact \
 	  FLOW_EXTRA=$(COMPACT_SETTINGS) SHIFT_SOURCES=signoff/$(TOP)_compact_power.toml || status=1; \
+	$(MAKE) capture-power SHIFT_NETLIST=$(SHIFT_FROM)/large/pnr/6_final.v SHIFT_OUT=$(BUILD)/shift_power/$(TOP)_large \
+	  FLOW_EXTRA=$(LARGE_SETTINGS) SRAMS="$(LARGE_SRAMS)" SHIFT_SOURCES=signoff/$(TOP)_large_power.toml || status=1; \
 	exit $$status
