@@ -1,7 +1,7 @@
 diff -ruN a/model/router_model.py b/model/router_model.py
 --- a/model/router_model.py
 +++ b/model/router_model.py
-@@ -111,6 +111,8 @@
+@@ -169,6 +169,8 @@
      wait: int = 0x0010
      age: int = 0
      core_disable: int = 0
@@ -10,7 +10,7 @@ diff -ruN a/model/router_model.py b/model/router_model.py
  
  
  @dataclass(frozen=True)
-@@ -146,17 +148,29 @@
+@@ -204,17 +206,29 @@
      pass
  
  
@@ -42,7 +42,7 @@ diff -ruN a/model/router_model.py b/model/router_model.py
          return None
      return packet
  
-@@ -210,6 +224,8 @@
+@@ -269,6 +283,8 @@
  
      Order groups are numbered from 0 in the order of the list, one for each
      population of an admitted packet and one for each default-route packet.
@@ -51,7 +51,7 @@ diff -ruN a/model/router_model.py b/model/router_model.py
  
      stuck maps a core port to the number of entries that its queue took before
      the core stopped draining. Its later entries wait, and are dropped once its
-@@ -227,7 +243,7 @@
+@@ -286,7 +302,7 @@
      for port, packet in packets:
  
          # Admit or drop for age
@@ -63,10 +63,10 @@ diff -ruN a/model/router_model.py b/model/router_model.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -9,9 +9,11 @@
-     RouterStalled,
-     Tables,
+@@ -12,9 +12,11 @@
      axon_entry,
+     axon_fields,
+     make_key,
 +    read_control,
      route,
      sparse_population,
@@ -75,11 +75,10 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  )
  
  failures = 0
-@@ -200,6 +202,62 @@
-     print("FAIL core2 stuck and enabled: the router did not stop")
+@@ -204,6 +206,62 @@
  except RouterStalled:
      print("PASS core2 stuck and enabled stops the router")
-+
+ 
 +# Read CONTROL back after reset and after each write
 +print("age check off")
 +registers = Registers()
@@ -135,6 +134,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    [(6, 0, 0x005542AC12)],
 +    [1, 1, 0, 2, 0],
 +)
- if failures:
-     print(f"model self-check FAILED: {failures} check(s)")
-     sys.exit(1)
++
+ # Pack the derivative's fields: tag [30:20] against key bits [21:11], pointer [19:8]
+ print("large-table fields")
+ check_value("large axon entry", axon_entry(0x5AB, 0xFFF, 2, geometry=LARGE), 0xDABFFF02)

@@ -1,16 +1,16 @@
 diff -ruN a/model/router_model.py b/model/router_model.py
 --- a/model/router_model.py
 +++ b/model/router_model.py
-@@ -15,6 +15,8 @@
- SPARSE_TARGETS = 2 * SPARSE_WORDS
- AXON_TARGETS = 65536
+@@ -57,6 +57,8 @@
+ BASE = Geometry(AXON_ENTRIES, POPULATION_ENTRIES, SPARSE_WORDS)
+ LARGE = Geometry(2 * AXON_ENTRIES, 2 * POPULATION_ENTRIES, 2 * SPARSE_WORDS)
  
 +OUT_DEPTH = 9
 +
  COUNTER_NAMES = ("ADMITTED", "ISSUED", "AGE_DROPS", "WAIT_DROPS", "UNROUTED_DROPS")
  COUNTER_MAX = 0xFFFFFFFF
  
-@@ -108,6 +110,7 @@
+@@ -166,6 +168,7 @@
      key_prefix: int = 0
      wait: int = 0x0010
      age: int = 0
@@ -18,7 +18,7 @@ diff -ruN a/model/router_model.py b/model/router_model.py
  
  
  @dataclass(frozen=True)
-@@ -139,6 +142,10 @@
+@@ -197,6 +200,10 @@
      outcomes: list
  
  
@@ -29,7 +29,7 @@ diff -ruN a/model/router_model.py b/model/router_model.py
  # Admission
  
  def is_two_ages_behind(packet_age_value, current_age):
-@@ -190,14 +197,27 @@
+@@ -249,14 +256,27 @@
      return port, [core_entry(packet, target) for target in population_targets(tables, population)]
  
  
@@ -58,14 +58,14 @@ diff -ruN a/model/router_model.py b/model/router_model.py
      counters = Counters()
      entries = []
      outcomes = []
-@@ -233,13 +253,21 @@
+@@ -292,13 +312,21 @@
              outcomes.append("count_zero")
              continue
  
 -        # Expand every population
 +        # Expand every population, dropping entries for disabled cores
          for offset in range(count):
-             population = tables.population[(pointer + offset) % POPULATION_ENTRIES]
+             population = tables.population[(pointer + offset) % tables.geometry.population_entries]
              target_port, data_list = expand_population(tables, population, admitted)
              for data in data_list:
 +                full = room.get(target_port) == 0
@@ -85,22 +85,17 @@ diff -ruN a/model/router_model.py b/model/router_model.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -3,14 +3,23 @@
+@@ -5,7 +5,9 @@
  
- import sys
- 
--from router_model import Registers, Tables, axon_entry, route, sparse_population, strided_population
-+from router_model import (
+ from router_model import (
+     LARGE,
 +    OUT_DEPTH,
-+    Registers,
+     Registers,
 +    RouterStalled,
-+    Tables,
-+    axon_entry,
-+    route,
-+    sparse_population,
-+    strided_population,
-+)
- 
+     Tables,
+     axon_entry,
+     axon_fields,
+@@ -18,9 +20,9 @@
  failures = 0
  
  
@@ -112,7 +107,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      got_entries = [(e.port, e.group, e.data) for e in result.entries]
      got_counters = result.counters.as_list()
      if got_entries == expected_entries and got_counters == expected_counters:
-@@ -132,6 +141,65 @@
+@@ -142,6 +144,66 @@
      [3, 3, 0, 0, 0],
  )
  
@@ -175,6 +170,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    print("FAIL core2 stuck and enabled: the router did not stop")
 +except RouterStalled:
 +    print("PASS core2 stuck and enabled stops the router")
- if failures:
-     print(f"model self-check FAILED: {failures} check(s)")
-     sys.exit(1)
++
+ # Pack the derivative's fields: tag [30:20] against key bits [21:11], pointer [19:8]
+ print("large-table fields")
+ check_value("large axon entry", axon_entry(0x5AB, 0xFFF, 2, geometry=LARGE), 0xDABFFF02)

@@ -2,27 +2,27 @@
 # Test case generator
 
 import argparse
+import functools
 import itertools
 import random
 import sys
 from pathlib import Path
 
 from router_model import (
-    AXON_ENTRIES,
+    BASE,
     COUNTER_NAMES,
     CORE_PORTS,
     KIND_SPARSE,
+    LARGE,
     LINK_PORTS,
     OPPOSITE,
-    POPULATION_ENTRIES,
     PORT_NAMES,
-    SPARSE_TARGETS,
-    SPARSE_WORDS,
     Registers,
     Tables,
     axon_entry,
     axon_fields,
     lookup,
+    make_key,
     make_packet,
     packet_age,
     population_fields,
@@ -51,39 +51,49 @@ def require(condition, message):
 
 # Table space
 
+# A space hands out runs from start upwards and wraps at its size. With a
+# stride, run k starts stride entries after run k - 1 whatever its length,
+# which spreads the runs over the whole table.
+
 class PopulationSpace:
-    def __init__(self, start):
+    def __init__(self, start, size, stride=0):
         self.next = start
         self.used = 0
+        self.size = size
+        self.stride = stride
 
     def take(self, count):
-        require(self.used + count <= POPULATION_ENTRIES, "population table full")
+        step = self.stride or count
+        require(count <= step and self.used + step <= self.size, "population table full")
         pointer = self.next
-        self.next = (self.next + count) % POPULATION_ENTRIES
-        self.used += count
+        self.next = (self.next + step) % self.size
+        self.used += step
         return pointer
 
 
 class SparseSpace:
-    def __init__(self, start):
+    def __init__(self, start, size, stride=0):
         self.next = start
         self.used = 0
+        self.size = size
+        self.stride = stride
 
     def take(self, count, even=None):
         if even is not None and (self.next % 2 == 0) != even:
-            self.next = (self.next + 1) % SPARSE_TARGETS
+            self.next = (self.next + 1) % self.size
             self.used += 1
-        require(self.used + count <= SPARSE_TARGETS, "sparse list full")
+        step = self.stride or count
+        require(count <= step and self.used + step <= self.size, "sparse list full")
         first = self.next
-        self.next = (self.next + count) % SPARSE_TARGETS
-        self.used += count
+        self.next = (self.next + step) % self.size
+        self.used += step
         return first
 
 
 def write_populations(tables, space, populations):
     pointer = space.take(len(populations))
     for offset, population in enumerate(populations):
-        tables.population[(pointer + offset) % POPULATION_ENTRIES] = population
+        tables.population[(pointer + offset) % len(tables.population)] = population
     return pointer
 
 
@@ -95,8 +105,12 @@ def write_sparse_list(tables, space, port, targets, even=None):
 
 
 def hit_key(registers, tables, index):
-    _, tag, _, _ = axon_fields(tables.axon[index])
-    return (registers.key_prefix & 0x3FF) << 22 | tag << 10 | index
+    _, tag, _, _ = axon_fields(tables.axon[index], tables.geometry)
+    return make_key(registers.key_prefix, tag, index, tables.geometry)
+
+
+def upper_half(index, entries):
+    return index % entries >= entries // 2
 
 
 def link_age(registers, offset):
@@ -104,20 +118,25 @@ def link_age(registers, offset):
 
 
 # Routing case
+# The derivative's case spreads its populations and sparse lists over the
+# whole of each table. It adds twin axon entries, an index and the same index
+# with its top bit set that hold the same tag, so that only the index's top
+# bit tells them apart, and link keys with each tag bit inverted alone.
 
-def build_routing():
-    rng = random.Random(0x5201)
+def build_routing(geometry=BASE, seed=0x5201, population_stride=0, sparse_stride=0, twins=0):
+    rng = random.Random(seed)
     registers = Registers(key_prefix=rng.randrange(1, 1024), wait=0x0010, age=2)
-    tables = Tables()
+    tables = Tables(geometry=geometry)
+    half = geometry.axon_entries // 2
 
     # Fill unused entries with legal random content
-    tables.axon = [rng.getrandbits(31) for _ in range(AXON_ENTRIES)]
-    tables.population = [(rng.getrandbits(32), rng.getrandbits(20)) for _ in range(POPULATION_ENTRIES)]
-    tables.sparse = [rng.getrandbits(32) for _ in range(SPARSE_WORDS)]
+    tables.axon = [rng.getrandbits(31) for _ in range(geometry.axon_entries)]
+    tables.population = [(rng.getrandbits(32), rng.getrandbits(20)) for _ in range(geometry.population_entries)]
+    tables.sparse = [rng.getrandbits(32) for _ in range(geometry.sparse_words)]
 
     # Start both spaces near their ends so that the first entries wrap
-    populations = PopulationSpace(POPULATION_ENTRIES - 2)
-    sparse = SparseSpace(SPARSE_TARGETS - 3)
+    populations = PopulationSpace(geometry.population_entries - 2, geometry.population_entries, population_stride)
+    sparse = SparseSpace(geometry.sparse_targets - 3, geometry.sparse_targets, sparse_stride)
 
     def random_targets(count):
         return [rng.getrandbits(16) for _ in range(count)]
@@ -133,14 +152,18 @@ def build_routing():
         if rng.random() < 0.5:
             port = rng.choice(LINK_PORTS)
             return strided_population(port, rng.getrandbits(16), rng.getrandbits(16), rng.randrange(0, 6))
-        return sparse_population(rng.choice(LINK_PORTS), rng.getrandbits(11), rng.randrange(0, 6))
+        first_bits = geometry.sparse_targets.bit_length() - 1
+        return sparse_population(rng.choice(LINK_PORTS), rng.getrandbits(first_bits), rng.randrange(0, 6))
 
-    indices = rng.sample(range(AXON_ENTRIES), 220)
+    def entry(pointer, count):
+        return axon_entry(rng.getrandbits(geometry.tag_bits), pointer, count, geometry=geometry)
+
+    indices = rng.sample(range(geometry.axon_entries), 220)
     hit_indices = indices[:160]
     count_zero_indices = indices[160:168]
     invalid_indices = indices[168:]
 
-    # Write the wrapping entry first (pointer 2046, sparse list from index 2045)
+    # Write the wrapping entry first (pointer 2 below the end, sparse list from 3 below)
     special = [
         strided_population(0, 0xFFFC, 0x0003, 6),
         write_sparse_list(tables, sparse, 1, random_targets(6)),
@@ -150,22 +173,37 @@ def build_routing():
         strided_population(4, 0x0000, 0x0000, 0),
     ]
     pointer = write_populations(tables, populations, special)
-    tables.axon[hit_indices[0]] = axon_entry(rng.getrandbits(12), pointer, len(special))
+    tables.axon[hit_indices[0]] = entry(pointer, len(special))
 
     # Write one wide entry and the random hits
     wide = [random_population() for _ in range(14)]
     pointer = write_populations(tables, populations, wide)
-    tables.axon[hit_indices[1]] = axon_entry(rng.getrandbits(12), pointer, len(wide))
+    tables.axon[hit_indices[1]] = entry(pointer, len(wide))
     for index in hit_indices[2:]:
         count = rng.choice([1, 1, 1, 2, 2, 2, 3, 3, 4, 5])
         pointer = write_populations(tables, populations, [random_population() for _ in range(count)])
-        tables.axon[index] = axon_entry(rng.getrandbits(12), pointer, count)
+        tables.axon[index] = entry(pointer, count)
 
     # Write hits with a population count of 0
     for index in count_zero_indices:
-        tables.axon[index] = axon_entry(rng.getrandbits(12), rng.getrandbits(11), 0)
+        tables.axon[index] = axon_entry(rng.getrandbits(geometry.tag_bits), rng.getrandbits(geometry.pointer_bits), 0,
+                                        geometry=geometry)
 
-    def make_key(kind):
+    # Give free indices the tag of their twin, with populations of their own
+    twin_pairs = []
+    for index in hit_indices[2:]:
+        twin = index ^ half
+        if len(twin_pairs) == twins or twin in indices:
+            continue
+        _, tag, _, _ = axon_fields(tables.axon[index], geometry)
+        count = rng.choice([1, 2, 3])
+        pointer = write_populations(tables, populations, [random_population() for _ in range(count)])
+        tables.axon[twin] = axon_entry(tag, pointer, count, geometry=geometry)
+        twin_pairs.append((index, twin))
+    require(len(twin_pairs) == twins, "routing case has too few free twin indices")
+    hit_indices += [twin for _, twin in twin_pairs]
+
+    def traffic_key(kind):
         if kind == "hit":
             return hit_key(registers, tables, rng.choice(hit_indices))
         if kind == "count_zero":
@@ -175,7 +213,7 @@ def build_routing():
             return hit_key(registers, tables, rng.choice(invalid_indices))
         key = hit_key(registers, tables, rng.choice(hit_indices))
         if kind == "tag_miss":
-            return key ^ rng.randrange(1, 0x1000) << 10
+            return key ^ rng.randrange(1, 1 << geometry.tag_bits) << geometry.index_bits
         return key ^ rng.randrange(1, 0x400) << 22
 
     # Send the special entries from every port, then random traffic
@@ -185,6 +223,17 @@ def build_routing():
             age = rng.getrandbits(2) if port in CORE_PORTS else registers.age
             stimulus.append((port, make_packet(rng.getrandbits(6), age, hit_key(registers, tables, index))))
 
+    # Send both keys of every twin pair, and link keys with one tag bit inverted
+    for pair in twin_pairs:
+        for index in pair:
+            port = rng.randrange(8)
+            age = rng.getrandbits(2) if port in CORE_PORTS else registers.age
+            stimulus.append((port, make_packet(rng.getrandbits(6), age, hit_key(registers, tables, index))))
+    if twins:
+        for bit in range(geometry.tag_bits):
+            key = hit_key(registers, tables, rng.choice(hit_indices)) ^ 1 << geometry.index_bits + bit
+            stimulus.append((rng.choice(LINK_PORTS), make_packet(rng.getrandbits(6), registers.age, key)))
+
     kinds = ["hit"] * 75 + ["count_zero"] * 3 + ["invalid"] * 8 + ["tag_miss"] * 7 + ["prefix_miss"] * 7
     offsets = [0] * 40 + [1] * 30 + [2] * 15 + [3] * 15
     while len(stimulus) < 1000:
@@ -193,12 +242,13 @@ def build_routing():
             age = rng.getrandbits(2)
         else:
             age = link_age(registers, rng.choice(offsets))
-        stimulus.append((port, make_packet(rng.getrandbits(6), age, make_key(rng.choice(kinds)))))
+        stimulus.append((port, make_packet(rng.getrandbits(6), age, traffic_key(rng.choice(kinds)))))
 
     return tables, registers, stimulus
 
 
 def check_routing(tables, registers, stimulus, result):
+    geometry = tables.geometry
     features = set()
     for (port, packet), outcome in zip(stimulus, result.outcomes):
         side = "core" if port in CORE_PORTS else "link"
@@ -213,11 +263,18 @@ def check_routing(tables, registers, stimulus, result):
             continue
 
         # Record the population features used by admitted hits
+        index = packet & geometry.axon_entries - 1
+        features.add("upper axon index hit" if upper_half(index, geometry.axon_entries) else "lower axon index hit")
+        if lookup(tables, registers.key_prefix, (packet ^ geometry.axon_entries // 2) & 0xFFFFFFFF):
+            features.add("twin hit")
         pointer, count = lookup(tables, registers.key_prefix, packet & 0xFFFFFFFF)
-        if pointer + count > POPULATION_ENTRIES:
+        if pointer + count > geometry.population_entries:
             features.add("population pointer wrap")
         for offset in range(count):
-            fields = population_fields(*tables.population[(pointer + offset) % POPULATION_ENTRIES])
+            number = (pointer + offset) % geometry.population_entries
+            if upper_half(number, geometry.population_entries):
+                features.add("upper population entry")
+            fields = population_fields(*tables.population[number])
             if fields["port"] in LINK_PORTS:
                 features.add(f"link population from {side}")
                 continue
@@ -226,8 +283,10 @@ def check_routing(tables, registers, stimulus, result):
                 continue
             if fields["kind"] == KIND_SPARSE:
                 features.add("sparse odd start" if fields["start"] % 2 else "sparse even start")
-                if fields["start"] % SPARSE_TARGETS + fields["count"] > SPARSE_TARGETS:
+                if fields["start"] % geometry.sparse_targets + fields["count"] > geometry.sparse_targets:
                     features.add("sparse index wrap")
+                if any(upper_half(fields["start"] + k, geometry.sparse_targets) for k in range(fields["count"])):
+                    features.add("upper sparse target")
             elif fields["start"] + (fields["count"] - 1) * fields["stride"] >= 65536:
                 features.add("strided target wrap")
 
@@ -239,6 +298,9 @@ def check_routing(tables, registers, stimulus, result):
         "sparse odd start", "sparse even start", "core population of count 0",
         "link population from core", "link population from link",
     ]
+    if geometry != BASE:
+        wanted += ["upper axon index hit", "lower axon index hit", "twin hit", "upper population entry",
+                   "upper sparse target"]
     wanted += [f"input {name}" for name in PORT_NAMES]
     wanted += [f"default route to {PORT_NAMES[port]}" for port in LINK_PORTS]
     for port in LINK_PORTS:
@@ -251,12 +313,13 @@ def check_routing(tables, registers, stimulus, result):
 
 # Workload case
 
-def build_workload():
-    rng = random.Random(0x5202)
+def build_workload(geometry=BASE, seed=0x5202, populations_at=(0, 0), sparse_at=(0, 0)):
+    """populations_at and sparse_at give the first run's start and the stride between runs."""
+    rng = random.Random(seed)
     registers = Registers(key_prefix=0x2C5, wait=0x0010, age=1)
-    tables = Tables()
-    populations = PopulationSpace(0)
-    sparse = SparseSpace(0)
+    tables = Tables(geometry=geometry)
+    populations = PopulationSpace(populations_at[0], geometry.population_entries, populations_at[1])
+    sparse = SparseSpace(sparse_at[0], geometry.sparse_targets, sparse_at[1])
 
     # Aim even inputs at one half of the outputs and odd inputs at the other.
     # With every input busy the round-robin arbiter alternates even and odd
@@ -319,13 +382,14 @@ def build_workload():
 
     # Write four axon entries of every shape for each set
     entries = {}
-    free_indices = rng.sample(range(AXON_ENTRIES), AXON_ENTRIES)
+    free_indices = rng.sample(range(geometry.axon_entries), geometry.axon_entries)
     for set_number, port_set in enumerate(port_sets):
         for variant in range(4):
             for shape, population_list in shapes(port_set, variant).items():
                 index = free_indices.pop()
                 pointer = write_populations(tables, populations, population_list)
-                tables.axon[index] = axon_entry(rng.getrandbits(12), pointer, len(population_list))
+                tables.axon[index] = axon_entry(rng.getrandbits(geometry.tag_bits), pointer, len(population_list),
+                                                geometry=geometry)
                 entries.setdefault((set_number, shape), []).append(index)
 
     # Send the phases in rounds of one packet per input
@@ -340,9 +404,14 @@ def build_workload():
     return tables, registers, stimulus
 
 
-def packet_populations(tables, registers, packet):
+def packet_population_numbers(tables, registers, packet):
     pointer, count = lookup(tables, registers.key_prefix, packet & 0xFFFFFFFF)
-    return [population_fields(*tables.population[(pointer + offset) % POPULATION_ENTRIES]) for offset in range(count)]
+    return [(pointer + offset) % tables.geometry.population_entries for offset in range(count)]
+
+
+def packet_populations(tables, registers, packet):
+    return [population_fields(*tables.population[number])
+            for number in packet_population_numbers(tables, registers, packet)]
 
 
 def population_work(fields):
@@ -393,19 +462,46 @@ def check_workload(tables, registers, stimulus, result):
     require(all(fields["kind"] != KIND_SPARSE for fields_list in opening for fields in fields_list),
             "workload sparse list right after the count-1 run")
 
+    # Ask the derivative's case for upper halves and wraps after the opening phase
+    geometry = tables.geometry
+    if geometry == BASE:
+        return
+    features = set()
+    for _, packet in stimulus[unequal:]:
+        key = packet & 0xFFFFFFFF
+        if upper_half(key & geometry.axon_entries - 1, geometry.axon_entries):
+            features.add("upper axon index")
+        numbers = packet_population_numbers(tables, registers, packet)
+        if numbers[-1] < numbers[0]:
+            features.add("population run across the wrap")
+        for number in numbers:
+            if upper_half(number, geometry.population_entries):
+                features.add("upper population entry")
+            fields = population_fields(*tables.population[number])
+            if fields["kind"] != KIND_SPARSE or fields["port"] not in CORE_PORTS:
+                continue
+            indices = [(fields["start"] + k) % geometry.sparse_targets for k in range(fields["count"])]
+            if indices[-1] < indices[0]:
+                features.add("sparse list across the wrap")
+            if any(upper_half(index, geometry.sparse_targets) for index in indices):
+                features.add("upper sparse target")
+    for feature in ("upper axon index", "population run across the wrap", "upper population entry",
+                    "sparse list across the wrap", "upper sparse target"):
+        require(feature in features, f"workload case lacks after its opening phase: {feature}")
+
 
 # Latency case
 
 LATENCY_KINDS = ("sparse", "strided", "link population", "link miss")
 
 
-def build_latency():
+def build_latency(geometry=BASE, first_index=1, first_population=0, first_target=0):
     registers = Registers(key_prefix=0x0F0, wait=0x0010, age=3)
-    tables = Tables()
-    populations = PopulationSpace(0)
-    sparse = SparseSpace(0)
+    tables = Tables(geometry=geometry)
+    populations = PopulationSpace(first_population, geometry.population_entries)
+    sparse = SparseSpace(first_target, geometry.sparse_targets)
     stimulus = []
-    index = 0
+    index = first_index - 1
 
     # Give every packet its own axon entry and distinct targets
     for port in range(8):
@@ -424,8 +520,8 @@ def build_latency():
                 population = strided_population(LINK_PORTS[(port + 1) % 4], 0, 0, 1)
             if kind != "link miss":
                 pointer = write_populations(tables, populations, [population])
-                tables.axon[index] = axon_entry(0x100 | serial, pointer, 1)
-            key = (registers.key_prefix << 22) | (0x100 | serial) << 10 | index
+                tables.axon[index] = axon_entry(0x100 | serial, pointer, 1, geometry=geometry)
+            key = make_key(registers.key_prefix, 0x100 | serial, index, geometry)
             stimulus.append((port, make_packet(serial & 0x3F, registers.age, key)))
 
     return tables, registers, stimulus
@@ -471,15 +567,15 @@ def write_case(folder, tables, registers, stimulus, result):
     write_hex(folder / "counters.hex", result.counters.as_list(), 8)
 
 
-def reread_case(folder):
+def reread_case(folder, geometry):
     """Route the written tables and stimulus again and compare with the written results."""
-    tables = Tables()
+    tables = Tables(geometry=geometry)
     tables.axon = read_hex(folder / "axon.hex")
     tables.population = [(word & 0xFFFFFFFF, word >> 32) for word in read_hex(folder / "population.hex")]
     tables.sparse = read_hex(folder / "sparse.hex")
-    require(len(tables.axon) == AXON_ENTRIES, f"{folder.name}: axon.hex length")
-    require(len(tables.population) == POPULATION_ENTRIES, f"{folder.name}: population.hex length")
-    require(len(tables.sparse) == SPARSE_WORDS, f"{folder.name}: sparse.hex length")
+    require(len(tables.axon) == geometry.axon_entries, f"{folder.name}: axon.hex length")
+    require(len(tables.population) == geometry.population_entries, f"{folder.name}: population.hex length")
+    require(len(tables.sparse) == geometry.sparse_words, f"{folder.name}: sparse.hex length")
 
     key_prefix, wait, age, reserved = read_hex(folder / "registers.hex")
     registers = Registers(key_prefix=key_prefix, wait=wait, age=age)
@@ -498,10 +594,22 @@ def reread_case(folder):
     return result
 
 
+# The derivative's workload places run k of populations at 3792 + 101 k and
+# sparse list k at 3924 + 170 k, so that the balanced phase's first packet
+# shape reads populations 4095 and 0 and a three-target list 4094, 4095 and 0.
 CASES = (
-    ("routing", build_routing, check_routing),
-    ("workload", build_workload, check_workload),
-    ("latency", build_latency, check_latency),
+    ("routing", BASE, build_routing, check_routing),
+    ("workload", BASE, build_workload, check_workload),
+    ("latency", BASE, build_latency, check_latency),
+    ("large_routing", LARGE,
+     functools.partial(build_routing, LARGE, 0x5211, population_stride=22, sparse_stride=26, twins=12),
+     check_routing),
+    ("large_workload", LARGE,
+     functools.partial(build_workload, LARGE, 0x5212, populations_at=(3792, 101), sparse_at=(3924, 170)),
+     check_workload),
+    ("large_latency", LARGE,
+     functools.partial(build_latency, LARGE, first_index=2020, first_population=3000, first_target=3500),
+     check_latency),
 )
 
 
@@ -511,7 +619,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        for name, build, check in CASES:
+        for name, geometry, build, check in CASES:
             print(f"{name}: building")
             tables, registers, stimulus = build()
             result = route(tables, registers, stimulus)
@@ -524,7 +632,7 @@ def main():
             write_case(folder, tables, registers, stimulus, result)
 
             print(f"{name}: rereading written files")
-            reread_case(folder)
+            reread_case(folder, geometry)
 
             pairs = zip(COUNTER_NAMES, result.counters.as_list())
             counters = " ".join(f"{counter}={value}" for counter, value in pairs)

@@ -1,6 +1,6 @@
 # Spike router reference model
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 # Port numbers
 CORE_PORTS = (0, 1, 2, 3)
@@ -8,12 +8,54 @@ LINK_PORTS = (4, 5, 6, 7)
 PORT_NAMES = ("core0", "core1", "core2", "core3", "link_n", "link_s", "link_e", "link_w")
 OPPOSITE = {4: 5, 5: 4, 6: 7, 7: 6}
 
-# Table sizes
+# Table sizes of the base revision
 AXON_ENTRIES = 1024
 POPULATION_ENTRIES = 2048
 SPARSE_WORDS = 1024
 SPARSE_TARGETS = 2 * SPARSE_WORDS
 AXON_TARGETS = 65536
+
+
+@dataclass(frozen=True)
+class Geometry:
+    """Table depths of a level, which also place the axon entry's fields.
+
+    The axon index takes the low key bits and the tag the rest up to key bit
+    21. The pointer sits above the count and the tag above the pointer, so a
+    deeper population table moves the tag up and a deeper axon table narrows it.
+    """
+
+    axon_entries: int
+    population_entries: int
+    sparse_words: int
+
+    def __post_init__(self):
+        if self.tag_shift + self.tag_bits != 31:
+            raise ValueError("the tag does not end below the valid bit")
+
+    @property
+    def sparse_targets(self):
+        return 2 * self.sparse_words
+
+    @property
+    def index_bits(self):
+        return self.axon_entries.bit_length() - 1
+
+    @property
+    def pointer_bits(self):
+        return self.population_entries.bit_length() - 1
+
+    @property
+    def tag_bits(self):
+        return 22 - self.index_bits
+
+    @property
+    def tag_shift(self):
+        return 8 + self.pointer_bits
+
+
+BASE = Geometry(AXON_ENTRIES, POPULATION_ENTRIES, SPARSE_WORDS)
+LARGE = Geometry(2 * AXON_ENTRIES, 2 * POPULATION_ENTRIES, 2 * SPARSE_WORDS)
 
 COUNTER_NAMES = ("ADMITTED", "ISSUED", "AGE_DROPS", "WAIT_DROPS", "UNROUTED_DROPS")
 COUNTER_MAX = 0xFFFFFFFF
@@ -46,16 +88,23 @@ def core_entry(packet, target):
 
 # Axon entry fields
 
-def axon_entry(tag, pointer, count, valid=True):
-    return (int(valid) << 31) | (tag & 0xFFF) << 19 | (pointer & 0x7FF) << 8 | (count & 0xFF)
+def axon_entry(tag, pointer, count, valid=True, geometry=BASE):
+    tag_mask = (1 << geometry.tag_bits) - 1
+    pointer_mask = geometry.population_entries - 1
+    return (int(valid) << 31) | (tag & tag_mask) << geometry.tag_shift | (pointer & pointer_mask) << 8 | (count & 0xFF)
 
 
-def axon_fields(entry):
+def axon_fields(entry, geometry=BASE):
     valid = bool(entry >> 31 & 1)
-    tag = entry >> 19 & 0xFFF
-    pointer = entry >> 8 & 0x7FF
+    tag = entry >> geometry.tag_shift & (1 << geometry.tag_bits) - 1
+    pointer = entry >> 8 & geometry.population_entries - 1
     count = entry & 0xFF
     return valid, tag, pointer, count
+
+
+def make_key(prefix, tag, index, geometry=BASE):
+    tag_mask = (1 << geometry.tag_bits) - 1
+    return (prefix & 0x3FF) << 22 | (tag & tag_mask) << geometry.index_bits | (index & geometry.axon_entries - 1)
 
 
 # Population entry fields
@@ -84,17 +133,26 @@ def population_fields(low, high):
 
 @dataclass
 class Tables:
-    axon: list = field(default_factory=lambda: [0] * AXON_ENTRIES)
-    population: list = field(default_factory=lambda: [(0, 0)] * POPULATION_ENTRIES)
-    sparse: list = field(default_factory=lambda: [0] * SPARSE_WORDS)
+    axon: list = None
+    population: list = None
+    sparse: list = None
+    geometry: Geometry = BASE
+
+    def __post_init__(self):
+        if self.axon is None:
+            self.axon = [0] * self.geometry.axon_entries
+        if self.population is None:
+            self.population = [(0, 0)] * self.geometry.population_entries
+        if self.sparse is None:
+            self.sparse = [0] * self.geometry.sparse_words
 
     def sparse_target(self, index):
-        index %= SPARSE_TARGETS
+        index %= self.geometry.sparse_targets
         word = self.sparse[index // 2]
         return (word >> 16 if index & 1 else word) & 0xFFFF
 
     def set_sparse_target(self, index, target):
-        index %= SPARSE_TARGETS
+        index %= self.geometry.sparse_targets
         word = self.sparse[index // 2]
         if index & 1:
             word = (word & 0x0000FFFF) | (target & 0xFFFF) << 16
@@ -158,10 +216,11 @@ def admit(port, packet, current_age):
 
 def lookup(tables, key_prefix, key):
     """Return (pointer, count) on a hit, None on a miss."""
-    valid, tag, pointer, count = axon_fields(tables.axon[key & 0x3FF])
+    geometry = tables.geometry
+    valid, tag, pointer, count = axon_fields(tables.axon[key & geometry.axon_entries - 1], geometry)
     if not valid:
         return None
-    if tag != (key >> 10) & 0xFFF:
+    if tag != (key >> geometry.index_bits) & (1 << geometry.tag_bits) - 1:
         return None
     if (key_prefix & 0x3FF) != (key >> 22) & 0x3FF:
         return None
@@ -235,7 +294,7 @@ def route(tables, registers, packets):
 
         # Expand every population
         for offset in range(count):
-            population = tables.population[(pointer + offset) % POPULATION_ENTRIES]
+            population = tables.population[(pointer + offset) % tables.geometry.population_entries]
             target_port, data_list = expand_population(tables, population, admitted)
             for data in data_list:
                 entries.append(Entry(target_port, group, data))

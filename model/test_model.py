@@ -3,7 +3,17 @@
 
 import sys
 
-from router_model import Registers, Tables, axon_entry, route, sparse_population, strided_population
+from router_model import (
+    LARGE,
+    Registers,
+    Tables,
+    axon_entry,
+    axon_fields,
+    make_key,
+    route,
+    sparse_population,
+    strided_population,
+)
 
 failures = 0
 
@@ -130,6 +140,54 @@ check(
     [(6, 0xFC5542B012), (4, 0x005502AC12), (7, 0x005542AC12)],
     [(7, 0, 0xFC5542B012), (5, 1, 0x005502AC12), (0, 2, 0x001234AC12)],
     [3, 3, 0, 0, 0],
+)
+
+# Pack the derivative's fields: tag [30:20] against key bits [21:11], pointer [19:8]
+print("large-table fields")
+check_value("large axon entry", axon_entry(0x5AB, 0xFFF, 2, geometry=LARGE), 0xDABFFF02)
+check_value("large axon tag", axon_fields(0xDABFFF02, LARGE)[1], 0x5AB)
+check_value("large axon pointer", axon_fields(0xDABFFF02, LARGE)[2], 0xFFF)
+check_value("large key", make_key(0x155, 0x5AB, 0x412, LARGE), 0x556D5C12)
+check_value("base key", make_key(0x155, 0x0AB, 0x012), 0x5542AC12)
+
+# Tell the halves apart by key bit 10 and wrap pointers and sparse lists at 4,096
+# Entries 0x012 and 0x412 hold the same tag. The first runs from population
+# 4095 to 0, the second reads a sparse list from target 4094 to 1.
+print("large-table halves and wraps")
+tables = Tables(geometry=LARGE)
+tables.axon[0x012] = axon_entry(0x5AB, 4095, 2, geometry=LARGE)
+tables.axon[0x412] = axon_entry(0x5AB, 2048, 1, geometry=LARGE)
+tables.axon[0x7FF] = axon_entry(0x7FF, 2049, 1, geometry=LARGE)
+tables.population[4095] = strided_population(2, 0x1000, 0x0001, 2)
+tables.population[0] = strided_population(6, 0x0000, 0x0000, 1)
+tables.population[2048] = sparse_population(3, 4094, 4)
+tables.population[2049] = sparse_population(0, 4095, 3)
+tables.sparse[2047] = 0xBEEF1234
+tables.sparse[0] = 0x22221111
+check(
+    "core1 to entry 0x012, link_n to 0x412, link_s with key bit 11 inverted, core0 with bit 21 inverted",
+    tables,
+    Registers(key_prefix=0x155, age=2),
+    [(1, 0x00556D5812), (4, 0x02556D5C12), (5, 0x02556D5012), (0, 0x00554D5812)],
+    [
+        (2, 0, 0x0210005812),
+        (2, 0, 0x0210015812),
+        (6, 1, 0x02556D5812),
+        (3, 2, 0x0212345C12),
+        (3, 2, 0x02BEEF5C12),
+        (3, 2, 0x0211115C12),
+        (3, 2, 0x0222225C12),
+        (4, 3, 0x02556D5012),
+    ],
+    [4, 8, 0, 0, 1],
+)
+check(
+    "link_w to entry 0x7FF, sparse core0 from 4095",
+    tables,
+    Registers(key_prefix=0x155, age=2),
+    [(7, 0x02557FFFFF)],
+    [(0, 0, 0x02BEEFFFFF), (0, 0, 0x021111FFFF), (0, 0, 0x022222FFFF)],
+    [1, 3, 0, 0, 0],
 )
 
 if failures:
