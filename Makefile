@@ -529,11 +529,11 @@ mask_diff:
 # Integration run, the test command of the README
 # The patched sources are made first, and then each level's jobs run side by
 # side, each with its log in build/logs, which is printed when all are done.
-CI_JOBS := ci-base ci-eco ci-metal ci-fast ci-compact
+CI_JOBS := ci-base ci-eco ci-metal ci-fast ci-compact ci-large
 
 .PHONY: ci $(CI_JOBS)
 ci:
-	$(MAKE) eco-src metal-src fast-src compact-src
+	$(MAKE) eco-src metal-src fast-src compact-src large-src
 	@mkdir -p $(BUILD)/logs
 	@status=0; pids=""; \
 	for job in $(CI_JOBS); do \
@@ -585,6 +585,16 @@ ci-compact:
 	$(COMPACT_MAKE) equiv
 	$(MAKE) compact-signoff-early
 	$(MAKE) compact-signoff-sources
+
+ci-large:
+	$(MAKE) large-model-check
+	$(MAKE) large-lint
+	$(MAKE) large-signoff-sources
+	$(MAKE) large-place
+	$(LARGE_MAKE) check_place
+	$(LARGE_MAKE) check_floorplan
+	$(LARGE_MAKE) equiv
+	$(MAKE) large-signoff-early
 
 # Own checks of the ECO revision
 # The grid check compares the special nets of both layouts, which the ECO
@@ -662,47 +672,50 @@ density:
 	  test -s $(BUILD)/density/$$level/report.json || { echo "density: FAIL, no report for $$level"; exit 1; }; \
 	done
 
-# Whole sign-off of the three revisions, the fast grade and the compact
-# derivative, and the project's own checks
+# Whole sign-off of the three revisions, the fast grade and the two
+# derivatives, and the project's own checks
 # The base revision is built first, the ECO revision from its routed database
-# and the metal revision from the ECO's. The fast grade is a layout of its own
-# from the metal revision's sources. Every check runs even after a failure,
-# and the target fails if any did. SIGNOFF_FLAGS passes --record or --release
-# to every run.
-# The four levels' sign-offs run side by side, a minute apart, each with its
-# log in build/logs. Each spends most of its time in the kit's extra DRC
-# decks, whose longest part runs on one core for about 40 minutes, so four at
-# once take little longer than one. They hold up to 47 GB of the machine's
-# 48, so the compact derivative's sign-off starts only when they are done,
-# beside the own checks, which need far less. The fast grade's and the
-# derivative's own checks run beside the others', with their logs in
-# build/logs as well.
+# and the metal revision from the ECO's. The fast grade and the derivatives
+# are layouts of their own from the metal revision's sources. Every check
+# runs even after a failure, and the target fails if any did. SIGNOFF_FLAGS
+# passes --record or --release to every run.
+# The sign-offs run three at a time, a minute apart, each with its log in
+# build/logs. Each spends most of its time in the kit's extra DRC decks, whose
+# longest part runs on one core for 40 minutes or more, so three at once take
+# little longer than one. Four of the released levels held 47 GB of the
+# machine's 48 together, so three run at once: the three revisions while the
+# fast grade and the derivatives are laid out, then those three beside the
+# own checks, which need far less. The shift power of the fast grade and the
+# derivatives reads the activity of their sign-offs, so it runs last.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final gds views
-	status=0; eco=0; metal=0; fast=0; compact=0; \
+	status=0; eco=0; metal=0; fast=0; compact=0; large=0; \
 	$(MAKE) eco-layout eco-views || { status=1; eco=1; metal=1; echo "signoff: FAIL, the ECO revision was not built"; }; \
 	if [ $$eco = 0 ]; then $(MAKE) metal-src metal-layout metal-views || { status=1; metal=1; echo "signoff: FAIL, the metal revision was not built"; }; fi; \
-	$(MAKE) fast-src fast-layout fast-views || { status=1; fast=1; echo "signoff: FAIL, the fast grade was not built"; }; \
-	$(MAKE) compact-src compact-layout compact-views || { status=1; compact=1; echo "signoff: FAIL, the compact derivative was not built"; }; \
 	levels="$(TOP)"; \
 	if [ $$eco = 0 ]; then levels="$$levels $(TOP)_eco"; fi; \
 	if [ $$metal = 0 ]; then levels="$$levels $(TOP)_metal"; fi; \
-	if [ $$fast = 0 ]; then levels="$$levels $(TOP)_fast"; fi; \
 	mkdir -p $(BUILD)/logs; pids=""; \
 	for level in $$levels; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
 	  sleep 60; \
 	done; \
+	$(MAKE) fast-src fast-layout fast-views || { status=1; fast=1; echo "signoff: FAIL, the fast grade was not built"; }; \
+	$(MAKE) compact-src compact-layout compact-views || { status=1; compact=1; echo "signoff: FAIL, the compact derivative was not built"; }; \
+	$(MAKE) large-src large-layout large-views || { status=1; large=1; echo "signoff: FAIL, the large-table derivative was not built"; }; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $$levels; do cat $(BUILD)/logs/signoff_$$level.log; done; \
-	if [ $$compact = 0 ]; then \
-	  signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_$(TOP)_compact.log 2>&1 & compactpid=$$!; \
-	  $(MAKE) compact-checks compact-handoff-lists > $(BUILD)/logs/compact_checks.log 2>&1 & compactcheckpid=$$!; \
-	fi; \
-	if [ $$fast = 0 ]; then $(MAKE) fast-checks fast-handoff-lists > $(BUILD)/logs/fast_checks.log 2>&1 & fastpid=$$!; fi; \
+	later=""; pids=""; \
+	if [ $$fast = 0 ]; then later="$$later $(TOP)_fast"; fi; \
+	if [ $$compact = 0 ]; then later="$$later $(TOP)_compact"; fi; \
+	if [ $$large = 0 ]; then later="$$later $(TOP)_large"; fi; \
+	for level in $$later; do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	  sleep 60; \
+	done; \
 	$(MAKE) check_clock_final || status=1; \
 	$(MAKE) check_floorplan size-report || status=1; \
 	$(MAKE) check_spares || status=1; \
@@ -715,16 +728,18 @@ signoff:
 	if [ $$eco = 0 ]; then $(MAKE) eco-checks || status=1; fi; \
 	if [ $$metal = 0 ]; then $(MAKE) metal-checks || status=1; fi; \
 	if [ $$metal = 0 ]; then $(MAKE) handoff-lists || status=1; fi; \
-	if [ $$fast = 0 ]; then wait $$fastpid || status=1; cat $(BUILD)/logs/fast_checks.log; fi; \
-	if [ $$compact = 0 ]; then \
-	  wait $$compactpid || status=1; cat $(BUILD)/logs/signoff_$(TOP)_compact.log; \
-	  wait $$compactcheckpid || status=1; cat $(BUILD)/logs/compact_checks.log; \
-	  $(MAKE) shift-power-compact || status=1; \
-	fi; \
+	if [ $$fast = 0 ]; then $(MAKE) fast-checks fast-handoff-lists > $(BUILD)/logs/fast_checks.log 2>&1 || status=1; cat $(BUILD)/logs/fast_checks.log; fi; \
+	if [ $$compact = 0 ]; then $(MAKE) compact-checks compact-handoff-lists > $(BUILD)/logs/compact_checks.log 2>&1 || status=1; cat $(BUILD)/logs/compact_checks.log; fi; \
+	if [ $$large = 0 ]; then $(MAKE) large-checks large-handoff-lists > $(BUILD)/logs/large_checks.log 2>&1 || status=1; cat $(BUILD)/logs/large_checks.log; fi; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $$later; do cat $(BUILD)/logs/signoff_$$level.log; done; \
+	if [ $$compact = 0 ]; then $(MAKE) shift-power-compact || status=1; fi; \
+	if [ $$large = 0 ]; then $(MAKE) shift-power-large || status=1; fi; \
 	dirs="$(BUILD)/views"; \
 	if [ $$metal = 0 ]; then dirs="$$dirs $(BUILD)/eco/views $(BUILD)/metal/views"; fi; \
 	if [ $$fast = 0 ]; then dirs="$$dirs $(BUILD)/fast/views"; fi; \
 	if [ $$compact = 0 ]; then dirs="$$dirs $(BUILD)/compact/views"; fi; \
+	if [ $$large = 0 ]; then dirs="$$dirs $(BUILD)/large/views"; fi; \
 	$(MAKE) views-check VIEW_CHECK_DIRS="$$dirs" || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every run and check passed"; else echo "signoff: FAIL, see above"; fi; \
 	exit $$status

@@ -77,7 +77,8 @@ def listing(items, limit=5):
 
 
 # Read the cells that the count leaves out
-script = "source {%s}; puts \"count_exclude\\t[set count_exclude]\"" % args.settings
+script = ("source {%s}; puts \"count_exclude\\t[set count_exclude]\"; puts \"spare_cells\\t[list {*}$spare_cells]\""
+          % args.settings)
 try:
     tcl = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
     settings = dict(line.split("\t", 1) for line in tcl.stdout.splitlines() if "\t" in line)
@@ -89,6 +90,13 @@ check("settings", read, detail)
 if not read:
     finish()
 exclude_patterns = settings["count_exclude"].split() + ["*tap*"]
+
+# Keep the kinds that the layout's settings lay, the derivative's fewer
+listed = settings.get("spare_cells", "").split()
+laid = dict(zip(listed[0::2], listed[1::2]))
+SPARE_CELLS = {kind: cell for kind, cell in SPARE_CELLS.items() if kind in laid}
+check("kinds", bool(SPARE_CELLS) and all(laid.get(kind) == cell for kind, cell in SPARE_CELLS.items()),
+      f"{len(SPARE_CELLS)} kinds laid: {' '.join(SPARE_CELLS)}")
 
 # Read class, size and signal pins of every master
 masters = {}

@@ -137,7 +137,7 @@ proc is_sram_load {iterm} {
 }
 
 proc is_branch {inst} {
-  expr {[string match clk_core_branch_* [$inst getName]] || [$inst getName] eq "clk_core_root"}
+  expr {[string match clk_core_branch_* [$inst getName]] || [string match clk_core_root* [$inst getName]]}
 }
 
 # List the gate-level pins below a tree buffer
@@ -380,11 +380,30 @@ proc band_groups {pins} {
   split_pins $pins $size 1e9
 }
 set branch_count 0
-set groups [concat {*}[lmap pins $bands { if {[llength $pins]} { band_groups $pins } else { continue } }]]
-if {[llength $groups] <= $max_fanout} {
-  set band_inputs [lmap group $groups { build_branch $group }]
+proc band_inputs_of {bands} {
+  set groups [concat {*}[lmap pins $bands { if {[llength $pins]} { band_groups $pins } else { continue } }]]
+  if {[llength $groups] <= $::max_fanout} { return [lmap group $groups { build_branch $group }] }
+  lmap pins $bands { if {[llength $pins]} { build_branch $pins } else { continue } }
+}
+
+# Split the bands into a west and an east half, each under a root of its own
+# On a die so wide that the spine's far ends set the insertion delay, each
+# root stands at the middle of its half, and the trunk feeds both.
+set half_bands {}
+if {$cts_root_at eq "halves"} {
+  set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  foreach half {west east} {
+    lappend half_bands [lmap pins $bands {
+      lmap pin $pins {
+        set x [lindex [pin_place $pin] 0]
+        if {($half eq "west") != ($x < $middle_x)} { continue }
+        set pin
+      }
+    }]
+  }
+  set band_inputs [lmap bands_of_half $half_bands { band_inputs_of $bands_of_half }]
 } else {
-  set band_inputs [lmap pins $bands { if {[llength $pins]} { build_branch $pins } else { continue } }]
+  set band_inputs [band_inputs_of $bands]
 }
 puts "cts: bands of [join [lmap pins $bands { llength $pins }] {, }] gate-level sinks, $branch_count branch buffers"
 
@@ -395,16 +414,28 @@ puts "cts: bands of [join [lmap pins $bands { llength $pins }] {, }] gate-level 
 set root_x [expr {$west_edge + 2000}]
 if {$cts_root_at eq "middle"} { set root_x [expr {($west_edge + $east_edge) / 2}] }
 set root_y [expr {($spine_bottom + $spine_top) / 2}]
-set root [drive_pins $band_inputs $cts_trunk_buffer clk_core_root]
-[$root getInst] setLocation $root_x $root_y
-foreach input $band_inputs { place_branch [$input getInst] $root_x $root_y }
+if {$cts_root_at eq "halves"} {
+  set roots {}
+  foreach half {west east} inputs $band_inputs x [list [expr {([$die xMin] + $middle_x) / 2}] [expr {($middle_x + [$die xMax]) / 2}]] {
+    set root [drive_pins $inputs $cts_trunk_buffer clk_core_root_$half]
+    [$root getInst] setLocation $x $root_y
+    foreach input $inputs { place_branch [$input getInst] $x $root_y }
+    lappend roots $root
+    puts [format "cts: %s root at %.0f %.0f um over %d branches" $half [expr {$x / 1000.0}] [expr {$root_y / 1000.0}] [llength $inputs]]
+  }
+} else {
+  set root [drive_pins $band_inputs $cts_trunk_buffer clk_core_root]
+  [$root getInst] setLocation $root_x $root_y
+  foreach input $band_inputs { place_branch [$input getInst] $root_x $root_y }
+  set roots [list $root]
+}
 
-# Drive the root from a buffer at the pin
+# Drive the roots from a buffer at the pin
 set pin_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
-set trunk [drive_pins [list $root] $cts_trunk_buffer clk_core_trunk]
+set trunk [drive_pins $roots $cts_trunk_buffer clk_core_trunk]
 [$trunk getInst] setLocation [expr {[$pin_box xMax] + 12000}] [$pin_box yMin]
 $trunk connect $core_net
-puts [format "cts: root at %.0f %.0f um" [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
+if {$cts_root_at ne "halves"} { puts [format "cts: root at %.0f %.0f um" [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]] }
 
 # Give the branch nets the builder's double spacing
 create_ndr -name clock_trunk -spacing *2
@@ -413,12 +444,12 @@ foreach inst [$block getInsts] {
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
 }
 
-# Widen the trunk and the root's nets where the plan asks for it
+# Widen the trunk from the pin to the root where the plan asks for it
+# Only the trunk gains: on the shorter branch nets the buffer's drive sets
+# the delay, and a wider wire only adds capacitance (run large-3).
 if {$cts_wide_nets} {
   create_ndr -name clock_trunk_wide -spacing *2 -width *2
-  foreach name {clk_core_trunk clk_core_root} {
-    assign_ndr -ndr clock_trunk_wide -net [[[[$block findInst $name] findITerm X] getNet] getName]
-  }
+  assign_ndr -ndr clock_trunk_wide -net [[[[$block findInst clk_core_trunk] findITerm X] getNet] getName]
 }
 detailed_placement
 
@@ -477,6 +508,15 @@ proc delay_round {round rounding} {
     delay_loads $loads $::delay_target($name) 0.0 ${name}_delay $rounding
     puts [format "cts: %s round %d, latest %.3f ns, %d delay buffers added, %d taken out" $name $round $latest \
       [expr {$::delay_count - $added}] [expr {$::delay_removed - $removed}]]
+    if {$round == 1} {
+      set sinks [lmap iterm [array names ::below] { if {[is_inner_buffer [$iterm getInst]]} { continue }; list $iterm $::below($iterm) }]
+      foreach entry [lrange [lsort -real -decreasing -index 1 $sinks] 0 4] {
+        lassign $entry iterm time
+        lassign [[$iterm getInst] getLocation] x y
+        puts [format "cts: %s late sink %s at %.0f %.0f um, %.3f ns" $name [[$iterm getInst] getName] \
+          [expr {$x / 1000.0}] [expr {$y / 1000.0}] $time]
+      }
+    }
   }
   detailed_placement
 }

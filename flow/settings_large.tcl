@@ -10,8 +10,9 @@ set sram_lefs [lmap master $sram_masters { string cat $kit_dir/sg13g2_sram/lef/$
 
 # Outline
 set start_utilization 0.52
-# Frozen from the scan-inserted netlist (663,590 um2 of cells) at 52%
-set frozen_core {2488.80 1859.76}
+# Frozen from the scan-inserted netlist (663,590 um2 of cells) at 52%: the
+# bisection's core less three sites, which gives 52.00% in place of 51.97%
+set frozen_core {2487.36 1859.76}
 set die_area_max 4750000
 
 # Standard-cell Liberty
@@ -35,8 +36,9 @@ if {[info exists fast_libs]} {
 set channel_max_density ""
 
 # Spare cells
-# A cluster a 132 um reach apart gave 75 clusters (2.24% of the placed logic
-# cells) on this die, so the design reach takes 2 um of the 18 um kept for the
-# cluster's half width and legalization, where the farthest cell measured
-# 144.2 um.
-set spare_design_reach 134.0
+# Nine kinds in 75 clusters came to 2.06% of the placed logic cells on this
+# die, and a repair buffer placed after the clusters stood 152.8 um from two
+# kinds (run large-7). The buffer kind is left out, since the delay cell is a
+# buffer too, and the clusters are laid 4 um closer than the base's.
+set spare_cells [dict remove $spare_cells buf]
+set spare_design_reach 128.0

@@ -15,3 +15,14 @@ set cts_wide_nets 1
 # SRAM is clocked at least 0.3 ns early, and the input side pays for it.
 set sram_offset_min 0.3
 set sram_offset_max 0.6
+
+# Clock balance
+# The balance also works the latest registers down to 1.45 ns, 0.05 ns inside
+# the plan's 1.5 ns, by taking out the delay buffers that the tree stage put
+# above branches that come out latest once routed (run large-2).
+set balance_insertion 1.45
+# The earliest leaves of the spine's middle found no room for a delay buffer
+# within 20 um (46 sizes refused for room in run large-4), so the balance looks
+# twice as far, and runs a fourth round.
+set balance_reach 40.0
+set balance_rounds 4

@@ -56,8 +56,8 @@ foreach blockage [$block getBlockages] {
 close $avoid
 
 # Choose the cluster sites
-set row_a {tielo inv nand nor andor mux xor buf tielo}
-set row_b {delay tiehi flop}
+set row_a [lmap kind {tielo inv nand nor andor mux xor buf tielo} { if {![dict exists $spare_cells $kind]} { continue }; set kind }]
+set row_b [lmap kind {delay tiehi flop} { if {![dict exists $spare_cells $kind]} { continue }; set kind }]
 set cluster_width 0.0
 foreach kind $row_a {
   set cluster_width [expr {$cluster_width + [ord::dbu_to_microns [[$db findMaster [dict get $spare_cells $kind]] getWidth]]}]

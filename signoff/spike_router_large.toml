@@ -1,4 +1,4 @@
-include = ["signoff/spike_router_large.limits.toml"]
+include = ["signoff/spike_router_large.limits.toml", "signoff/spike_router_large_power.toml"]
 design = "build/large/design.json"
 # The kit's extra rule decks took 38 minutes on the base revision's die in run drc-1
 patience = 8
@@ -15,11 +15,11 @@ gds = "build/large/pnr/final.gds"
 mode = "func"
 corner = "typ_1p20V_25C"
 
-# Power on the workload: the base revision's goal (doc/plan.rst, Compact
-# derivative)
+# Power on the workload: the base revision's 16.0 mW and the larger SRAMs'
+# extra energy on it (doc/plan.rst, Large-table derivative)
 [[goal]]
 figure = "power_mw"
-max = 16.0
+max = 16.4
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
@@ -99,9 +99,16 @@ modes = ["shift"]
 from = ["rst_core_n", "rst_reg_n"]
 reason = "test_mode takes the resets straight from the pins, which stay high while chains shift"
 
-# Runs of the base and ECO benches beyond the twelve of the metal bench's list
+# Runs of the base and ECO benches beyond the metal bench's list
 # They run on the patched RTL as well and count for coverage and mutants.
 [[extra_bench]]
 top = "spike_router_tb"
 files = ["build/large/src/tb/bench_pkg.sv", "build/large/src/tb/register_master.sv", "build/large/src/tb/input_driver.sv", "build/large/src/tb/output_monitor.sv", "build/large/src/tb/spike_router_tb.sv"]
 plusargs = ["+test=mask_between", "+test=mask_stuck", "+test=mask_clear", "+test=mask_resets", "+test=control", "+test=routing", "+test=backpressure", "+test=tables", "+test=age", "+test=reg_reset"]
+
+# The derivative's own runs: upper halves, wraps at 4,096, the moved map,
+# staging across the new entries and each reset alone
+[[extra_bench]]
+top = "spike_router_tb"
+files = ["build/large/src/tb/bench_pkg.sv", "build/large/src/tb/register_master.sv", "build/large/src/tb/input_driver.sv", "build/large/src/tb/output_monitor.sv", "build/large/src/tb/spike_router_tb.sv"]
+plusargs = ["+test=large_upper", "+test=large_wraps", "+test=large_map", "+test=large_staging", "+test=large_resets"]
