@@ -210,17 +210,18 @@ proc try_size {inst size leaf step} {
   return 0
 }
 
-# Try a delay buffer ahead of an early leaf
-# It stands in the nearest room to the leaf and is kept on the same terms as
-# a size.
-proc try_delay {leaf} {
-  set parent [parent_of $leaf]
+# Try a delay buffer ahead of an early leaf, or ahead of the buffer above it
+# It stands in the nearest room to the cell it drives and is kept on the same
+# terms as a size.
+proc try_delay {leaf {driven ""}} {
+  if {$driven eq ""} { set driven $leaf }
+  set parent [parent_of $driven]
   if {$parent eq ""} { return "" }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::cts_trim_delay_buffer]
   set name clk_core_balance_delay_[incr ::balance_delays]
   set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation {*}[$leaf getLocation]
+  $inst setLocation {*}[$driven getLocation]
   set place [room_for $inst $master]
   if {$place eq ""} {
     odb::dbInst_destroy $inst
@@ -235,7 +236,7 @@ proc try_delay {leaf} {
   lassign [skew] first last
   lassign [leaf_span $leaf] low high
   foreach pin [concat {*}[lmap other $leaves { dict get $::leaf_pins $other }]] { set saved($pin) $::at($pin) }
-  set input [$leaf findITerm A]
+  set input [$driven findITerm A]
   set parent_net [$input getNet]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -259,61 +260,6 @@ proc try_delay {leaf} {
   return ""
 }
 
-# Take out a delay buffer above a late leaf
-# The delay rounds of the tree stage add these on placement estimates, and a
-# branch that comes out latest once routed should not keep one. The nearest
-# delay buffer within three levels is taken out, and the removal is kept on
-# the same terms as a size.
-proc delay_above {leaf} {
-  set inst $leaf
-  for {set level 0} {$level < 3} {incr level} {
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { return "" }
-    set driver ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    if {[string match *delay* [$driver getName]] && [[$driver getMaster] getName] eq $::cts_trim_delay_buffer} { return $driver }
-    set inst $driver
-  }
-  return ""
-}
-proc try_remove_delay {leaf} {
-  set delay [delay_above $leaf]
-  if {$delay eq ""} { return "" }
-  set leaves [leaves_under $delay]
-  if {$leaf ni $leaves} { return "" }
-  lassign [skew] first last
-  lassign [leaf_span $leaf] low high
-  foreach pin [concat {*}[lmap other $leaves { dict get $::leaf_pins $other }]] { set saved($pin) $::at($pin) }
-  set input_net [[$delay findITerm A] getNet]
-  set output_net [[$delay findITerm X] getNet]
-  set loads [lmap iterm [$output_net getITerms] { if {[$iterm isOutputSignal]} { continue }; set iterm }]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  measure $leaves
-  lassign [skew] new_first new_last
-  lassign [leaf_span $leaf] new_low new_high
-  if {$new_last - $new_first <= max($last - $first, $::balance_target) + 1e-6 && $high - $new_high >= $::balance_step} {
-    set y [[$delay getBBox] yMin]
-    dict set ::row_cells $y [lmap entry [dict get $::row_cells $y] { if {[lindex $entry 2] eq $delay} { continue }; set entry }]
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $output_net
-    incr ::delays_removed
-    return [lsort -unique [lmap iterm $loads { $iterm getInst }]]
-  }
-  incr ::refused([expr {$high - $new_high < $::balance_step ? "no gain" : "skew"}])
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output_net
-  }
-  array set ::at [array get saved]
-  return ""
-}
-
 # Move the leaves at both ends toward the middle
 # The latest leaf takes a larger buffer, or its parent does. The earliest
 # takes a smaller one, or its parent does, or a delay buffer ahead of it. A
@@ -323,37 +269,29 @@ proc balance {round} {
   set stuck {}
   for {set pass 1} {$pass <= $::balance_passes} {incr pass} {
     lassign [skew] first last
-    set late_only [expr {$::balance_insertion ne "" && $last > $::balance_insertion}]
-    if {$last - $first <= $::balance_target && !$late_only} { break }
+    if {$last - $first <= $::balance_target} { break }
     set spans [lmap leaf [dict keys $::leaf_pins] { if {$leaf in $stuck} { continue }; list $leaf {*}[leaf_span $leaf] }]
     set late [lindex [lsort -real -decreasing -index 2 $spans] 0 0]
     set early [lindex [lsort -real -index 1 $spans] 0 0]
     set moved 0
-    if {$late_only && $late ne ""} {
-      set loads [try_remove_delay $late]
-      if {[llength $loads]} {
-        lappend changed {*}[lmap inst $loads { $inst getName }]
-        continue
-      }
-    }
     foreach {leaf step} [list $late 1 $early -1] {
       if {$leaf eq "" || $moved} { continue }
-      if {$late_only && $step < 0 && $last - $first <= $::balance_target} { continue }
       foreach inst [list $leaf [parent_of $leaf]] {
         if {$inst eq "" || [string match *_root* [$inst getName]] || [[$inst getMaster] getName] ni $::balance_sizes} { continue }
         set sizes [expr {$inst eq $leaf ? $::balance_leaf_sizes : $::balance_sizes}]
         set index [expr {[lsearch $sizes [[$inst getMaster] getName]] + $step}]
         if {$index < 0 || $index >= [llength $sizes]} { continue }
         if {[try_size $inst [lindex $sizes $index] $leaf $step]} {
-          lappend changed [$inst getName]
+          lappend changed $inst
           set moved 1
           break
         }
       }
       if {!$moved && $step < 0} {
         set delay [try_delay $leaf]
+        if {$delay eq "" && $::balance_parent_delay && [parent_of $leaf] ne ""} { set delay [try_delay $leaf [parent_of $leaf]] }
         if {$delay ne ""} {
-          lappend changed [$delay getName]
+          lappend changed $delay
           set moved 1
         }
       }
@@ -363,10 +301,6 @@ proc balance {round} {
   lassign [skew] first last
   puts [format "clock_balance: round %d, %d buffers resized or added, %d leaves set aside, skew %.3f ns on the old wires" \
     $round [llength [lsort -unique $changed]] [llength $stuck] [expr {$last - $first}]]
-  if {$::balance_insertion ne ""} {
-    puts [format "clock_balance: latest arrival %.3f ns against %.3f ns, %d delay buffers taken out so far" \
-      $last $::balance_insertion $::delays_removed]
-  }
   foreach reason [lsort [array names ::refused]] { puts "clock_balance: $::refused($reason) sizes refused for $reason" }
   set spans [lmap leaf [dict keys $::leaf_pins] { list $leaf {*}[leaf_span $leaf] }]
   foreach entry [concat [lrange [lsort -real -index 1 $spans] 0 2] [lrange [lsort -real -decreasing -index 2 $spans] 0 2]] {
@@ -377,13 +311,7 @@ proc balance {round} {
       [expr {$parent eq "" ? "-" : [$parent getName]}] [expr {$parent eq "" ? "-" : [[$parent getMaster] getName]}]]
   }
   array unset ::refused
-
-  # Return the changed cells by name, since a delay buffer taken out is gone
-  return [lmap name [lsort -unique $changed] {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { continue }
-    set inst
-  }]
+  return [lsort -unique $changed]
 }
 
 # Route the nets of the resized buffers again
@@ -408,13 +336,12 @@ proc reroute {changed} {
 
 # Balance, route and extract again, a round at a time
 set balance_delays 0
-set delays_removed 0
 set all_changed {}
 set all_touched {}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set changed [balance $round]
   if {![llength $changed]} { break }
-  set all_changed [lsort -unique [concat $all_changed [lmap inst $changed { $inst getName }]]]
+  set all_changed [lsort -unique [concat $all_changed $changed]]
   set all_touched [lsort -unique [concat $all_touched [reroute $changed]]]
   read_signoff_parasitics 5_clock_round$round
   measure [dict keys $leaf_pins]
@@ -639,8 +566,7 @@ puts $report [format "start_skew_ns %.3f" $start_skew]
 puts $report [format "end_skew_ns %.3f" $end_skew]
 puts $report [format "end_first_ns %.3f" $first]
 puts $report [format "end_last_ns %.3f" $last]
-set all_changed [lmap name $all_changed { if {[$block findInst $name] eq "NULL"} { continue }; set name }]
-set added [llength [lsearch -all $all_changed *balance_delay*]]
+set added [llength [lsearch -all [lmap inst $all_changed { $inst getName }] *balance_delay*]]
 puts $report "resized_buffers [expr {[llength $all_changed] - $added}]"
 puts $report "added_delay_buffers $added"
 puts $report "rerouted_nets [llength $all_touched]"

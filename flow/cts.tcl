@@ -413,6 +413,7 @@ puts "cts: bands of [join [lmap pins $bands { llength $pins }] {, }] gate-level 
 # at the channel's middle instead, at the end of a wide trunk.
 set root_x [expr {$west_edge + 2000}]
 if {$cts_root_at eq "middle"} { set root_x [expr {($west_edge + $east_edge) / 2}] }
+if {[string is double -strict $cts_root_at]} { set root_x [expr {round($west_edge + $cts_root_at * ($east_edge - $west_edge))}] }
 set root_y [expr {($spine_bottom + $spine_top) / 2}]
 if {$cts_root_at eq "halves"} {
   set roots {}

@@ -4,25 +4,26 @@
 # derives them.
 
 # Clock trunk
-# The east branches of the larger die set the insertion delay with the root
-# at the channel's west edge (1.520 ns in run large-1), so the root stands at
-# the channel's middle, fed by a trunk of double width and spacing.
-set cts_root_at middle
+# The root stands in the spine 38% of the way across the channel, at the end
+# of a trunk of double width and spacing, where the latest branches on either
+# side come out alike (run large-10).
+set cts_root_at 0.38
 set cts_wide_nets 1
 
 # SRAM clock offset
-# The 1024-word read leaves 0.07 ns at placement with ideal clocks, so every
-# SRAM is clocked at least 0.3 ns early, and the input side pays for it.
+# The 1024-word read leaves 0.07 ns at placement with ideal clocks, so the
+# taps aim at 0.3 to 0.6 ns early, and the input side pays for it.
 set sram_offset_min 0.3
 set sram_offset_max 0.6
 
 # Clock balance
-# The balance also works the latest registers down to 1.45 ns, 0.05 ns inside
-# the plan's 1.5 ns, by taking out the delay buffers that the tree stage put
-# above branches that come out latest once routed (run large-2).
-set balance_insertion 1.45
-# The earliest leaves of the spine's middle found no room for a delay buffer
-# within 20 um (46 sizes refused for room in run large-4), so the balance looks
-# twice as far, and runs a fourth round.
+# The earliest leaves of the spine found no room for a delay buffer of
+# their own, so the balance looks twice as far, runs a fourth round, and may
+# delay a whole group from above its leaves. Every round's routes came out
+# later at the tree's late end than the old wires showed (1.490 against
+# 1.521 ns in run large-10), so the balance stops at 0.18 ns of skew, which
+# leaves the late end alone.
 set balance_reach 40.0
 set balance_rounds 4
+set balance_parent_delay 1
+set balance_target 0.18

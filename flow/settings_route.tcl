@@ -63,8 +63,9 @@ set balance_passes 200
 set balance_rounds 3
 set balance_max_slew 0.15
 set balance_reach 20.0
-# Latest register arrival that the balance works down to, empty for skew only
-set balance_insertion ""
+# Delay a whole early group from above its leaves where the leaves alone
+# can't be moved
+set balance_parent_delay 0
 
 # Hold guard after the balance
 # A pin under zero hold slack takes the first of these cells that lifts it to
