@@ -15,7 +15,12 @@ layout was integrated, and the compact derivative's level and floorplan
 placement and global-route trials and before its first layout. That review
 worked eight cases, and found the spine's cut lines, the pin pitch, the
 keep-out's neighbours, IR drop, the axon enable paths, spare reach, the
-clock tree and power to hold. Each finding below was
+clock tree and power to hold. The large-table derivative's plan was checked
+against the risks that its architecture names (DR-78 to DR-82), and its
+items of function, level and floorplan were reviewed from the requirements,
+the plan and the kit's views alone (DR-83 to DR-89). That review came after
+the derivative's first layouts (runs large-1 to large-4), not before them,
+and it read the figures of those runs that the plan quotes. Each finding below was
 shown with a failing case. The table keeps the finding, its
 severity, the change it made and the testbench run or layout run that covers
 it. Runs are named by their ``+test`` value in the testbench.
@@ -926,6 +931,110 @@ it. Runs are named by their ``+test`` value in the testbench.
        at every sparse bank input are read at both corners in the sign-off.
      - ``slack`` in the derivative's sign-off, and ``4_cts_sram_clock.txt``
 
+   * - DR-78
+     - The power goal of the large-table derivative took the SRAM write
+       energy for every access. Lookups only read, and at 0.25 reads a
+       cycle on each table kind the goal came out 0.49 mW too loose.
+     - moderate
+     - The plan derives the extra from each bank's reads and writes on the
+       workload case separately: 57.8 nJ over 147,023 ns, 0.39 mW, so the
+       goal is 16.4 mW.
+     - ``power`` and ``goals`` in the derivative's sign-off
+   * - DR-79
+     - The base tree keeps 27 ps of its 1.5 ns insertion delay, and the
+       derivative's farthest sink is 575 um further from the west clock pin.
+       Built as for the base, the tree came out at 1.520 ns once routed
+       (large-1).
+     - serious
+     - The root stands at the channel's middle at the end of a trunk of
+       double width and spacing, and the routed balance takes out delay
+       buffers above the latest branches: 1.474 ns and 0.185 ns of skew by
+       the project's clock report (large-4, large-6).
+     - the project's clock report in ``large-checks``
+   * - DR-80
+     - A 1024-word macro turned a quarter has its Metal4 supply stripes
+       parallel to the Metal5 straps, which then cross none of them.
+     - serious
+     - Every SRAM of the derivative stands in R0 or MX and is fed by the
+       base grid's Metal5 straps. A turned macro would take the compact
+       derivative's via stacks from TopMetal1.
+     - ``grid``, ``lvs`` and ``ir`` in the sign-off, and the floorplan
+       check's macro orientation
+   * - DR-81
+     - The 1024x64 address needs 1.02 ns of hold at 0.19 ns of clock slew
+       and 1.16 ns at 0.35 ns (slow corner), not the 1.05 ns that the base
+       plan quotes.
+     - moderate
+     - Each SRAM clock pin is driven by a tap buffer beside it, and hold
+       is repaired at that slew with 0.1 ns of margin after the tree.
+     - ``slack`` (hold at both corners) in the sign-off
+   * - DR-82
+     - The port budget table gave the inside budgets without the insertion
+       delay, so a link output launched at 1.5 ns was shown 4.0 ns inside
+       where it has about 2.5 ns.
+     - minor
+     - The derivative's plan states the inside budgets of inputs and
+       outputs separately with the insertion delay (DR-87).
+     - ``clocks`` and ``slack`` in the sign-off
+   * - DR-83
+     - The plan's table of SRAM offsets gave the sparse banks' input slack
+       as before the offset (0.44 and 0.50 ns), so sparse bank 1, given
+       0.497 ns of offset, appeared to keep 0.003 ns and to fail setup.
+     - serious as read, minor once found to be the label
+     - The flow measures that slack once each bank hangs on its tap, and
+       the table now says so. The sign-off's setup at every SRAM input
+       passes (large-6).
+     - ``slack`` in the derivative's sign-off, and
+       ``4_cts_sram_clock.txt``
+   * - DR-84
+     - Population bank 3 has the worst read but got 0.034 ns of offset
+       against an aim of 0.3 ns, because no tree net near it has room
+       under the fanout limit.
+     - moderate
+     - None in the flow. The read kept +0.250 ns of setup slack once
+       routed (large-4), and the weakness is listed in the plan.
+     - ``slack`` in the sign-off
+   * - DR-85
+     - The tree stage read the latest sink at 1.512 ns, over 1.5 ns at the
+       stage where the plan asks for the check, and the routed margin of
+       0.05 ns is less than the 0.056 ns that unrestricted fill added to
+       the base's insertion delay.
+     - moderate
+     - The plan states that the tree stage's estimate runs 0.04 to 0.09 ns
+       late, holds the limits on the routed layout, and asks the top for
+       fill 2 um clear of the clock wires, as for the compact derivative.
+     - the project's clock report, and the fill estimate
+   * - DR-86
+     - A spare reach of 134 um would put the farthest cell at about
+       150.6 um and saved no cluster.
+     - moderate
+     - The base's 132 um is kept.
+     - ``check_spares`` in ``large-checks``
+   * - DR-87
+     - The port budget table took each inside budget at the favourable end
+       of the insertion delay. At its worst a link output has 2.0 ns inside,
+       not 2.4 ns.
+     - minor
+     - The table takes the earliest register for inputs and the latest for
+       outputs, with derate, setup and clock-to-output.
+     - ``slack`` in the sign-off
+   * - DR-88
+     - The plan's list of widened fields left out the staging register's
+       entry number. At 11 bits a low word for entry 5 and a high word for
+       entry 2,053 would commit.
+     - minor
+     - The plan names the 12-bit entry number and how it comes from the
+       address. The RTL compares all 12 bits.
+     - the derivative's staging run in the testbench
+   * - DR-89
+     - The route price of 49.4 um a connection was taken on the base's
+       smaller die, and the capacities count tracks under the grid's via
+       stacks, so the spine's use of 39% is low by about a third.
+     - minor
+     - The plan gives the corrected figure (about 50%), which still leaves
+       30% spare, and compares the first placement's congestion map.
+     - ``make large-demand`` and ``runs/large_floorplan.rst``
+
 The cases of the compact derivative's review that held are kept here with
 the figure that was worked and the run that measures it.
 
@@ -965,3 +1074,46 @@ the figure that was worked and the run that measures it.
    * - power against 16.0 mW
      - 16.52 mW x 7.5 / 8.5 = 14.58 mW
      - ``power`` in the sign-off
+
+The cases of the large-table derivative's review that held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - Worked figure
+     - Covered by
+   * - register map and field widths against every access
+     - 10 + 11 + 11 key bits and 1 + 11 + 12 + 8 entry bits; entry 4,095
+       ends at 0x2FFF; 0x07FF and 0x37FF fall in bank 1, row 1,023;
+       0x0800 to 0x0FFF and 0x3800 to 0x3FFF unmapped
+     - the derivative's map and staging runs in the testbench
+   * - wraps at 4,096
+     - entry 4,095 (bank 3) is followed by entry 0 (bank 0); a list from
+       target 4,094 reads word 2,047 (bank 1) and then word 0 (bank 0)
+     - the derivative's wrap runs, and throughput 2.000 on its workload
+   * - route demand at the cut lines
+     - 919.84 um of channel, 2,300 tracks on Metal2 and Metal4 after
+       adjustment (2,199 without the stack columns)
+     - ``make large-demand``, and the first placement's congestion map
+   * - SRAM read budget and hold at the inputs
+     - 7.346 and 7.320 ns of clock-to-output at 0.107 ns of clock slew,
+       0.20 and 0.23 ns left with balanced clocks and 0.33 ns of setup;
+       fast hold 0.31 to 0.40 ns
+     - ``slack`` at both corners in the sign-off
+   * - trunk, distances and levels
+     - 1.28 mm of trunk at about 24 ps, about 3.5 mm from the pin to the
+       farthest sink, 8^3 = 512 groups for 352 gate-level sinks
+     - the project's clock report
+   * - IR drop in scan shift
+     - about 0.45 mV at a rail beside a macro with its via stack, about
+       0.12 mA a feed point at 60 mW, near 1.5% of the 32.4 mV limit
+     - ``make shift-power-large`` and ``ir`` in the sign-off
+   * - spares at the base's reach
+     - 675 of 34,154 cells, 1.98%, every cell within 148.6 um
+     - ``check_spares`` in ``large-checks``
+   * - power against the goal
+     - 57.77 nJ over 147,024 ns is 0.393 mW; 16.393 mW rounds up to
+       16.4 mW; reads carry 91.9%
+     - ``power`` and ``goals`` in the sign-off

@@ -229,6 +229,71 @@ the other levels: fill everywhere took the derivative's insertion to
 1.524 ns and its fast-corner skew to 0.205 ns, over their limits, and fill
 kept clear to 1.480 and 0.192 ns (run fill-3).
 
+Large-table derivative
+----------------------
+
+The large-table derivative ``spike_router_large`` serves a chip with twice
+the network: 2,048 source neurons, 4,096 populations and 4,096 sparse
+targets. It has the metal revision's function and registers at the base
+revision's clocks, constraints and port budgets, with every table twice as
+deep on 1024-word SRAMs. It is a new layout of every layer in an outline of
+2,507.52 x 1,882.44 um (4,720,261 um2). ``make large-views`` writes its views
+under ``build/large/views/`` with the file names of the table above, and
+``make signoff`` adds its spare map, chain listing, density table and
+no-fill shapes.
+
+Software sees the larger tables at moved addresses, as :doc:`interface`
+(Large-table derivative) gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Entries
+     - Addresses
+   * - axon, indexed by key bits [10:0]
+     - 2,048
+     - 0x0000 to 0x07FF
+   * - population
+     - 4,096 of 64 bits
+     - 0x1000 to 0x2FFF
+   * - sparse list
+     - 4,096 targets in 2,048 words
+     - 0x3000 to 0x37FF
+
+The axon entry's tag is bits [30:20] against key bits [21:11] and its
+pointer bits [19:8]. Registers stay at 0x4000 and up. Note that 0x2000 to
+0x23FF, the base revision's sparse list, holds population entries 2,048 to
+2,559 here, so table loaders written for the base revision must not be run
+on the derivative unchanged.
+
+The top level changes:
+
+- the outline, the abstract (``spike_router.lef``) and every pin's place.
+  The pins keep their edges, layers and order: core ports on the north edge
+  (Metal4, within 30.08 to 2,477.44 um), link ports on the south edge west
+  of the keep-out (Metal4, within 30.08 to 1,985.92 um), and the register
+  port, clocks, resets, ``age_tick`` and scan ports on the west edge
+  (Metal3, within 859.20 to 1,121.56 um). Take the places from the LEF.
+- the keep-out, which is the square of 501.60 um at the south-east corner,
+  with routing blockages on Metal1 to Metal5 and TopMetal1 and no grid.
+  Bring the monitor's analog supply in there.
+- the grid: the TopMetal1 straps keep the base revision's width (3 um),
+  pitch (75 um) and offset from the core's west edge, so the VDD straps
+  carry 776 and the VSS straps 756 feed points at the TopMetal2 crossings
+  (``signoff/spike_router_large_power.toml``). Feed them as the base
+  revision's.
+- the timing views, parasitics, netlist, GDS and hand-off constraints,
+  which are the derivative's own. Balance the top's tree to the latency that
+  its Liberty views give.
+- the power, which the SRAMs' larger read and write energy raises by about
+  0.39 mW on the workload, and the test patterns for its chains.
+
+It keeps the module name, the ports, the port budgets and the drivers and
+loads they assume, the scan ports and chain count, and ``scan_en`` and
+``test_mode`` as above. Fill must keep 2 um clear of the clock wires, as on
+the other levels, since its insertion delay is close to 1.5 ns.
+
 Pins
 ----
 

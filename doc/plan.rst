@@ -1240,6 +1240,422 @@ Its wires are shorter on the smaller die, so the goal holds about 1.4 mW
 of margin, most of it in the tree, whose share is up to 7 mW. The first
 layout drew 14.40 mW, 5.56 mW of it in the tree (so-compact-1).
 
+Large-table derivative
+----------------------
+
+The large-table derivative ``spike_router_large`` serves a chip with twice
+the network: 2,048 source neurons, 4,096 populations and 4,096 sparse
+targets. It has the metal revision's function with every table twice as
+deep on the kit's 1024-word SRAMs, at the base revision's clocks,
+constraints, port budgets and targets. The units, the pipeline, the banking,
+``OUT_DEPTH`` 9, the latency of at most 12 cycles and the throughput of 2.0
+entries a cycle stay as they are. Its tables, register map and throughput
+conditions are in :doc:`interface` (Large-table derivative).
+
+Sources
+~~~~~~~
+
+The derivative is a patch, ``eco/large_rtl.patch``, that make applies to a
+copy of the metal revision's patched sources in ``build/large/src``, as for
+the ECO and metal revisions. It swaps the wrappers for ``sram_1024x32`` and
+``sram_1024x64`` around ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` and
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``, widens the key index, pointers, sparse
+indexes, bank addresses and the population staging register's entry
+number by one bit, moves the tag to entry bits [30:20] and the pointer to
+[19:8], and decodes the moved table addresses. The entry number of a
+population word is address bits {13, 11:1}, so 0x1000 to 0x1FFF give entries
+0 to 2,047 and 0x2000 to 0x2FFF entries 2,048 to 4,095, and all 12 bits are
+compared when a high word commits (DR-88). A patch
+was chosen over a parameter because it leaves every released level's
+sources byte for byte as they are, so their netlists and layouts can't
+change. A parameter would have touched seven of the released RTL files and
+needed each level's netlist to be shown equal again. The derivative's
+testbench is a patch of the metal testbench, ``eco/large_tb.patch``, applied
+after it. The reference model serves both table sizes, and its cases for the
+derivative are in ``tests/cases/`` beside the base revision's.
+
+Outline
+~~~~~~~
+
+Starting utilization is measured as for the base revision: the standard
+cells of the scan-inserted netlist plus the macros, over the core less the
+part of the keep-out inside the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, scan inserted (floorplan stage of the first layout)
+     - 663,590 um2
+   * - macros, 2 x 1024x32 for the axon table, 4 x 1024x64, 2 x 1024x32 for
+       the sparse list
+     - 1,616,515 um2
+   * - free core area needed at 52%
+     - 4,384,817 um2
+   * - core from the bisection on the die width, snapped to sites and rows
+     - 2,488.80 x 1,859.76 um, 51.97%
+   * - core frozen, three sites narrower
+     - 2,487.36 x 1,859.76 um (core margins 10.08 um and 11.34 um)
+   * - die
+     - 2,507.52 x 1,882.44 um, 4,720,261 um2, 4:3 within 0.10%
+   * - keep-out side
+     - 501.60 um, one fifth of the die width rounded up to whole sites
+   * - starting utilization
+     - 52.00%
+
+The core is frozen at this size in ``flow/settings_large.tcl``. The core
+that the bisection gives, once snapped to sites and rows, holds 51.97%, so
+it is made three sites narrower, which gives 52.00% with 90 um2 of cells in
+hand. The die stays 29,700 um2 inside the locked 4,750,000 um2. The
+floorplan stage still reports the core that the netlist asks for.
+
+Route demand
+~~~~~~~~~~~~
+
+The demand is counted from the derivative's synthesized netlist as for the
+compact derivative (``make large-demand``), and this time inside each region
+as well. A net whose units all lie in one region crosses no cut line but
+takes that region's tracks. Each of its pin connections (its pins less one)
+is priced at the base revision's routed wire per connection, 49.4 um
+(3,286,514 um of signal wire over 66,569 connections of the synthesized
+netlist, from the base revision's layout as rebuilt in run signoff-11), and
+the sum is set against the Metal2 to Metal5 track length of the region's
+area after the global router's adjustments. The price includes the base's
+long nets between units, which overstates a net inside a region, but it is
+taken on the base's smaller die, and the capacity counts no track under the
+grid's via stacks. Scaled by the die's side (1.2 times) and with the via
+stacks taken out, the spine would be at about 50% (DR-89). The derivative's netlist has 67,069
+connections and 3,140 nets that join two or more units.
+
+The base revision's rows carry over with the taller banks: the lower
+population row stands on the keep-out, the spine is 300 um, the upper row
+and the north band follow, the axon banks sit back to back with the upper
+row at the west end and the sparse banks hang under the lower row at the
+west end. Two population banks in a row leave a centre channel of 920 um,
+twice the base's, where all north-south traffic passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut line or region (base rows)
+     - Nets or connections
+     - Tracks after adjustment
+     - Use
+   * - upper row channel, 920 um on Metal2 and Metal4
+     - 681 nets
+     - 2,300
+     - 30%
+   * - lower row channel, the same span
+     - 483 nets
+     - 2,300
+     - 21%
+   * - spine, 12 units
+     - 33,690 connections, 1,664 mm of wire
+     - 4,310 mm
+     - 39%
+   * - north band east of the axon banks, core FIFOs and queues
+     - 8,544 connections, 422 mm
+     - 3,708 mm
+     - 11%
+   * - south band east of the sparse banks, two links' FIFOs and queues
+     - 4,260 connections, 210 mm
+     - 3,252 mm
+     - 6%
+   * - under the sparse banks, the other two links
+     - 4,265 connections, 211 mm
+     - 723 mm
+     - 29%
+
+The spine, where the tightest global-route tiles of the compact derivative
+were, is the fullest region at 39% (about 50% corrected), and the cut lines
+and regions together leave the 30% spare that the plan asks for. The channels take the
+nets between the spine and the two bands, including each axon bank's 77
+address and data nets to the lookup. The alternatives were not needed: the
+row arrangement holds the demand with room, keeps the base's data flow and
+pin edges, and puts no macro turned a quarter, so every SRAM is fed by the
+Metal5 straps of the base grid (LT-3 does not arise).
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place and orientation
+     - Reason
+   * - population bank 0
+     - upper row, west end (R0, pins facing south)
+     - its address and data go to the population fetch in the spine, which
+       the pin row faces across no other macro
+   * - population bank 1
+     - upper row, east end (R0)
+     - as bank 0, and the channel between the two stays 920 um wide
+   * - population bank 2
+     - lower row, west end (MX, pins facing north)
+     - faces the spine from below, so all four banks' pins lie within 340 um
+       of the fetch's middle row
+   * - population bank 3
+     - lower row, east end (MX), on the first row above the keep-out
+     - the east end of the lower row is the only place over the keep-out
+       that a 784 um bank fits without closing the channel
+   * - axon banks 0 and 1
+     - north band, west end, back to back with population bank 0 (MX, pins
+       facing north)
+     - the lookup reads them once a packet and writes them from the register
+       file at the west end, and the band's east part stays free for the core
+       FIFOs and queues under the core pins
+   * - sparse banks 0 and 1
+     - south band, west end, back to back with population bank 2 (R0, pins
+       facing south)
+     - the sparse arbiter serves both walkers and the register port from the
+       spine's west half, and the band's east part stays free for the link
+       FIFOs and queues
+
+Every pin row faces at least 50 um of free core. The gaps of a few microns
+beside the west banks and between the axon banks and the sparse banks are
+blocked on Metal1 to Metal4 as in the base revision. The channel has no
+density limit: at 920 um it holds twice the base's tracks, and a limit over
+its 336 um height would also keep spare clusters out of reach of its middle.
+
+Power goal
+~~~~~~~~~~
+
+The goal is the base revision's 16.0 mW plus the extra energy of the
+1024-word macros on the workload (DR-78). The clock tree and the logic get
+no allowance beyond the base's. The kit's typical Liberty gives each access
+of the larger macros more energy than the 512-word ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - 1024-word
+     - 512-word
+     - Difference
+   * - read, 64 bits (population)
+     - 91.8 pJ
+     - 68.9 pJ
+     - 22.9 pJ
+   * - write, 64 bits
+     - 110.9 pJ
+     - 80.0 pJ
+     - 30.9 pJ
+   * - read, 32 bits (axon, sparse list)
+     - 48.3 pJ
+     - 36.0 pJ
+     - 12.3 pJ
+   * - write, 32 bits
+     - 58.9 pJ
+     - 42.3 pJ
+     - 16.6 pJ
+
+The reads and writes of each bank were counted from the derivative's
+workload case (``tests/cases/large_workload``) by the model's rules: one
+axon read a packet, one population read an entry, one sparse read a word, and
+one write for every entry that the testbench loads. The workload runs
+147,023 ns (17,297 cycles of ``clk_core``), as the compact derivative's
+sign-off measured the same 600 packets and table loads (signoff-11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Reads by bank
+     - Reads a cycle
+     - Writes
+     - Extra energy
+   * - axon
+     - 205, 395
+     - 0.035
+     - 40
+     - 7.4 + 0.7 nJ
+   * - population
+     - 403, 404, 397, 396
+     - 0.093
+     - 96
+     - 36.6 + 3.0 nJ
+   * - sparse list
+     - 368, 368
+     - 0.043
+     - 64
+     - 9.1 + 1.1 nJ
+
+The extra is 57.8 nJ over 147,023 ns, 0.39 mW, so the goal is 16.4 mW at the
+typical corner (``signoff/spike_router_large.toml``). Reads carry 92% of
+it, so the write energy must not be taken for every access (DR-78).
+
+Keep-out, pins and grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out is the square of 502.08 um at the south-east corner, one fifth
+of the die width rounded up to whole sites, with a placement blockage,
+routing blockages on Metal1 to TopMetal1 and no grid. Population bank 3
+stands on the first row above it.
+
+The pins keep the base revision's edges and order (``flow/pin_order.csv``)
+at new places: the core ports on the north edge (Metal4, 336 pins at
+7.04 um a pin), the link ports on the south edge west of the keep-out
+(Metal4, 336 pins at 5.57 um) and the register port, clocks, resets,
+``age_tick`` and scan ports on the west edge at the spine's height (Metal3,
+106 pins at 2.14 um). Every pitch is at least four times the track pitch
+(0.48 um on Metal4, 0.42 um on Metal3). The derivative is not pin-compatible
+with the base revision, so the top level takes its own views.
+
+The grid keeps the base construction and pitch: Metal1 follow-pin rails,
+TopMetal1 straps 3 um wide at a 75 um pitch as the supply pins, and Metal5
+straps 2 um wide at a 24 um pitch over each SRAM, crossing its upright
+Metal4 supply stripes. Every SRAM stands in R0 or MX, so no macro is turned a
+quarter and none needs the via stacks of the compact derivative (DR-80).
+The feed points lie where the top's TopMetal2 straps (75.6 um pitch, 10 um
+wide) cross the derivative's own TopMetal1 straps, found anew on its final
+layout by ``flow/power_sources.py`` and kept in
+``signoff/spike_router_large_power.toml``. At placement the drop estimate
+at a flat 20% activity read 0.39% on VDD and 0.33% on VSS (run large-1).
+
+SRAM read and clock offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024-word read sets the floor. Of the 8.25 ns that the period leaves
+after uncertainty, the clock-to-output takes 7.25 to 7.41 ns at the slow
+corner and up to 7.78 ns with the 5% derate, and the capturing scan flop's
+setup 0.32 ns, which leaves about 0.15 ns for wire and skew with balanced
+clocks. Every read therefore goes straight into a capture flop beside its
+bank, as the RTL already does, and each SRAM's clock is taken early by what
+its inputs can spare. At placement, with ideal clocks and the sign-off's
+standard-cell Liberty, the worst read (population bank 3 into its capture
+flop) had +0.073 ns (run large-1).
+
+The offsets are chosen at the clock tree stage, after timing repair, from
+each bank's input setup slack, aiming at 0.3 to 0.6 ns early
+(``flow/settings_large_route.tcl``). A bank is hung on the tree net that
+comes nearest its target within 400 um and has room under the fanout limit
+of 8, so the offsets come out below the aim where no such net is near.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Input setup slack with the offset, tree stage (ns)
+     - Offset at the slow corner, routed (ns)
+   * - axon 0 and 1
+     - 5.58, 5.53
+     - 0.280, 0.462
+   * - population 0 to 3
+     - 1.75, 1.30, 1.81, 1.56
+     - 0.213, 0.271, 0.107, 0.034
+   * - sparse 0 and 1
+     - 0.44, 0.50
+     - 0.083, 0.497
+
+These are the figures of run large-4. The input slack is measured once the
+bank hangs on its tap, so the sparse banks' 0.44 and 0.50 ns are what their
+address and enable paths keep with 0.083 and 0.497 ns of offset (DR-83). The
+worst read, population bank 3 with 0.034 ns of offset, kept +0.250 ns of
+setup slack after routing. Its offset falls short of the aim because no
+tree net near it has room, which is the weakness of this scheme (DR-84).
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024-word macros' input hold grows with the clock pin's slew: 1.02 ns
+for the address at 0.19 ns of slew and 1.16 ns at 0.35 ns at the slow
+corner (DR-81). Each SRAM clock pin is driven by its own tap buffer
+(``sg13g2_buf_8``) within a few microns, so its slew stays under 0.1 ns at
+the slow corner and the repair is sized there, not at the table's fastest
+entry. An early SRAM clock adds its offset to the hold margin of the
+macro's inputs. The flow repairs hold with a margin of 0.1 ns at both
+corners after the tree, and the hold guard checks again after the routed
+balance. In run large-4 the worst SRAM input at the fast corner (a write
+data bit of population bank 0) kept +0.045 ns, and hold was +0.285 ns at
+the slow corner.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the west edge, and the farthest sink is about 575 um
+further away than on the base die. With the base revision's tree, the root
+at the channel's west edge, the insertion delay came out 1.520 ns once
+routed (run large-1, DR-79). The tree of the derivative differs in three
+ways, each judged at the clock tree stage and after routing:
+
+- The root stands in the spine at the middle of the channel, at the end of
+  a trunk from the buffer at the pin. The trunk is 1.28 mm of wire of
+  double width and spacing, which takes 31 ps. The latest sinks at the tree
+  stage moved from 1.611 to 1.512 ns.
+- Only the trunk is widened. Widened branch nets, which the buffers' drive
+  rules, added capacitance and took the routed latest arrival from 1.530 to
+  1.593 ns (runs large-2 and large-3).
+- The routed balance also works the latest registers down to 1.45 ns by
+  taking out the delay buffers that the tree stage put above branches that
+  came out latest once routed, 167 of them in run large-4.
+
+The root placed at the middle of each half of the die, with the trunk
+feeding both, put the spine's middle furthest from either root, and the
+latest sink at the tree stage rose to 1.556 ns (run large-5), so it was
+dropped. The number of levels stays the base's: trunk, root, two branch
+levels over 352 gate-level sinks, the clock gate, and two levels behind it.
+
+The tree stage times the tree on placement estimates, corrected by a global
+route, and these read the latest sinks 0.04 to 0.09 ns later than the
+routed layout does (1.512 ns against 1.474 ns in run large-4). The tree
+stage's figure is therefore over the plan's 1.5 ns by 12 ps, and the limits
+of 1.5 ns and 0.20 ns are held by the project's clock report on the routed
+and final layouts (DR-85). The margin left on the final layout is small, so
+the top level's metal fill must keep 2 um clear of the block's clock wires,
+as for the compact derivative.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are the base revision's, counted outside the block. Inside,
+an input has the rest of the period after its external delay and the
+uncertainty, plus the insertion delay of the register that captures it,
+less that register's setup. An output has the rest of the period after its
+external delay and the uncertainty, less the insertion delay of the
+register that launches it and its clock-to-output (DR-82). The table
+takes the derivative's insertion delay at its worst for each direction, the
+earliest register (1.3 ns) for an input and the latest (1.5 ns) for an
+output, with the 5% derate, 0.33 ns of setup and 0.40 ns of clock-to-output
+(``sg13g2_sdfrbpq_1``, slow corner, DR-87):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside an input
+     - Inside an output
+   * - core
+     - 3.4 ns
+     - 5.8 ns
+     - 2.9 ns
+   * - link
+     - 4.25 ns
+     - 4.9 ns
+     - 2.0 ns
+   * - register port (``clk_reg``, 40 ns, insertion 0.75 to 0.85 ns)
+     - 18 ns
+     - 22.1 ns
+     - 20.6 ns
+
+A link output is the tightest, with 2.0 ns inside. The sign-off times
+every port with the propagated clock.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are the base revision's kinds, in clusters on two rows laid over
+the placed cells, at the base's design reach of 132 um. The spine, the
+channels and the bands are each taller than one cluster's reach, so this die
+takes 75 clusters, 2.24% of the logic cells at placement. The limit is
+judged on the final layout, where the tree and repair have added cells: run
+large-1 had 675 spares, 1.98% of 34,154 placed logic cells, with every cell
+within 148.6 um of each kind. Both hold with little margin. A reach of
+134 um laid the same 75 clusters and only brought the farthest cell nearer
+the 150 um limit, so it was dropped (DR-86).
+
 RTL freeze
 ----------
 
