@@ -946,10 +946,11 @@ it. Runs are named by their ``+test`` value in the testbench.
        Built as for the base, the tree came out at 1.520 ns once routed
        (large-1).
      - serious
-     - The root stands at the channel's middle at the end of a trunk of
-       double width and spacing, and the routed balance takes out delay
-       buffers above the latest branches: 1.474 ns and 0.185 ns of skew by
-       the project's clock report (large-4, large-6).
+     - The root stands in the spine 38% of the way across the channel at
+       the end of a trunk of double width and spacing, and the routed
+       balance may delay a whole early group and stops at 0.18 ns of skew:
+       1.488 ns and 0.175 ns of skew by the project's clock report
+       (large-11).
      - the project's clock report in ``large-checks``
    * - DR-80
      - A 1024-word macro turned a quarter has its Metal4 supply stripes
@@ -1008,7 +1009,11 @@ it. Runs are named by their ``+test`` value in the testbench.
      - A spare reach of 134 um would put the farthest cell at about
        150.6 um and saved no cluster.
      - moderate
-     - The base's 132 um is kept.
+     - The 134 um reach was dropped. At 132 um nine kinds came to 2.06%
+       (large-7), so the derivative lays eight kinds at 128 um: 1.95%, but
+       one scan-out buffer that repair moved into an empty band stands
+       277.9 um from every kind (large-11), which is listed in
+       ``signoff/pending``.
      - ``check_spares`` in ``large-checks``
    * - DR-87
      - The port budget table took each inside budget at the favourable end
@@ -1111,7 +1116,8 @@ The cases of the large-table derivative's review that held:
        0.12 mA a feed point at 60 mW, near 1.5% of the 32.4 mV limit
      - ``make shift-power-large`` and ``ir`` in the sign-off
    * - spares at the base's reach
-     - 675 of 34,154 cells, 1.98%, every cell within 148.6 um
+     - 675 of 34,154 cells, 1.98%, every cell within 148.6 um (large-1,
+       laid at 134 um); the derivative's own figures are in DR-86
      - ``check_spares`` in ``large-checks``
    * - power against the goal
      - 57.77 nJ over 147,024 ns is 0.393 mW; 16.393 mW rounds up to

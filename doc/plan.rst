@@ -1537,24 +1537,25 @@ of 8, so the offsets come out below the aim where no such net is near.
    :header-rows: 1
 
    * - Bank
-     - Input setup slack with the offset, tree stage (ns)
+     - Input setup slack with the offset, tree stage, before repair (ns)
      - Offset at the slow corner, routed (ns)
    * - axon 0 and 1
-     - 5.58, 5.53
-     - 0.280, 0.462
+     - 5.41, 5.46
+     - 0.327, 0.493
    * - population 0 to 3
-     - 1.75, 1.30, 1.81, 1.56
-     - 0.213, 0.271, 0.107, 0.034
+     - 1.62, 1.08, 1.54, 1.25
+     - 0.348, 0.303, 0.365, 0.292
    * - sparse 0 and 1
-     - 0.44, 0.50
-     - 0.083, 0.497
+     - -0.03, -0.08
+     - -0.001, 0.366
 
-These are the figures of run large-4. The input slack is measured once the
-bank hangs on its tap, so the sparse banks' 0.44 and 0.50 ns are what their
-address and enable paths keep with 0.083 and 0.497 ns of offset (DR-83). The
-worst read, population bank 3 with 0.034 ns of offset, kept +0.250 ns of
-setup slack after routing. Its offset falls short of the aim because no
-tree net near it has room, which is the weakness of this scheme (DR-84).
+These are the figures of run large-11, the released layout. The input slack
+is measured once the bank hangs on its tap and before timing repair, so the
+sparse banks' address and enable paths were short by up to 0.08 ns at the
+least offset of 0.3 ns, and the repair after the tree made them good
+(DR-83). Sparse bank 0 found no tree net near its target with room under the
+fanout limit and kept no offset, and its read is the worst path of the
+layout, +0.248 ns after routing (DR-84).
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1567,9 +1568,9 @@ the slow corner and the repair is sized there, not at the table's fastest
 entry. An early SRAM clock adds its offset to the hold margin of the
 macro's inputs. The flow repairs hold with a margin of 0.1 ns at both
 corners after the tree, and the hold guard checks again after the routed
-balance. In run large-4 the worst SRAM input at the fast corner (a write
-data bit of population bank 0) kept +0.045 ns, and hold was +0.285 ns at
-the slow corner.
+balance. In run large-11 the SRAM clock pins had 0.047 to 0.095 ns of
+slew, and the worst SRAM input at the fast corner (a write data bit of
+population bank 2) kept +0.08 ns.
 
 Clock tree
 ~~~~~~~~~~
@@ -1577,34 +1578,45 @@ Clock tree
 The clock enters at the west edge, and the farthest sink is about 575 um
 further away than on the base die. With the base revision's tree, the root
 at the channel's west edge, the insertion delay came out 1.520 ns once
-routed (run large-1, DR-79). The tree of the derivative differs in three
-ways, each judged at the clock tree stage and after routing:
+routed (run large-1, DR-79). Each change below was judged at the clock
+tree stage and after routing (``runs/large_floorplan.rst``):
 
-- The root stands in the spine at the middle of the channel, at the end of
-  a trunk from the buffer at the pin. The trunk is 1.28 mm of wire of
-  double width and spacing, which takes 31 ps. The latest sinks at the tree
-  stage moved from 1.611 to 1.512 ns.
-- Only the trunk is widened. Widened branch nets, which the buffers' drive
-  rules, added capacitance and took the routed latest arrival from 1.530 to
-  1.593 ns (runs large-2 and large-3).
-- The routed balance also works the latest registers down to 1.45 ns by
-  taking out the delay buffers that the tree stage put above branches that
-  came out latest once routed, 167 of them in run large-4.
+- The root stands in the spine 38% of the way across the channel
+  (x = 1,177 um), at the end of a trunk from the buffer at the pin. The
+  trunk is 1.17 mm of wire of double width and spacing. With the root at
+  the channel's west edge the capture gates at the spine's east end were
+  latest, and with it at the middle the gates near the channel's west edge
+  (link 4's output queue, core 0's FIFO), so the root stands where the two
+  come out alike. The latest sink at the tree stage fell from 1.611 to
+  1.480 ns.
+- Only the trunk is widened. A wide root net slowed the root from 0.13 to
+  0.21 ns, and widened branch nets, which the buffers' drive rules, took
+  the routed latest arrival from 1.530 to 1.593 ns (runs large-2, large-3).
+- The routed balance may delay a whole early group from above its leaves,
+  and it stops at 0.18 ns of skew. Every round of the balance routes its
+  changed nets again, and those routes came out up to 0.03 ns later at the
+  tree's late end than the old wires showed (run large-10), so the balance
+  leaves the late end alone once the skew is inside the plan.
 
-The root placed at the middle of each half of the die, with the trunk
-feeding both, put the spine's middle furthest from either root, and the
-latest sink at the tree stage rose to 1.556 ns (run large-5), so it was
-dropped. The number of levels stays the base's: trunk, root, two branch
-levels over 352 gate-level sinks, the clock gate, and two levels behind it.
+The routed tree of run large-11 has its registers between 1.313 and
+1.488 ns, 0.175 ns of skew, at the slow corner. Two other schemes were
+tried and dropped. A root at the middle of each half of the die put the
+spine's middle furthest from either root (1.556 ns at the tree stage, run
+large-5). A balance that took out the tree stage's delay buffers above the
+latest branches reached 1.474 ns on one placement (run large-4) but made
+the next two later (1.550 and 1.653 ns, runs large-8 and large-9). The
+number of levels stays the base's: trunk, root, two branch levels over 352
+gate-level sinks, the clock gate, and two levels behind it.
 
 The tree stage times the tree on placement estimates, corrected by a global
-route, and these read the latest sinks 0.04 to 0.09 ns later than the
-routed layout does (1.512 ns against 1.474 ns in run large-4). The tree
-stage's figure is therefore over the plan's 1.5 ns by 12 ps, and the limits
-of 1.5 ns and 0.20 ns are held by the project's clock report on the routed
-and final layouts (DR-85). The margin left on the final layout is small, so
-the top level's metal fill must keep 2 um clear of the block's clock wires,
-as for the compact derivative.
+route, and these read the latest sinks within about 0.04 ns of the routed
+layout, either way (1.480 ns at the tree stage against 1.493 ns at the
+routed start of run large-11, and 1.512 against 1.505 ns in run large-4).
+The tree stage's figure was over the plan's 1.5 ns in the first runs, so the
+limits of 1.5 ns and 0.20 ns are held by the project's clock report on the
+routed and final layouts (DR-85). The margin left on the final layout is
+0.012 ns, so the top level's metal fill must keep 2 um clear of the block's
+clock wires, as for the compact derivative.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1646,15 +1658,21 @@ every port with the propagated clock.
 Spare cells
 ~~~~~~~~~~~
 
-The spares are the base revision's kinds, in clusters on two rows laid over
-the placed cells, at the base's design reach of 132 um. The spine, the
-channels and the bands are each taller than one cluster's reach, so this die
-takes 75 clusters, 2.24% of the logic cells at placement. The limit is
-judged on the final layout, where the tree and repair have added cells: run
-large-1 had 675 spares, 1.98% of 34,154 placed logic cells, with every cell
-within 148.6 um of each kind. Both hold with little margin. A reach of
-134 um laid the same 75 clusters and only brought the farthest cell nearer
-the 150 um limit, so it was dropped (DR-86).
+The spares are the base revision's kinds less the buffer, since the delay
+cell (``sg13g2_dlygate4sd3_1``) is a buffer too, in clusters on two rows
+laid over the placed cells. The spine, the channels and the bands are each
+taller than one cluster's reach, so this die takes 75 to 81 clusters. With
+the base's nine kinds that was 2.06% of the placed logic cells on the final
+layout (run large-7), over the 2% limit, so the derivative lays eight. The
+clusters are laid at a design reach of 128 um, 4 um closer than the base's,
+because a repair buffer placed after them stood 152.8 um from two kinds in
+run large-7. The released layout (run large-11) has 648 spares in 81
+clusters, 1.95% of 33,224 placed logic cells. One cell, the scan-out buffer
+of chain 6, which repair moved into the empty band over population bank 1,
+stands 277.9 um from every kind, and every other cell is within 139.0 um
+(DR-86). The clusters cover the placed cells, not the empty bands between
+the macro rows where repair can still put a cell, so the reach is listed in
+``signoff/pending`` with that figure.
 
 RTL freeze
 ----------

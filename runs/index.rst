@@ -540,6 +540,76 @@ otherwise.
      - 0, main rules
      - 34,020
      - 782,768
+   * - large-1
+     - 549bba8, base rows, root at the channel's west edge
+     - final layout
+     - +0.234 (flow)
+     - 0
+     - +0.073 (fast, flow)
+     - 140 over the reduced capacity
+     - 0 router violations
+     - 34,154
+     - 773,482
+   * - large-2 to large-6
+     - bf3585a and working trees before it, clock root and balance trials
+     - final layout (large-3 and large-5 stopped)
+     - +0.219 to +0.250 (flow)
+     - 0
+     - +0.045 to +0.092 (fast, flow)
+     - 107 to 140 over the reduced capacity
+     - 0 router violations
+     - 33,040 to 34,154
+     - 761,353 to 773,482
+   * - so-large-try
+     - bf3585a, on the layout of large-6
+     - 19 sign-off checks without bench, power, IR drop and DRC, all passed
+     - +0.241
+     - 0
+     - +0.062
+     - not applicable
+     - not run
+     - 33,040
+     - 775,310
+   * - large-place-2
+     - placement density 0.45 (working tree of bf3585a)
+     - clock balance, stopped
+     - +0.246 (flow, routed)
+     - 0
+     - +0.100 (fast, flow)
+     - 14 over the reduced capacity
+     - 0 router violations
+     - not recorded
+     - not recorded
+   * - large-7 to large-10
+     - bf3585a to dbc55a5 working trees, core 2,487.36 um, spare kinds, balance
+     - final layout
+     - +0.210 to +0.375 (flow)
+     - 0
+     - +0.059 to +0.102 (fast, flow)
+     - 16 to 56 over the reduced capacity
+     - 0 router violations
+     - 33,024 to 33,667
+     - 760,237 to 764,378
+   * - large-11
+     - 1ac4b14
+     - final layout, the derivative's released layout
+     - +0.248 (flow)
+     - 0
+     - +0.101 (fast, flow)
+     - 20 over the reduced capacity
+     - 0 router violations
+     - 33,224
+     - 759,285
+   * - liberty-compare-2
+     - 1ac4b14, on the placement of large-11
+     - hold at the fast corner under both standard-cell Liberty revisions
+     - not applicable
+     - not applicable
+     - -0.179 (kit), -0.175 (platform), before repair
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
@@ -602,3 +672,4 @@ Records
    compact_floorplan
    compact_tapeout
    signoff_11
+   large_floorplan

@@ -1,5 +1,5 @@
-Large-table derivative layout (large-1 to large-9)
-==================================================
+Large-table derivative layout (large-1 to large-11)
+===================================================
 
 The large-table derivative ``spike_router_large`` is the metal revision's
 function with every table twice as deep on 1024-word SRAMs, at 8.5 ns in its
@@ -97,6 +97,22 @@ agreed with them where it was run.
      - as large-8
      - 1.349 to 1.550 after one round
      - +0.210 / +0.083
+   * - large-10
+     - root 38% across the channel, balance without the insertion aim and
+       with delays above a stuck leaf's parent
+     - as large-8
+     - 20 tracks
+     - 1.480 ns
+     - 1.250 to 1.493 at the start, 1.371 to 1.510 after four rounds
+     - +0.248 / +0.102
+   * - large-11
+     - as large-10, the balance stops at 0.18 ns of skew (the released
+       layout, commit 1ac4b14)
+     - 648 in 81 clusters, 1.95%, 277.9 um
+     - 20 tracks
+     - 1.480 ns
+     - 1.313 to 1.488 after one round
+     - +0.248 / +0.101
 
 Floorplan and congestion
 ------------------------
@@ -146,6 +162,20 @@ it worse (1.653 ns): taking out a delay buffer moves its loads onto a net
 that was already full, which the old wires don't show. The balance now keeps
 each driver within the fanout limit and stops after a round that routes
 worse (large-9), but its first round still went from 1.505 to 1.550 ns.
+That aim was dropped.
+
+With the root at the channel's middle the latest sinks were near the
+channel's west edge, and with it at the west edge they were at the spine's
+east end, so the root was moved to 38% of the way across (large-10). The
+tree stage's latest sink fell to 1.480 ns, and the routed start was 1.250
+to 1.493 ns. The earliest leaves, under one buffer in the spine, found no
+room for a delay of their own, so the balance may now put a delay above
+their parent. In large-10 the balance brought the skew to 0.139 ns, but
+every rerouted round moved the late end later (1.490 ns on the old wires,
+1.521 ns routed), and it ended at 1.510 ns. In large-11 the balance stops at
+0.18 ns of skew, and one round gave 1.313 to 1.488 ns, which the project's
+clock report confirmed (skew 0.175 ns, insertion 1.488 ns, at the slow
+corner; 0.107 and 0.686 ns at the fast corner).
 
 Spare cells
 -----------
@@ -160,10 +190,27 @@ both limits failed. The buffer kind is left out of the derivative, since
 the delay cell is a buffer too, and the clusters are laid at 128 um: 81
 clusters of eight, 648 spares (large-8).
 
+On large-11 that gave 1.95% of 33,224 placed logic cells, but one cell was
+277.9 um from every kind: the scan-out buffer of chain 6, which the
+stitching places beside the chain's last flop in the north-east corner and
+which repair later moved to the empty band over population bank 1, where
+the clusters laid on the placement reach no cell. The three attempts (reach 134 um, reach 132 um on the
+narrower core, eight kinds at 128 um) leave the reach failing, so it is
+listed in ``signoff/pending`` with this figure. Its cause is that the
+clusters cover the placed cells and not the empty bands between the macro
+rows, where repair may still put a cell. With that buffer moved back beside
+the last flop in a copy of the final DEF, every cell was within 139.0 um of
+each kind.
+
 What was not checked
 --------------------
 
-The runs were judged on the flow's own reports. The sign-off ran on the
-layout of large-6 without the bench, power, IR drop and DRC checks, and
-passed all 19 of those it ran (run so-large-try). large-place-2's layout
-was stopped before its final stage.
+The runs were judged on the flow's own reports and, for large-6, large-7
+and large-11, on ``make large-checks``. The sign-off ran on the layout of
+large-6 without the bench, power, IR drop and DRC checks, and passed all 19
+of those it ran (run so-large-try). large-place-2's layout was stopped
+before its final stage. On the placement of large-11, one run of
+``flow/liberty_compare.tcl`` at the fast corner (``make
+large-liberty-compare``) timed hold on 602 endpoints with the kit's and the
+platform's standard-cell Liberty: the platform's read 0.000 to 0.025 ns more
+slack, 0.004 ns on average, and never less (run liberty-compare-2).

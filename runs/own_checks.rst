@@ -787,6 +787,29 @@ compact-1 failed: population bank 0 turned to R0, and sparse bank 1 moved
 The turned bank also moved the middle zone that the west pins are measured
 against, so the pin sides failed with it.
 
+Large-table derivative's floorplan
+----------------------------------
+
+For the large-table derivative, ``flow/check_floorplan.py`` reads
+``flow/settings_large.tcl`` through ``FLOW_EXTRA`` and holds the layout to
+the base revision's rows: the die area against the locked 4,750,000 um2,
+utilization within a point of 52%, the keep-out of 501.60 um with its
+blockages, every bank's orientation and row, the pin rows clear, the chains
+and the layers. The derivative sets no channel density limit, and the check
+fails if one is found. A copy of the placed DEF of large-8 with population
+bank 0 turned from N to FS failed::
+
+  FAIL macro orientation: u_population.g_bank[0].u_bank.u_macro is FS
+  FAIL macro pin rows: u_axon.g_bank[0].u_sram.u_macro before u_population.g_bank[0].u_bank.u_macro; ...
+  23 passed, 2 failed
+
+``flow/check_spares.py`` now takes the spare kinds from the layout's
+settings and fails when a kind it knows is laid with another cell. On the
+base revision's final DEF of signoff-11 it passed as before, with one more
+item (the kinds). On a copy of large-11's final DEF with the scan-out buffer
+of chain 6 moved back beside its chain's last flop, the reach passed at
+139.0 um, which shows that the failure of large-11 is that one cell.
+
 ``flow/cut_demand.py`` is an estimate, not a check. It stops with exit
 status 2 when a floorplan in ``flow/demand_units.csv`` places no unit that a
 net joins, or has no cut line. The unit of an unnamed cell is taken from the
