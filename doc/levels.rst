@@ -126,10 +126,34 @@ Large-table derivative ``spike_router_large``
 The large-table derivative has the function of the metal revision with every
 table twice as deep on the kit's 1024-word SRAMs. It holds 2,048 source
 neurons, 4,096 populations and 4,096 sparse targets, and it runs at 8.5 ns in
-its own 4:3 outline at 52% starting utilization. Its locked limits
+its own outline of 2,507.52 x 1,882.44 um (4,720,261 um2, 1.44 times the base
+revision's) at 52.00% starting utilization. Its locked limits
 (``signoff/spike_router_large.limits.toml``) keep the bars of the base
-revision and allow a die area of at most 4,750,000 um2. The derivative is
-being built now for release 1.6 and has no measured figure yet.
+revision and allow a die area of at most 4,750,000 um2.
+
+.. image:: layout_large.png
+   :alt: Routed spike_router_large
+
+The picture shows the routed block of the derivative from run signoff-12,
+drawn as the base revision's. Its floorplan keeps the base revision's rows
+with the taller banks: the lower population row stands on the keep-out, the
+spine is 300 um, and the axon and sparse banks sit back to back with the
+rows at the west end. Two population banks in a row leave a centre channel of
+918 um, twice the base's. The clock root stands in the spine 38% of the way
+across the channel, at the end of a trunk of double width from the west
+pin. The plan's Large-table derivative section derives the outline, the
+route demand, the SRAM read budget, the clock tree and the power goal, and
+``runs/large_floorplan.rst`` records each layout run.
+
+The congestion map of the derivative
+(`runs/signoff-12_congestion.png <../runs/signoff-12_congestion.png>`__)
+shows the logic packed into the west half of the channel and the middle of
+the spine, between the axon and sparse banks on the west and the population
+fetch, while the east half of the spine and channel stays cool. In the base
+revision's map
+(`runs/signoff-7_congestion.png <../runs/signoff-7_congestion.png>`__) the
+whole channel, 0.39 to 0.46 mm wide, is the warmest region. The density map
+is `runs/signoff-12_density.png <../runs/signoff-12_density.png>`__.
 
 Sign-off of release 1.5
 -----------------------

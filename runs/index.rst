@@ -673,3 +673,4 @@ Records
    compact_tapeout
    signoff_11
    large_floorplan
+   large_tapeout
