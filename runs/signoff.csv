@@ -68,6 +68,23 @@ spike_router_fast,setup_slack_ns,0.22648
 spike_router_fast,synth_cells,22999
 spike_router_fast,timed_endpoints,36821
 spike_router_fast,wire_length_um,3.33495e+06
+spike_router_large,bench_entries_per_cycle,2
+spike_router_large,bench_latency_cycles,12
+spike_router_large,bench_steady_end_ns,142362
+spike_router_large,bench_steady_start_ns,124980
+spike_router_large,cell_area_um2,772953
+spike_router_large,core_area_um2,4.62589e+06
+spike_router_large,die_area_um2,4.72026e+06
+spike_router_large,excepted_endpoints,2158
+spike_router_large,exceptions,14
+spike_router_large,hold_slack_ns,0.075673
+spike_router_large,max_delays_ns,48.5
+spike_router_large,period_ns,8.5
+spike_router_large,power_mw,15.9264
+spike_router_large,setup_slack_ns,0.230556
+spike_router_large,synth_cells,23082
+spike_router_large,timed_endpoints,36865
+spike_router_large,wire_length_um,3.47597e+06
 spike_router_metal,bench_entries_per_cycle,2
 spike_router_metal,bench_latency_cycles,12
 spike_router_metal,bench_steady_end_ns,142439
