@@ -939,7 +939,8 @@ it. Runs are named by their ``+test`` value in the testbench.
      - The plan derives the extra from each bank's reads and writes on the
        workload case separately: 57.8 nJ over 147,023 ns, 0.39 mW, so the
        goal is 16.4 mW.
-     - ``power`` and ``goals`` in the derivative's sign-off
+     - ``power`` and ``goals`` in the derivative's sign-off: 15.93 mW
+       (signoff-13)
    * - DR-79
      - The base tree keeps 27 ps of its 1.5 ns insertion delay, and the
        derivative's farthest sink is 575 um further from the west clock pin.
@@ -951,7 +952,8 @@ it. Runs are named by their ``+test`` value in the testbench.
        balance may delay a whole early group and stops at 0.18 ns of skew:
        1.488 ns and 0.175 ns of skew by the project's clock report
        (large-11).
-     - the project's clock report in ``large-checks``
+     - the project's clock report in ``large-checks``: 1.488 ns and 0.175 ns
+       (signoff-13)
    * - DR-80
      - A 1024-word macro turned a quarter has its Metal4 supply stripes
        parallel to the Metal5 straps, which then cross none of them.
@@ -968,7 +970,8 @@ it. Runs are named by their ``+test`` value in the testbench.
      - moderate
      - Each SRAM clock pin is driven by a tap buffer beside it, and hold
        is repaired at that slew with 0.1 ns of margin after the tree.
-     - ``slack`` (hold at both corners) in the sign-off
+     - ``slack`` (hold at both corners) in the sign-off: +0.076 ns fast,
+       +0.275 ns slow (signoff-13)
    * - DR-82
      - The port budget table gave the inside budgets without the insertion
        delay, so a link output launched at 1.5 ns was shown 4.0 ns inside
@@ -1012,7 +1015,7 @@ it. Runs are named by their ``+test`` value in the testbench.
      - The 134 um reach was dropped. At 132 um nine kinds came to 2.06%
        (large-7), so the derivative lays eight kinds at 128 um: 1.95%, but
        one scan-out buffer that repair moved into an empty band stands
-       277.9 um from every kind (large-11), which is listed in
+       273.7 to 281.7 um from each kind (large-11), which is listed in
        ``signoff/pending``.
      - ``check_spares`` in ``large-checks``
    * - DR-87

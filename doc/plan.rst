@@ -1298,7 +1298,7 @@ part of the keep-out inside the core.
    * - core frozen, three sites narrower
      - 2,487.36 x 1,859.76 um (core margins 10.08 um and 11.34 um)
    * - die
-     - 2,507.52 x 1,882.44 um, 4,720,261 um2, 4:3 within 0.10%
+     - 2,507.52 x 1,882.44 um, 4,720,256 um2, 4:3 within 0.10%
    * - keep-out side
      - 501.60 um, one fifth of the die width rounded up to whole sites
    * - starting utilization
@@ -1669,7 +1669,7 @@ because a repair buffer placed after them stood 152.8 um from two kinds in
 run large-7. The released layout (run large-11) has 648 spares in 81
 clusters, 1.95% of 33,224 placed logic cells. One cell, the scan-out buffer
 of chain 6, which repair moved into the empty band over population bank 1,
-stands 277.9 um from every kind, and every other cell is within 139.0 um
+stands 273.7 to 281.7 um from the nearest spare of each kind, and every other cell is within 139.0 um
 (DR-86). The clusters cover the placed cells, not the empty bands between
 the macro rows where repair can still put a cell, so the reach is listed in
 ``signoff/pending`` with that figure.

@@ -108,7 +108,7 @@ agreed with them where it was run.
    * - large-11
      - as large-10, the balance stops at 0.18 ns of skew (the released
        layout, commit 1ac4b14)
-     - 648 in 81 clusters, 1.95%, 277.9 um
+     - 648 in 81 clusters, 1.95%, 281.7 um (delay kind)
      - 20 tracks
      - 1.480 ns
      - 1.313 to 1.488 after one round
@@ -191,11 +191,12 @@ the delay cell is a buffer too, and the clusters are laid at 128 um: 81
 clusters of eight, 648 spares (large-8).
 
 On large-11 that gave 1.95% of 33,224 placed logic cells, but one cell was
-277.9 um from every kind: the scan-out buffer of chain 6, which the
-stitching places beside the chain's last flop in the north-east corner and
-which repair later moved to the empty band over population bank 1, where
-the clusters laid on the placement reach no cell. The three attempts (reach 134 um, reach 132 um on the
-narrower core, eight kinds at 128 um) leave the reach failing, so it is
+273.7 to 281.7 um from the nearest spare of each kind (277.9 um from an
+inverter): the scan-out buffer of chain 6, which the stitching places beside
+the chain's last flop in the north-east corner and which repair later moved
+to the empty band over population bank 1, where the clusters laid on the
+placement reach no cell. The three attempts (reach 134 um, reach 132 um on
+the narrower core, eight kinds at 128 um) leave the reach failing, so it is
 listed in ``signoff/pending`` with this figure. Its cause is that the
 clusters cover the placed cells and not the empty bands between the macro
 rows, where repair may still put a cell. With that buffer moved back beside
