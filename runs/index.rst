@@ -610,6 +610,60 @@ otherwise.
      - not applicable
      - not applicable
      - not applicable
+   * - fill-4
+     - 1ac4b14, on the layout of large-11
+     - ``make large-fill-estimate``, fill as a grounded net
+     - +0.219 (everywhere), +0.228 (2 um clear)
+     - 0
+     - +0.051, +0.058 (fast)
+     - not applicable
+     - not run
+     - 33,224
+     - 759,285
+   * - signoff-12
+     - 1ac4b14, fresh clone
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the six levels; base, ECO,
+       metal and compact SIGNOFF PASS, stopped by a machine shutdown during
+       the fast grade's and the large-table derivative's DRC
+     - as signoff-13
+     - 0
+     - as signoff-13
+     - not applicable
+     - four levels 0; two not finished
+     - as signoff-13
+     - as signoff-13
+   * - signoff-13
+     - 9bf21bc, fresh clone
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the six levels, SIGNOFF
+       PASS on each with the main and extra DRC rules
+     - as signoff-11 for five levels; +0.231 (large)
+     - 0
+     - as signoff-11 for five levels; +0.076 (large, fast)
+     - not applicable
+     - 0, main and extra rules
+     - 34,115 (large, by the sign-off)
+     - 772,953 (large)
+   * - shift-4, capture-4
+     - 9bf21bc, on the build of signoff-13
+     - ``make shift-power-large`` and ``make capture-power`` on the
+       large-table derivative
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not run
+     - 33,224
+     - 759,285
+   * - release-7
+     - 9bf21bc, on the build of signoff-13
+     - ``--release`` on the large-table derivative, SIGNOFF PASS
+     - +0.231
+     - 0
+     - +0.076 (fast)
+     - not applicable
+     - 0, main rules
+     - 34,115
+     - 772,953
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
@@ -631,6 +685,13 @@ layout of signoff-11 (``doc/layout_compact.png``, ``signoff-11_congestion.png``
 and ``signoff-11_density.png``), with ``PNR`` pointed at the recorded build.
 Its spine has no macro channel, and its most congested tiles lie in the
 middle of the spine.
+
+``make large-pictures RUN=signoff-13`` drew the large-table derivative's
+final layout of signoff-13 (``doc/layout_large.png``,
+``signoff-13_congestion.png`` and ``signoff-13_density.png``) in the recorded
+build. They equal, pixel for pixel, the pictures drawn from the build of
+signoff-12. Its logic packs into the west half of the centre channel and the
+spine's middle, and the east half stays cool (``doc/levels.rst``).
 
 ``make fast-pictures RUN=signoff-9`` drew the fast grade's final layout of
 signoff-9 the same way (``doc/layout_fast.png``,
@@ -674,3 +735,4 @@ Records
    signoff_11
    large_floorplan
    large_tapeout
+   signoff_13

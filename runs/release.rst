@@ -155,3 +155,29 @@ extra rules were not run: this is a release of over 10,000 cells`` and
 marker in signoff-11 on the same GDS, and the density is left to the top
 level. The run took 11 minutes, while the derivative's shift power and the
 views check of signoff-11 ran beside it.
+
+
+Release 1.6 (release-7)
+-----------------------
+
+The sign-off command ran with ``--release`` on the large-table derivative,
+on the build of signoff-13 (commit 9bf21bc), with its own output folder,
+after signoff-13 had added the derivative's rows to the record file. The
+five other levels' layouts equal release 1.5's, so their release runs stand
+and were not repeated.
+
+::
+
+  PASS  drc          3 of 3 items passed, 1850 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS spike_router_large: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run passed ``record`` and ``goals``, the die area goal of 4,750,000 um2
+and the power goal of 16.4 mW included. Its DRC check noted ``the kit's
+extra rules were not run: this is a release of over 10,000 cells`` and
+``density was not checked``. The 862 main and extra rules ran without a
+marker in signoff-13 on the same GDS, and the density is left to the top
+level. The run took 31 minutes, while the own checks and the shift power of
+signoff-13 ran beside it. The spare reach, which is the project's own check
+and not the sign-off's, stays open in ``signoff/pending``.
