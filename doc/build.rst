@@ -32,7 +32,7 @@ The test command, which CI runs through ``.ci/run``, is::
     make ci
 
 It first makes the patched sources of the ECO and metal revisions, the fast
-grade and the compact derivative. It then runs the jobs of every level side
+grade and the two derivatives. It then runs the jobs of every level side
 by side and writes their logs to ``build/logs/``. The jobs of each level are
 listed below.
 
@@ -60,25 +60,33 @@ listed below.
      - Synthesizes and places the design, checks the placement and the
        floorplan targets and proves the placed netlist equal to the RTL. Runs
        ``signoff --early`` on the placed DEF and ``signoff`` on the sources.
+   * - Large-table derivative
+     - Checks the reference model at both table sizes, lints the patched RTL
+       and runs ``signoff`` on the sources, with the derivative's bench runs.
+       Synthesizes and places the design, checks the placement and the
+       floorplan targets, proves the placed netlist equal to the RTL and runs
+       ``signoff --early`` on the placed DEF.
 
 Sign-off run
 ------------
 
-``make signoff`` builds the three revisions, the fast grade and the compact
-derivative from a clean checkout. It runs the whole ``signoff`` on each
-level and then the project's own checks. The first four levels are signed off
-side by side and the compact derivative after them, with logs in
-``build/logs/``. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed on to
-``signoff``. Release 1.5 was recorded in a fresh clone of commit 7210618 (run
-signoff-11, ``runs/signoff_11.rst``) with::
+``make signoff`` builds the three revisions, the fast grade and the two
+derivatives from a clean checkout. It runs the whole ``signoff`` on each
+level and then the project's own checks. The three revisions are signed off
+side by side while the other three levels are laid out, and then the fast
+grade and the two derivatives side by side beside the own checks, with logs
+in ``build/logs/``. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed on
+to ``signoff``. Release 1.6 was recorded in a fresh clone of commit 9bf21bc
+(run signoff-13, ``runs/signoff_13.rst``) with::
 
     make signoff SIGNOFF_FLAGS=--record
 
-Four sign-offs side by side held up to 47.3 GB of the 48.3 GB of memory in
-the machine (signoff-9 and signoff-11). You should therefore run nothing else
-beside ``make signoff``. One recorded run writes about 25 GB to disk. Run
-signoff-10 stopped when the disk filled during the DRC check of the compact
-derivative.
+The run took 243 minutes. It held up to 36.6 GB of the machine's 47 GB
+of memory and wrote 28.2 GB to disk. Four sign-offs side by side had held
+47.3 GB with five levels (signoff-9 and signoff-11), so the six levels run
+in two groups of three. You should run nothing else beside ``make signoff``.
+Run signoff-10 stopped when the disk filled during the DRC check of the
+compact derivative, and signoff-12 when the machine was shut down.
 
 Make targets
 ------------
@@ -136,10 +144,10 @@ Make targets
        ``MASK_TO``, by default the base and ECO layouts), with the XOR area
        of every layer in ``MASK_OUT``
    * - ``make views-check``
-     - reads every hand-off constraint file of the five levels alone in
+     - reads every hand-off constraint file of the six levels alone in
        OpenSTA
    * - ``make signoff``
-     - the sign-off run of the five levels described under Sign-off run
+     - the sign-off run of the six levels described under Sign-off run
    * - ``make eco-layout``, ``make eco-views``
      - the layout of the ECO revision in ``build/eco/pnr/`` and its views in
        ``build/eco/views/``, from the base layout
@@ -195,6 +203,28 @@ Make targets
    * - ``make compact-fill-estimate``, ``make compact-pictures RUN=name``
      - the fill estimate and the pictures (``doc/layout_compact.png``) of the
        derivative
+   * - ``make large-src``, ``make large-bench``, ``make large-synth``,
+       ``make large-place``, ``make large-layout``, ``make large-views``
+     - the sources of the large-table derivative (the metal revision's RTL
+       and bench with ``eco/large_rtl.patch`` and ``eco/large_tb.patch``, in
+       ``build/large/src/``), its bench runs, synthesis, placement and layout
+       in ``build/large/pnr/`` and its views in ``build/large/views/``
+   * - ``make large-checks``, ``make large-handoff-lists``,
+       ``make shift-power-large``
+     - the checks of the large-table derivative (clock report, floorplan,
+       size, spares, feed points, X check, scan shift, equivalence), its
+       spare map, chain listing, density table and no-fill shapes, and its
+       shift power
+   * - ``make large-demand``, ``make large-liberty-compare``
+     - the route demand at the cut lines and inside each region, and hold at
+       the fast corner under the two standard-cell Liberty files on the
+       placed derivative
+   * - ``make large-signoff-sources``, ``make large-signoff-early``
+     - ``signoff`` on the sources of the large-table derivative and on its
+       placed DEF
+   * - ``make large-fill-estimate``, ``make large-pictures RUN=name``
+     - the fill estimate and the pictures (``doc/layout_large.png``) of the
+       large-table derivative
 
 Known limitations
 -----------------
@@ -207,6 +237,11 @@ Known limitations
 - The flow of the compact derivative times with the copy of the platform.
   On the placed design this copy read 840 endpoints 0.000 to 0.259 ns faster
   than the Liberty of the kit (liberty-compare-1). Only the slow corner was
+  compared.
+- The flow of the large-table derivative also times with the copy of the
+  platform. At the fast corner on its placed database, the copy read hold on
+  602 endpoints 0.000 to 0.025 ns better than the kit's Liberty and never
+  worse (liberty-compare-2). Only that database, before the clock tree, was
   compared.
 - The hold guard reads the port budgets at the start of the stage, before
   the balance, and therefore judges port paths about 0.03 ns too harshly. A

@@ -237,7 +237,7 @@ the network: 2,048 source neurons, 4,096 populations and 4,096 sparse
 targets. It has the metal revision's function and registers at the base
 revision's clocks, constraints and port budgets, with every table twice as
 deep on 1024-word SRAMs. It is a new layout of every layer in an outline of
-2,507.52 x 1,882.44 um (4,720,261 um2). ``make large-views`` writes its views
+2,507.52 x 1,882.44 um (4,720,256 um2). ``make large-views`` writes its views
 under ``build/large/views/`` with the file names of the table above, and
 ``make signoff`` adds its spare map, chain listing, density table and
 no-fill shapes.
@@ -286,8 +286,11 @@ The top level changes:
 - the timing views, parasitics, netlist, GDS and hand-off constraints,
   which are the derivative's own. Balance the top's tree to the latency that
   its Liberty views give.
-- the power, which the SRAMs' larger read and write energy raises by about
-  0.39 mW on the workload, and the test patterns for its chains.
+- the power: 15.93 mW on the workload at the typical corner (signoff-13),
+  0.60 mW above the base revision's, of which the SRAMs' larger read and
+  write energy takes 0.44 mW; in scan shift 32.33 mW typical and
+  40.41 mW fast (shift-4).
+  The test patterns for its chains are its own.
 
 It keeps the module name, the ports, the port budgets and the drivers and
 loads they assume, the scan ports and chain count, and ``scan_en`` and

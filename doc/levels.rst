@@ -126,7 +126,7 @@ Large-table derivative ``spike_router_large``
 The large-table derivative has the function of the metal revision with every
 table twice as deep on the kit's 1024-word SRAMs. It holds 2,048 source
 neurons, 4,096 populations and 4,096 sparse targets, and it runs at 8.5 ns in
-its own outline of 2,507.52 x 1,882.44 um (4,720,261 um2, 1.44 times the base
+its own outline of 2,507.52 x 1,882.44 um (4,720,256 um2, 1.44 times the base
 revision's) at 52.00% starting utilization. Its locked limits
 (``signoff/spike_router_large.limits.toml``) keep the bars of the base
 revision and allow a die area of at most 4,750,000 um2.
@@ -134,7 +134,7 @@ revision and allow a die area of at most 4,750,000 um2.
 .. image:: layout_large.png
    :alt: Routed spike_router_large
 
-The picture shows the routed block of the derivative from run signoff-12,
+The picture shows the routed block of the derivative from run signoff-13,
 drawn as the base revision's. Its floorplan keeps the base revision's rows
 with the taller banks: the lower population row stands on the keep-out, the
 spine is 300 um, and the axon and sparse banks sit back to back with the
@@ -146,14 +146,72 @@ route demand, the SRAM read budget, the clock tree and the power goal, and
 ``runs/large_floorplan.rst`` records each layout run.
 
 The congestion map of the derivative
-(`runs/signoff-12_congestion.png <../runs/signoff-12_congestion.png>`__)
+(`runs/signoff-13_congestion.png <../runs/signoff-13_congestion.png>`__)
 shows the logic packed into the west half of the channel and the middle of
 the spine, between the axon and sparse banks on the west and the population
 fetch, while the east half of the spine and channel stays cool. In the base
 revision's map
 (`runs/signoff-7_congestion.png <../runs/signoff-7_congestion.png>`__) the
 whole channel, 0.39 to 0.46 mm wide, is the warmest region. The density map
-is `runs/signoff-12_density.png <../runs/signoff-12_density.png>`__.
+is `runs/signoff-13_density.png <../runs/signoff-13_density.png>`__.
+
+Sign-off of release 1.6
+-----------------------
+
+Release 1.6 adds the large-table derivative ``spike_router_large`` and keeps
+the five released levels as release 1.5 delivered them. The release was
+recorded with ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit 9bf21bc (run signoff-13, ``runs/signoff_13.rst``). The run rebuilt the
+six levels from the sources, each with the kit's 862 main and extra DRC
+rules, in two groups of three sign-offs side by side. Its memory peaked at
+36.6 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Checks
+   * - Base revision
+     - signoff-13
+     - ``SIGNOFF PASS``
+     - 29
+   * - ECO revision
+     - signoff-13
+     - ``SIGNOFF PASS``
+     - 30
+   * - Metal revision
+     - signoff-13
+     - ``SIGNOFF PASS``
+     - 30
+   * - Fast grade
+     - signoff-13
+     - ``SIGNOFF PASS``
+     - 29
+   * - Compact derivative
+     - signoff-13
+     - ``SIGNOFF PASS``
+     - 29
+   * - Large-table derivative
+     - signoff-13
+     - ``SIGNOFF PASS``
+     - 29
+   * - Large-table derivative, ``--release`` on the same build
+     - release-7 (``runs/release.rst``)
+     - ``SIGNOFF PASS``
+     - 30
+
+The derivative meets every target of the base revision at 52.00% starting
+utilization in 4,720,256 um2, within its locked die area of 4,750,000 um2,
+except the reach of its spare cells. One scan-out buffer that timing repair
+moved into the empty band over population bank 1 stands 273.7 to 281.7 um
+from the nearest spare of each kind, against 150 um. After three attempts
+this class is listed in ``signoff/pending`` (``runs/large_floorplan.rst``),
+and it is the only own check of the project that failed. A first recorded
+run at commit 1ac4b14, signoff-12, compared the five released levels' final
+DEF files with release 1.5's line for line and found them equal, before the
+machine was shut down during its last DRC checks.
 
 Sign-off of release 1.5
 -----------------------
@@ -518,6 +576,126 @@ recorded build at commit 7210618 rebuilt line for line.
      - met at all three corners, hold +0.058 ns at the fast corner
      - signoff-11
 
+Targets of the large-table derivative
+-------------------------------------
+
+The targets of the large-table derivative are those of the base revision,
+with a die area goal and a power goal of its own. Its figures are from
+signoff-13 unless a row names another run. Its layout is that of run
+large-11 (commit 1ac4b14), which the recorded builds rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Large-table derivative
+     - Run
+   * - die area (goal)
+     - at most 4,750,000 um2
+     - 2,507.52 x 1,882.44 um, 4,720,256 um2
+     - signoff-13
+   * - starting utilization, scan-inserted cells and macros over the core less
+       the keep-out
+     - 52%
+     - 52.00% (core frozen three sites narrower than the bisection's)
+     - floorplan check, signoff-13
+   * - core clock, setup at slow corner with 5% OCV
+     - 8.5 ns
+     - +0.231 ns (``func``, sparse bank 0's read into its capture flop),
+       +1.275 ns (``shift``)
+     - signoff-13
+   * - hold at slow and fast corners
+     - met
+     - +0.076 ns fast, +0.275 ns slow
+     - signoff-13
+   * - hold after the routed clock balance (guard)
+     - not negative, or the build stops
+     - +0.074 ns fast, +0.275 ns slow, no delay cell added
+     - large-11, signoff-13
+   * - clock skew among registers, slow corner
+     - at most 0.20 ns
+     - 0.175 ns by the project's clock report and by the sign-off's
+     - signoff-13
+   * - clock insertion delay, slow corner
+     - at most 1.5 ns
+     - 1.488 ns by the project's clock report
+     - signoff-13
+   * - clock slew at the registers, typical corner
+     - at most 150 ps
+     - 88 ps
+     - signoff-13
+   * - port budgets (core 3.4 ns, link 4.25 ns, register 18 ns)
+     - met
+     - met, port skew 0.080 ns
+     - signoff-13
+   * - power on the workload, typical corner (goal)
+     - at most 16.4 mW
+     - 15.93 mW (clock 5.60, SRAMs 1.93)
+     - signoff-13
+   * - static IR drop per rail on the workload, fed at its own 776 and 756
+       TopMetal2 crossings
+     - at most 3%
+     - 0.098% (1.17 mV, ``VSS``)
+     - signoff-13
+   * - static IR drop in scan shift, worst rail (own check)
+     - at most 3%
+     - 0.031% (0.38 mV, ``VDD``, fast corner); shift power 32.33 mW typical,
+       40.41 mW fast
+     - shift-4
+   * - one capture cycle at 25 MHz (own check)
+     - no limit
+     - 12.57 mW typical, 15.74 mW fast; drop 0.30 mV
+     - capture-4
+   * - throughput, latency
+     - at least 2.0 entries a cycle, at most 12 cycles
+     - 2.000, 12
+     - signoff-13
+   * - size, placed cells
+     - about 30,000
+     - 31,146 standard cells by the project's count; 34,115 cells and
+       772,953 um2 by the sign-off's
+     - signoff-13
+   * - spare cells
+     - 1% to 2% of the placed logic cells, every cell within 150 um of each
+       kind
+     - 648 in 81 clusters, 1.95%; one cell 273.7 to 281.7 um from each kind,
+       every other within 139.0 um (open, ``signoff/pending``)
+     - large-11, signoff-13
+   * - full scan, balanced chains
+     - every flop on a chain
+     - 8,263 flops, seven chains of 1,167 and 1,168 flops and 88 on
+       ``clk_reg``, each flushed
+     - signoff-13
+   * - DRC, the kit's main and extra rules (862)
+     - clean
+     - clean
+     - signoff-13
+   * - LVS, routing, antennas
+     - clean
+     - clean
+     - signoff-13
+   * - fill's effect on the clock (fill as a grounded net)
+     - within the clock limits
+     - insertion 1.544 ns with fill everywhere, over the limit; 1.492 ns and
+       0.177 ns of skew with fill 2 um clear of the clock wires
+     - fill-4
+   * - coverage, mutants
+     - 90% of lines and branches; 85% and 70% of mutants
+     - 100% and 98.9%; 100% and 100%
+     - signoff-13
+   * - equivalence of the synthesized, placed and routed netlists
+     - proved
+     - routed netlist proved equal to the synthesized one by the sign-off and
+       to the RTL by the project's own check; placed netlist to the RTL in
+       ``make ci``
+     - signoff-13
+   * - hand-off views and constraints read alone in OpenSTA
+     - no warning, every check met
+     - met at all three corners in both modes, hold +0.070 ns at the fast
+       corner
+     - signoff-13
+
 DRC, density and metal fill
 ---------------------------
 
@@ -583,6 +761,13 @@ documents, the run records, the rows of the derivative in the record file and
 its pictures changed. The commit after 7578929, 2cbcfa8, changes only the
 README, and 1f0b812 adds only the limits of the large-table derivative.
 
+Release 1.5 stays unchanged at commit 7578929. The flow of release 1.6
+rebuilds its five layouts from the same sources: line for line in
+signoff-12, and with the same recorded figures in signoff-13. Release 1.6's
+figures come from commit 9bf21bc (signoff-13), whose later commits change
+only documents, run records, the record file's rows of the derivative and
+``signoff/pending``.
+
 Release 1.4 stays unchanged at commit a2ab4f9 and release 1.3 at e5c0933. The
 flow of release 1.5 rebuilds the same four layouts from the same sources
 (signoff-11). Between 914d529 and a2ab4f9 only the documents, the run records
@@ -596,8 +781,26 @@ skew and 1.378 ns of insertion delay by its own clock report.
 Known limitations
 -----------------
 
-Nothing is open in ``signoff/pending``. The limitations of the build and of
-the sign-off run are listed in :doc:`build`.
+One item is open in ``signoff/pending``: the spare reach of the large-table
+derivative (see below). The limitations of the build and of the sign-off run
+are listed in :doc:`build`.
+
+- The spare clusters of the large-table derivative are laid on the placed
+  cells, not on the empty bands between its macro rows, where timing repair
+  may still put a cell. One scan-out buffer moved there stands 273.7 to
+  281.7 um from the nearest spare of each kind (``signoff/pending``), so a
+  metal change near it must route farther than 150 um.
+- The insertion delay of the large-table derivative, 1.488 ns, is 0.012 ns
+  under its limit. Fill up to its clock wires takes it to 1.544 ns (fill-4),
+  so the top's fill must keep 2 um clear of them.
+- The derivative's worst path, +0.231 ns, is the read of sparse bank 0 into
+  its capture flop. That bank's clock is not delayed, so the margin rests on
+  the SRAM's clock-to-output delay at the slow corner.
+- The review of the derivative's plan was held after its first four
+  layouts, not before them (DR-83 to DR-89, :doc:`design_review`).
+- The two standard-cell Liberty revisions were compared at the fast corner
+  on one placed database of the derivative, before its clock tree
+  (liberty-compare-2).
 
 - The worst path of the fast grade is the read of a sparse bank into its
   capture flop, at +0.226 ns. Its floor is the clock-to-output delay of the
