@@ -77,9 +77,10 @@ Open points, described in [Levels](doc/levels.rst) and the
   the empty band over population bank 1, stands 273.7 to 281.7 um from the
   nearest spare of each kind, against 150 um (`signoff/pending`,
   runs/large_floorplan.rst).
-- The clock margins are thin. The insertion delay is 0.012 ns (large-table
-  derivative) to 0.023 ns under its limit. The fill of the top level must
-  keep 2 um clear of the clock wires on every level (fill-1 to fill-4).
+- The clock margins are thin. The insertion delay is 0.012 to 0.027 ns
+  under its limit on the revisions and both derivatives. The fill of the top
+  level must keep 2 um clear of the clock wires on every level (fill-1 to
+  fill-4).
 - The margin of the fast grade and the large-table derivative rests on the
   SRAMs' clock-to-output delay and clock offsets. The split of the core port
   budget at 7.5 ns must be agreed again (DR-71).
