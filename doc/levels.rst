@@ -761,7 +761,8 @@ documents, the run records, the rows of the derivative in the record file and
 its pictures changed. The commit after 7578929, 2cbcfa8, changes only the
 README, and 1f0b812 adds only the limits of the large-table derivative.
 
-Release 1.5 stays unchanged at commit 7578929. The flow of release 1.6
+Release 1.6 is commit 0b5eb7b; the commit after it changes only the
+README's release table. Release 1.5 stays unchanged at commit 7578929. The flow of release 1.6
 rebuilds its five layouts from the same sources: line for line in
 signoff-12, and with the same recorded figures in signoff-13. Release 1.6's
 figures come from commit 9bf21bc (signoff-13), whose later commits change
