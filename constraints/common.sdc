@@ -58,11 +58,11 @@ set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_clock -max 4.25 [get_ports {scan_out[7]}]
 
 # Resets
-# Bound the core reset pin by one core period, into its synchronizer and through the gating of the handshake outputs.
+# Bound the core reset pin by one core period into its synchronizer. In test mode it also reaches the reset pins of the flops and the gating of the handshake outputs.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_core_n]
 # Skip removal at the pin, because functional mode synchronizes assertion and release, and the pin stays high while chains shift.
 set_false_path -hold -from [get_ports rst_core_n]
-# Bound the register-port reset by one clk_reg period, because its path through reg_ack also pays the 18 ns outside budget.
+# Bound the register-port reset by one clk_reg period into its synchronizer. In test mode it also reaches the reset pins of the flops and the gating of reg_ack.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 # Skip removal at the pin, because functional mode synchronizes assertion and release, and the pin stays high while chains shift.
 set_false_path -hold -from [get_ports rst_reg_n]

@@ -66,7 +66,10 @@ module reg_port (
     reg_rdata <= core_read_data;
   end
 
-  // Run the four phases
+  // Run the four phases. The request level falls as the acknowledge is taken,
+  // so a core reset after that point finds no request to perform again.
+  // reg_ack falls once reg_req, the request level and the returned
+  // acknowledge are all low.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       request_level <= 1'b0;
@@ -74,12 +77,12 @@ module reg_port (
     end else begin
       if (start) begin
         request_level <= 1'b1;
-      end else if (reg_ack && !reg_req) begin
+      end else if (capture) begin
         request_level <= 1'b0;
       end
       if (capture) begin
         reg_ack <= 1'b1;
-      end else if (!request_level && !acknowledge_seen) begin
+      end else if (!reg_req && !request_level && !acknowledge_seen) begin
         reg_ack <= 1'b0;
       end
     end

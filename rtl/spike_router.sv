@@ -93,6 +93,8 @@ module spike_router #(
   logic             core_reset_n;
   logic             reg_hold_n;
   logic             reg_reset_n;
+  logic             core_ports_on;
+  logic             reg_port_on;
 
   logic [7:0]       head_valid;
   logic [7:0][39:0] head_data;
@@ -186,7 +188,6 @@ module spike_router #(
       .reset_n     (core_reset_n)
   );
 
-  // The register domain drives no SRAM, so its hold output is left unused
   reset_sync u_reg_reset (
       .clk         (clk_reg),
       .reset_pin_n (rst_reg_n),
@@ -213,24 +214,30 @@ module spike_router #(
   assign in_data[6]  = link_e_in_data;
   assign in_data[7]  = link_w_in_data;
 
-  // Hold every handshake output low while its reset pin is low
-  assign core0_in_ready = in_ready[0] && rst_core_n;
-  assign core1_in_ready = in_ready[1] && rst_core_n;
-  assign core2_in_ready = in_ready[2] && rst_core_n;
-  assign core3_in_ready = in_ready[3] && rst_core_n;
-  assign link_n_in_ready = in_ready[4] && rst_core_n;
-  assign link_s_in_ready = in_ready[5] && rst_core_n;
-  assign link_e_in_ready = in_ready[6] && rst_core_n;
-  assign link_w_in_ready = in_ready[7] && rst_core_n;
-  assign core0_out_valid = out_valid[0] && rst_core_n;
-  assign core1_out_valid = out_valid[1] && rst_core_n;
-  assign core2_out_valid = out_valid[2] && rst_core_n;
-  assign core3_out_valid = out_valid[3] && rst_core_n;
-  assign link_n_out_valid = out_valid[4] && rst_core_n;
-  assign link_s_out_valid = out_valid[5] && rst_core_n;
-  assign link_e_out_valid = out_valid[6] && rst_core_n;
-  assign link_w_out_valid = out_valid[7] && rst_core_n;
-  assign reg_ack = reg_ack_held && rst_reg_n;
+  // Hold every handshake output low from the clock edge at which its domain's
+  // hold output falls, one cycle before the logic behind it is reset, until
+  // the edge at which that logic leaves reset. In functional mode both are
+  // register outputs, so the handshake outputs change only on their own
+  // clock's edges.
+  assign core_ports_on = core_hold_n && core_reset_n;
+  assign reg_port_on   = reg_hold_n && reg_reset_n;
+  assign core0_in_ready = in_ready[0] && core_ports_on;
+  assign core1_in_ready = in_ready[1] && core_ports_on;
+  assign core2_in_ready = in_ready[2] && core_ports_on;
+  assign core3_in_ready = in_ready[3] && core_ports_on;
+  assign link_n_in_ready = in_ready[4] && core_ports_on;
+  assign link_s_in_ready = in_ready[5] && core_ports_on;
+  assign link_e_in_ready = in_ready[6] && core_ports_on;
+  assign link_w_in_ready = in_ready[7] && core_ports_on;
+  assign core0_out_valid = out_valid[0] && core_ports_on;
+  assign core1_out_valid = out_valid[1] && core_ports_on;
+  assign core2_out_valid = out_valid[2] && core_ports_on;
+  assign core3_out_valid = out_valid[3] && core_ports_on;
+  assign link_n_out_valid = out_valid[4] && core_ports_on;
+  assign link_s_out_valid = out_valid[5] && core_ports_on;
+  assign link_e_out_valid = out_valid[6] && core_ports_on;
+  assign link_w_out_valid = out_valid[7] && core_ports_on;
+  assign reg_ack = reg_ack_held && reg_port_on;
 
   // Drive the output ports
   assign core0_out_data = out_data[0];

@@ -105,7 +105,7 @@ reason = "loaded before the acknowledge level rises and held until the request f
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_reg_n"]
-reason = "each reset pin is synchronized in its own domain, assertion and release"
+reason = "each reset pin is synchronized in its own domain, assertion and release; the handshake outputs are gated by the synchronizer's last two stages, so they change only on that domain's clock edges"
 
 [[crossing]]
 scheme = "other"
