@@ -278,10 +278,14 @@ data of a request into holding registers without reset and raises a request
 level. The level crosses into ``clk_core`` through a two-flop synchronizer.
 ``reg_file`` performs the access once, loads a read-data holding register
 without reset and raises an acknowledge level, which crosses back through a
-two-flop synchronizer. Address, data and read data are qualified by the
-synchronized levels and are never sampled while they change. A register
-access to a table takes its bank for one cycle and stalls the lookup or the
-population fetch for that cycle.
+two-flop synchronizer. ``reg_port`` lowers the request level on the edge at
+which it takes the acknowledge and raises ``reg_ack``, so a core reset after
+that edge finds no request to perform again. ``reg_ack`` falls once
+``reg_req``, the request level and the returned acknowledge are all low.
+Address, data and read data are qualified by the synchronized levels and are
+never sampled while they change. A register access to a table takes the
+table for one cycle and stalls every lookup or population fetch of that
+cycle.
 
 Clocks and resets
 -----------------
@@ -307,11 +311,14 @@ Each reset pin goes through a three-stage ``reset_sync`` in its own domain,
 which synchronizes assertion as well as release. The second stage blocks
 every SRAM enable and the third resets the logic one cycle later, so no
 register that drives an SRAM input changes between clock edges (DR-9, DR-19).
-Registers that drive SRAM address and write data have no reset. The raw pins
-only force the handshake outputs low (``*_in_ready``, ``*_out_valid`` and
-``reg_ack``), so no port accepts a transfer while the logic behind it is in
-reset. In test mode the synchronizers pass the pins straight through. Both
-clocks must run while a reset is asserted.
+Registers that drive SRAM address and write data have no reset. The
+handshake outputs (``*_in_ready``, ``*_out_valid`` and ``reg_ack``) are gated
+by the second and third stages of their domain's synchronizer. They fall on
+the edge at which the second stage falls, one cycle before the logic resets,
+and are released on the edge at which the logic leaves reset. So they change
+only on their own clock's edges, and no port accepts a transfer while the
+logic behind it is in reset. In test mode the synchronizers pass the pins
+straight through. Both clocks must run while a reset is asserted.
 
 Test
 ----
@@ -762,9 +769,12 @@ input, clock gate enable, macro input and output agrees on all vectors:
 2. The read-back ORs the bit into ``read_data[1]`` through the cluster's
    AND-OR gate, selected by the ``CONTROL`` decode that the inverter and the
    NOR2 form from two existing decode nets.
-3. The age drop is turned off at the net that says a link packet is recent
-   enough, which the AND-OR gate of the cluster nearest its driver ORs with
-   the bit. The bit reaches that cluster through its buffer.
+3. The age drop is turned off at the one net that gates it, in the cluster
+   nearest that net's driver. Where the net says that a packet is recent
+   enough, the cluster's AND-OR gate ORs the bit into it; where it says that
+   a packet is too old, the cluster's MUX2 passes it while the bit is clear,
+   its other data input left on the tie-low net. The bit reaches that
+   cluster through its buffer.
 
 The touched nets are routed again, and each new net is routed in full.
 Timing and hold are then judged as for the other revisions, and may be mended

@@ -437,8 +437,11 @@ def main():
     log(f"the reset comes from {reset[1]}, driven {reset[0]:.0f} um away")
 
     # Pick the cluster for the age gate
+    # An OR with the bit takes its AND-OR gate, an AND with the inverse its
+    # MUX2, whose other data input stays on the tie-low net.
     gate_driver = simulation.driver[gate[0]][0]
-    distance, remote = nearest_cluster(places[gate_driver], ["andor_0", "buf_0"], {home})
+    gate_kind = "andor_0" if gate[1] == "or" else "mux_0"
+    distance, remote = nearest_cluster(places[gate_driver], [gate_kind, "buf_0"], {home})
     log(f"cluster {remote} gates the age drop, {distance:.0f} um from {gate_driver}")
 
     # Write the connections
@@ -471,8 +474,8 @@ def main():
         connections += [[far["andor_0"], "A1", f"metal_{remote}_bit"], [far["andor_0"], "A2", f"metal_{remote}_bit"],
                         [far["andor_0"], "B1", gate[0]], [far["andor_0"], "X", gated]]
     else:
-        log("FAIL, an AND gate on the age drop is not built by this patch")
-        return 1
+        connections += [[far["mux_0"], "S", f"metal_{remote}_bit"], [far["mux_0"], "A0", gate[0]],
+                        [far["mux_0"], "X", gated]]
     for name, pin in simulation.loads[gate[0]]:
         connections.append([name, pin, gated])
 
