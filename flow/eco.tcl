@@ -364,6 +364,33 @@ proc clock_leaves {root} {
   return $leaves
 }
 
+# Place each new register behind a clock gate among that gate's registers
+# Placed by its data pins alone, it can land hundreds of um from the gate's
+# leaves, and its clock wire then delays the whole leaf.
+foreach inst $new_registers {
+  set name [$inst getName]
+  if {![dict exists $register_gate $name]} { continue }
+  set gate [find_object Inst [dict get $register_gate $name]]
+  set x 0
+  set y 0
+  set count 0
+  foreach leaf [clock_leaves [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] || [dict exists $new_names [[$iterm getInst] getName]]} { continue }
+      lassign [center [$iterm getInst]] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      incr count
+    }
+  }
+  if {$count == 0} { continue }
+  set master [$inst getMaster]
+  lassign [row_point [expr {$x / $count}] [expr {$y / $count}] [$master getWidth]] x y
+  dict set target $name [list $x $y]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  puts "eco: $name placed among the $count registers of [$gate getName]"
+}
+
 # Hang each new register on a clock leaf
 set leaves [dict create]
 foreach inst $new_registers {
