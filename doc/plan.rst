@@ -711,7 +711,8 @@ uses most, with drives chosen for a rewired net of a few hundred microns.
        register with a write enable needs one
 
 Every placed logic cell must lie within 150 um of a spare of every kind, so
-that no rewired net is much longer than that. A cluster is 24 um wide on two
+that no rewired net is much longer than that. Fill, decap, tap and antenna
+cells have no logic and are left out. A cluster is 24 um wide on two
 rows, so a cluster centre serves the cells within 132 um, which leaves 6 um
 for legalization. The clusters follow a hexagonal covering of the cells that
 global placement left and of the pins, beside which the port buffers are

@@ -277,7 +277,7 @@ for name, (master, x, y, orient) in components.items():
             ties[name] = {"cluster": int(match.group(1)), "kind": kind}
         else:
             misnamed.append(f"{name} ({master})")
-    elif master_class.startswith("BLOCK") or master_class.startswith(("CORE SPACER", "CORE WELLTAP", "ENDCAP")):
+    elif master_class.startswith(("BLOCK", "CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")):
         left_out += 1
     elif any(fnmatch.fnmatch(master, pattern) for pattern in exclude_patterns):
         left_out += 1
@@ -339,8 +339,8 @@ if args.used:
 share = 100 * len(spares) / len(logic) if logic else 0.0
 check("count", bool(logic) and args.min_share <= share <= args.max_share,
       f"{len(spares)} spares against {len(logic)} placed logic cells, {share:.2f}% "
-      f"({args.min_share:g}% to {args.max_share:g}% allowed), {len(ties)} spare ties and {left_out} fill, decap and "
-      f"macros left out")
+      f"({args.min_share:g}% to {args.max_share:g}% allowed), {len(ties)} spare ties and {left_out} fill, decap, "
+      f"antenna and macro cells left out")
 
 # Check the mix of every cluster
 clusters = {}
