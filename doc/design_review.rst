@@ -20,7 +20,10 @@ against the risks that its architecture names (DR-78 to DR-82), and its
 items of function, level and floorplan were reviewed from the requirements,
 the plan and the kit's views alone (DR-83 to DR-89). That review came after
 the derivative's first layouts (runs large-1 to large-4), not before them,
-and it read the figures of those runs that the plan quotes. Each finding below was
+and it read the figures of those runs that the plan quotes. The register-port
+and reset faults DR-90 and DR-91 were found after release 1.6, in logic that
+every level shares, by working cases through the interface specification and
+the RTL. Each finding below was
 shown with a failing case. The table keeps the finding, its
 severity, the change it made and the testbench run or layout run that covers
 it. Runs are named by their ``+test`` value in the testbench.
@@ -1042,6 +1045,31 @@ it. Runs are named by their ``+test`` value in the testbench.
      - The plan gives the corrected figure (about 50%), which still leaves
        30% spare, and compares the first placement's congestion map.
      - ``make large-demand`` and ``runs/large_floorplan.rst``
+   * - DR-90
+     - The requester holds ``reg_req`` one or two ``clk_reg`` cycles after
+       ``reg_ack`` and ``rst_core_n`` falls just after the acknowledge is
+       seen. The request level is still high, so the core side performs
+       the write again once out of reset, and ``CONTROL``, ``WAIT``,
+       ``KEY_PREFIX``, ``AGE`` or ``CORE_DISABLE`` keeps the written value.
+     - severe
+     - ``reg_port`` lowers the request level on the edge at which it takes
+       the acknowledge, and lowers ``reg_ack`` once ``reg_req``, the level
+       and the returned acknowledge are all low. Every level was laid out
+       again (run signoff-14).
+     - ``core_reset`` (held writes across a core reset), ``reg_reset``
+       (held requests)
+   * - DR-91
+     - ``rst_core_n`` falls 0.1 ns before a ``clk_core`` edge. The
+       handshake outputs, gated by the raw pin, fall inside the setup window
+       of the neighbours' flops while the input FIFO still takes the packet
+       at that edge; ``rst_reg_n`` does the same to ``reg_ack``.
+     - severe
+     - The outputs are gated by the second and third stages of their
+       domain's reset synchronizer, so they change only on clock edges and
+       are low from the edge before the logic resets until it leaves reset.
+       Every level was laid out again (run signoff-14).
+     - edge watchers in every run; ``core_reset`` and ``reg_reset`` (reset
+       pins between edges)
 
 The cases of the compact derivative's review that held are kept here with
 the figure that was worked and the run that measures it.

@@ -324,7 +324,10 @@ Clocks and resets
      - 40 ns, asynchronous to ``clk_core``
    * - ``rst_core_n``, ``rst_reg_n``
      - active low, asserted for at least four cycles of the domain's clock
-       with that clock running
+       with that clock running. The handshake outputs of the domain change
+       only on that clock's rising edges; they are low from the second
+       rising edge after the pin falls (the third, where it falls close to an
+       edge) until the logic leaves reset
    * - ``age_tick``
      - the global age toggle, from any clock
    * - ``scan_en``, ``test_mode``
@@ -425,11 +428,11 @@ At the top level, you must add what the block can't know:
 Two differences from the committed constraints remain. Clock paths shared
 by the launching register and the reference register get no reconvergence
 credit, which makes clocked output paths up to 0.12 ns tighter. The bounds of
-``set_max_delay -ignore_clock_latency`` from ``rst_core_n``, ``rst_reg_n``
-and ``age_tick`` to the outputs count the numeric output delay and are about
-1.5 ns looser, so at the slow corner the worst such path shows 3.47 ns of
-slack in place of 1.95 ns (figures of signoff-3). Input paths time exactly
-as before. Sign-off still times every path with the committed constraints.
+``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` and
+``rst_reg_n``, which reach the outputs only in test mode, count the numeric
+output delay there and are about 1.5 ns looser. In functional mode the
+handshake outputs are gated by the reset synchronizers' registers and are
+timed as clocked outputs. Input paths time exactly as before. Sign-off still times every path with the committed constraints.
 
 ``make views-check`` reads every such file of the three revisions alone in
 OpenSTA (``sta``), with the view's netlist, the kit's Liberty files and the

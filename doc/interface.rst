@@ -11,8 +11,9 @@ Ports
 
 Every data port is a valid/ready interface on ``clk_core``. A transfer happens
 on a rising edge of ``clk_core`` when valid and ready are both high. An output
-keeps valid high and its data stable until the transfer. No ready depends
-combinationally on the valid of the same port.
+keeps valid high and its data stable until the transfer. An input follows the
+same rule: the sender keeps valid high and its data stable until the
+transfer. No ready depends combinationally on the valid of the same port.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +272,12 @@ for lack of room and the queue's full flag is set. The full flag is the
 queue's occupancy registered once, so it lags the queue by one cycle. An entry
 is dropped in the first counting cycle in which it has already waited ``WAIT``
 counting cycles. With ``WAIT`` = 0 it is dropped in the first counting cycle.
-A link queue that is not full never causes a drop.
+A link queue that is not full never causes a drop. An entry counts from the
+cycle in which its walker or the default route presents it, so an entry
+queued behind a waiting one starts counting only when it is presented. A
+``WAIT`` write applies from the next cycle to entries that are already
+waiting: such an entry is dropped in the first counting cycle in which its
+count is at least the new value.
 
 Core disable
 ~~~~~~~~~~~~
@@ -351,9 +357,14 @@ The register port is a four-phase handshake on ``clk_reg``.
 3. The requester lowers ``reg_req``.
 4. The block lowers ``reg_ack``. A new request may start in the next cycle.
 
+``clk_reg`` may stop while ``reg_req`` and ``reg_ack`` are both low; routing
+goes on.
+
 An access takes about four ``clk_reg`` cycles from the edge that samples
-``reg_req`` to ``reg_ack``, and ``reg_ack`` falls three to four cycles after
-``reg_req`` falls. The testbench must not depend on these counts.
+``reg_req`` to ``reg_ack``, and ``reg_ack`` falls one to two cycles after
+``reg_req`` falls. The testbench must not depend on these counts. The
+requester may hold ``reg_req`` high for any number of cycles after it sees
+``reg_ack``; the access is performed once.
 
 Every address is acknowledged. An unmapped address reads 0 and ignores writes.
 
@@ -457,10 +468,13 @@ staged word.
 Age
 ~~~
 
-``age_tick`` is synchronized into ``clk_core``. Each change of its
+``age_tick`` is synchronized into ``clk_core``. Hold each level of
+``age_tick`` for at least two ``clk_core`` cycles. Each change of its
 synchronized level advances ``AGE`` by one, modulo 4. After a core reset the
 first synchronized level is taken as the reference, so a high ``age_tick`` at
-reset release is not an edge. A write to ``AGE`` takes effect in the next
+reset release is not an edge. A change of ``age_tick`` before the fourth
+rising ``clk_core`` edge after ``rst_core_n`` rises may be taken as the
+reference; every later change advances ``AGE``. A write to ``AGE`` takes effect in the next
 cycle. When the write and an edge fall in the same cycle, the written value
 wins and the edge is lost.
 
@@ -481,8 +495,9 @@ Concurrent requests
      - the register access is served first and the walker reads in the next
        cycle, so it sees a word written in that cycle
    * - register access to the axon or population table during traffic
-     - the access takes its bank for one cycle and the lookup or population
-       fetch waits one cycle; no packet is lost
+     - the access takes the table for one cycle, and every lookup or
+       population fetch of that cycle waits one cycle, whatever bank it
+       reads; no packet is lost
    * - two walkers and the default route on one output queue
      - round robin per queue; each waiting source is served within three
        cycles while the queue has room; their order on the port is free
@@ -495,13 +510,21 @@ Concurrent requests
      - the second replaces the first; see Population writes
    * - ``AGE`` write and an ``age_tick`` edge in the same cycle
      - the written value wins
+   * - ``KEY_PREFIX`` write during traffic
+     - each lookup compares the whole old or the whole new prefix; every
+       packet taken in after ``reg_ack`` rises is compared with the new one
 
 Resets
 ------
 
-Each reset is asserted and released synchronously inside its own domain,
-two to three cycles of that domain's clock after the pin changes. The handshake
-outputs of a domain go low at once while its reset pin is low.
+Each reset is asserted and released synchronously inside its own domain:
+the logic is reset at the third rising edge of the domain's clock after the
+pin falls, and leaves reset at the third rising edge after the pin rises (the
+fourth, where the pin changes close to an edge). The handshake outputs of a
+domain change only on rising edges of its clock. They go low at the edge
+before the one at which the logic is reset, and stay low until the edge at
+which it leaves reset. An input transfer on an edge before the outputs fall
+is taken and then lost in the reset, as are the packets and entries inside.
 
 .. list-table::
    :header-rows: 1
@@ -509,22 +532,29 @@ outputs of a domain go low at once while its reset pin is low.
    * - Reset alone
      - Effect
    * - ``rst_core_n``
-     - every ``*_in_ready`` and ``*_out_valid`` is low while the pin is low.
-       FIFOs, walkers, queues and the pipeline are emptied, counters,
-       ``CONTROL``, ``WAIT``, ``KEY_PREFIX``, ``AGE``, ``CORE_DISABLE`` (ECO
-       revision) and the population
-       staging register return to their reset values. A register access in
-       progress waits and is performed after the reset ends. An access that
-       was performed but whose acknowledge had not reached the register side
-       is performed again after the reset, so a write can take effect twice
-       (a ``CONTROL`` write, for example, sets ``enable`` again). An access
-       whose acknowledge was already crossing may complete during the reset
-       with its read data intact. Table contents are kept.
+     - every ``*_in_ready`` and ``*_out_valid`` is low from the edge before
+       the logic is reset until it leaves reset. FIFOs, walkers, queues and
+       the pipeline are emptied, counters, ``CONTROL``, ``WAIT``,
+       ``KEY_PREFIX``, ``AGE``, ``CORE_DISABLE`` (ECO revision) and the
+       population staging register return to their reset values. A register
+       access in progress waits and is performed after the reset ends. An
+       access that was performed but whose acknowledge had not reached the
+       register side is performed again after the reset, so a write can take
+       effect twice (a ``CONTROL`` write, for example, sets ``enable``
+       again); an access whose acknowledge has reached it is not. ``reg_ack``
+       can rise up to three ``clk_reg`` cycles after ``rst_core_n`` falls for
+       an access performed before the reset, with its read data intact and
+       its register write, if any, undone by the reset; a later ``reg_ack``
+       belongs to an access performed after the reset. Table contents are
+       kept.
    * - ``rst_reg_n``
-     - ``reg_ack`` is low while the pin is low and the register port returns
-       to idle. An access in progress may or may not take effect. Routing is
-       not disturbed. The first request after the reset is accepted once the
-       core side has finished any access that was in progress.
+     - ``reg_ack`` is low from the edge before the register port is reset
+       until it leaves reset, and the register port returns to idle. An
+       access in progress may or may not take effect. Routing is not
+       disturbed. Registers, counters, the population staging register and
+       the tables keep their contents. The first request after the reset is
+       accepted once the core side has finished any access that was in
+       progress.
 
 Both clocks must run while a reset pin is low, for at least four cycles of
 the domain's clock, so that the reset reaches the logic.
@@ -648,12 +678,13 @@ Concurrent requests in the derivative
    * - low-word write to entry n above 2,047, then the high-word write to n
      - the entry is committed as for any other entry
    * - register access to an axon entry at or above 1,024 during traffic
-     - the access takes axon bank 1 for one cycle and a lookup of that bank
-       waits one cycle; no packet is lost
+     - the access takes axon bank 1 for one cycle and, as in the base
+       revision, every lookup of that cycle waits one cycle; no packet is
+       lost
    * - register access to a population entry during traffic
      - the access takes the bank given by the entry's bits [1:0] for one
-       cycle and the population fetch of that bank waits one cycle; no
-       packet is lost
+       cycle and, as in the base revision, every population fetch of that
+       cycle waits one cycle; no packet is lost
    * - register access and a walker on one sparse bank
      - as in the base revision, the register access is served first and the
        walker reads in the next cycle

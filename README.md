@@ -131,6 +131,6 @@ not committed.
 | [Wellington-RTR plan](doc/plan.rst) | implementation specification with units, pipeline, clocks, resets, floorplan, power, budgets, spare cells, the ECO and metal revisions, the speed grade and both derivatives |
 | [Interface](doc/interface.rst) | ports, registers, routing rules and concurrency outcomes, complete enough to verify from |
 | [Integration](doc/integration.rst) | hand-off views of the three revisions, the fast grade and both derivatives, what the top level of the chip provides and receives, test, density and fill |
-| [Design review](doc/design_review.rst) | review findings DR-1 to DR-89 and the tests that cover them |
+| [Design review](doc/design_review.rst) | review findings DR-1 to DR-91 and the tests that cover them |
 | [Runs](runs/index.rst) | table of layout and sign-off runs, and a record of each run that decided something |
 | [Tools](tools/README.rst) | the EDA tools, their versions and the step that each one runs |
