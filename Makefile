@@ -254,7 +254,8 @@ COMPACT_DIR := $(BUILD)/compact
 COMPACT_SRC := $(COMPACT_DIR)/src
 COMPACT_SETTINGS := flow/settings_compact.tcl
 COMPACT_RTL_FILES := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
-COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_DIR) RTL_FILES="$(COMPACT_RTL_FILES)" SDC_DIR=constraints FLOW_EXTRA=$(COMPACT_SETTINGS)
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_DIR) RTL_FILES="$(COMPACT_RTL_FILES)" SDC_DIR=constraints FLOW_EXTRA=$(COMPACT_SETTINGS) \
+	ROUTE_EXTRA=flow/settings_compact_route.tcl
 
 $(eval $(call content_stamp,compact_src,$(METAL_INPUTS) $(wildcard constraints/*.sdc)))
 

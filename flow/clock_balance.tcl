@@ -260,8 +260,60 @@ proc try_delay {leaf {driven ""}} {
   return ""
 }
 
+# Take out a delay buffer above a leaf that comes after the insertion aim
+# Delay buffers go in at the tree stage for groups that the estimate put
+# early. Once routed such a group can come last, and sizing alone may not
+# bring it back. The buffer's loads move to its input net, and the change is
+# kept on the same terms as a size.
+proc try_bypass {leaf} {
+  set inst $leaf
+  set delay ""
+  for {set level 0} {$level < 3 && $delay eq ""} {incr level} {
+    set inst [parent_of $inst]
+    if {$inst eq ""} { break }
+    if {[regexp {^clk_core_(trim_)?delay_} [$inst getName]]} { set delay $inst }
+  }
+  if {$delay eq ""} { return "" }
+  set parent [parent_of $delay]
+  if {$parent eq ""} { return "" }
+  set input_net [[$delay findITerm A] getNet]
+  set output_net [[$delay findITerm X] getNet]
+  set moved [lmap iterm [$output_net getITerms] { if {[$iterm isOutputSignal]} { continue }; set iterm }]
+  set leaves [leaves_under $parent]
+  foreach iterm $moved {
+    if {[dict exists $::leaf_pins [$iterm getInst]]} { continue }
+    set leaves [concat $leaves [leaves_under [$iterm getInst]]]
+  }
+  set leaves [lsort -unique $leaves]
+  lassign [skew] first last
+  lassign [leaf_span $leaf] low high
+  foreach pin [concat {*}[lmap other $leaves { dict get $::leaf_pins $other }]] { set saved($pin) $::at($pin) }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  measure $leaves
+  lassign [skew] new_first new_last
+  lassign [leaf_span $leaf] new_low new_high
+  if {$new_last - $new_first <= $last - $first + 1e-6 && $high - $new_high >= $::balance_step} {
+    puts "clock_balance: [$delay getName] taken out above [$leaf getName]"
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output_net
+    return $parent
+  }
+  incr ::refused([expr {$high - $new_high < $::balance_step ? "no gain" : "skew"}])
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  array set ::at [array get saved]
+  return ""
+}
+
 # Move the leaves at both ends toward the middle
-# The latest leaf takes a larger buffer, or its parent does. The earliest
+# The latest leaf takes a larger buffer, or its parent does, or past the
+# insertion aim loses a delay buffer above it. Past the aim with the skew
+# on target, only the latest end moves. The earliest
 # takes a smaller one, or its parent does, or a delay buffer ahead of it. A
 # leaf that no move helps is set aside, and the next one at its end is tried.
 proc balance {round} {
@@ -269,10 +321,12 @@ proc balance {round} {
   set stuck {}
   for {set pass 1} {$pass <= $::balance_passes} {incr pass} {
     lassign [skew] first last
-    if {$last - $first <= $::balance_target} { break }
+    set over [expr {$last > $::balance_insertion_aim}]
+    if {$last - $first <= $::balance_target && !$over} { break }
     set spans [lmap leaf [dict keys $::leaf_pins] { if {$leaf in $stuck} { continue }; list $leaf {*}[leaf_span $leaf] }]
     set late [lindex [lsort -real -decreasing -index 2 $spans] 0 0]
     set early [lindex [lsort -real -index 1 $spans] 0 0]
+    if {$last - $first <= $::balance_target} { set early "" }
     set moved 0
     foreach {leaf step} [list $late 1 $early -1] {
       if {$leaf eq "" || $moved} { continue }
@@ -285,6 +339,13 @@ proc balance {round} {
           lappend changed $inst
           set moved 1
           break
+        }
+      }
+      if {!$moved && $step > 0 && [lindex [leaf_span $leaf] 1] > $::balance_insertion_aim} {
+        set parent [try_bypass $leaf]
+        if {$parent ne ""} {
+          lappend changed $parent
+          set moved 1
         }
       }
       if {!$moved && $step < 0} {

@@ -94,6 +94,9 @@ set sram_offset_min ""
 # Clock targets
 set plan_skew 0.20
 set plan_insertion 1.5
+# The routed balance works the late end down to this, because routing its
+# changes has moved the late end later than the old wires showed
+set balance_insertion_aim [expr {$plan_insertion - 0.01}]
 
 # Repair
 set setup_margin 0.0
