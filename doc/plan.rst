@@ -522,7 +522,11 @@ always-switching part small:
 6. After routing, the tree is balanced again on the routed layout, extracted
    as the sign-off extracts it (the kit's rules and via resistances, with
    12% more capacitance at the slow corner). The latest leaf takes a larger
-   buffer, or its parent does. The earliest takes a smaller one, or its
+   buffer, or its parent does. Past an aim of 1.49 ns, 0.01 ns under the
+   plan's insertion, where no size helps, a delay buffer of the tree stage
+   above it is taken out, since a group that the placement estimate put
+   early can come last once routed; with the skew inside its target only
+   this late end moves. The earliest takes a smaller one, or its
    parent does, or a small buffer ahead of it, which lone leaves such as a
    spare flop's need. Each step is kept only while the skew does not grow,
    with room for the new cell found within 20 um. A leaf may go down to
@@ -651,8 +655,10 @@ The layout change is a scripted stage on the base revision's routed database:
    ``clk_core`` tree that has fewer than eight loads, and is spliced into the
    nearest of the shortest scan chains of its own clock, which keeps those
    chains within one flop of each other. A gated leaf would stop the flag while its walker
-   waits, which is the case the mask exists for. New cells are placed beside
-   the cells they connect to with every other cell locked. Loads of a new
+   waits, which is the case the mask exists for. A new flop behind a clock
+   gate instead joins the nearest leaf of that gate and is placed among the
+   gate's registers, so that its clock wire stays short. Other new cells are
+   placed beside the cells they connect to with every other cell locked. Loads of a new
    gate that lie more than 150 um away get a buffer beside it, and only the
    changed nets are repaired, aiming at 0.3 ns of setup slack, with the
    buffers counted in the budget.
@@ -910,7 +916,10 @@ the latency of at most 12 cycles and the throughput of 2.0 entries a cycle
 stay as they are. The layout is new on every layer. The derivative is not
 pin-compatible with the base revision, so the top level takes new views of
 it. The power goal on the workload at the typical corner is 16.0 mW, as for
-the base revision.
+the base revision. Its clock tree is built as the base revision's, and its
+routed balance, like the large-table derivative's, may delay a whole early
+group from above its leaves and stops at 0.18 ns of skew
+(``flow/settings_compact_route.tcl``).
 
 Outline
 ~~~~~~~
@@ -1606,8 +1615,9 @@ tree stage and after routing (``runs/large_floorplan.rst``):
 - The routed balance may delay a whole early group from above its leaves,
   and it stops at 0.18 ns of skew. Every round of the balance routes its
   changed nets again, and those routes came out up to 0.03 ns later at the
-  tree's late end than the old wires showed (run large-10), so the balance
-  leaves the late end alone once the skew is inside the plan.
+  tree's late end than the old wires showed (run large-10), so once the
+  skew is inside the plan the balance moves only the late end, and only
+  while it is past 1.49 ns (run repair-4).
 
 The routed tree of run large-11 has its registers between 1.313 and
 1.488 ns, 0.175 ns of skew, at the slow corner. Two other schemes were
