@@ -113,11 +113,6 @@ modes = ["shift"]
 from = ["rst_core_n", "rst_reg_n"]
 reason = "test_mode takes the resets straight from the pins, which stay high while chains shift"
 
-[[allow]]
-what = "unread_input"
-names = ["core2_in_data[32]", "core3_in_data[32]"]
-reason = "a core packet's age field is replaced by the current age when it is admitted, so the incoming age bits are never used"
-
 # Base runs beyond the twelve of the ECO bench's list
 # They run on the patched RTL as well and count for coverage and mutants.
 [[extra_bench]]
