@@ -263,8 +263,8 @@ proc try_delay {leaf {driven ""}} {
 # Take out a delay buffer above a leaf that comes after the insertion aim
 # Delay buffers go in at the tree stage for groups that the estimate put
 # early. Once routed such a group can come last, and sizing alone may not
-# bring it back. The buffer's loads move to its input net, and the change is
-# kept on the same terms as a size.
+# bring it back. The buffer's loads move to its input net where the fanout
+# limit allows, and the change is kept on the same terms as a size.
 proc try_bypass {leaf} {
   set inst $leaf
   set delay ""
@@ -279,6 +279,11 @@ proc try_bypass {leaf} {
   set input_net [[$delay findITerm A] getNet]
   set output_net [[$delay findITerm X] getNet]
   set moved [lmap iterm [$output_net getITerms] { if {[$iterm isOutputSignal]} { continue }; set iterm }]
+  set kept [llength [lmap iterm [$input_net getITerms] { if {[$iterm isOutputSignal]} { continue }; set iterm }]]
+  if {$kept - 1 + [llength $moved] > $::max_fanout} {
+    incr ::refused(fanout)
+    return ""
+  }
   set leaves [leaves_under $parent]
   foreach iterm $moved {
     if {[dict exists $::leaf_pins [$iterm getInst]]} { continue }
