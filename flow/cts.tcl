@@ -288,7 +288,10 @@ proc build_cluster {pins leaf_master mid_master prefix} {
   set leaves [lmap group [split_pins $pins $::max_fanout $::cts_leaf_span] {
     drive_pins $group $leaf_master ${prefix}_leaf_[incr ::cluster_leaf_count]
   }]
-  drive_pins $leaves $mid_master ${prefix}_mid_[incr ::cluster_mid_count]
+  # Spread registers can need more leaves than one buffer may drive
+  lmap group [split_pins $leaves $::max_fanout 1e9] {
+    drive_pins $group $mid_master ${prefix}_mid_[incr ::cluster_mid_count]
+  }
 }
 
 # Split pins by band, since a wire between bands runs through the centre channel
@@ -333,9 +336,9 @@ foreach gate $gates {
       [$copy findITerm GCLK] connect $net
       incr gate_copies
     }
-    set mid [build_cluster $group $cts_gated_leaf_buffer $cts_mid_buffer clk_core_gated]
-    $mid connect $net
-    lassign [pin_place $mid] x y
+    set mids [build_cluster $group $cts_gated_leaf_buffer $cts_mid_buffer clk_core_gated]
+    foreach mid $mids { $mid connect $net }
+    lassign [pin_place [lindex $mids 0]] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr index
