@@ -337,8 +337,14 @@ foreach gate $gates {
       incr gate_copies
     }
     set mids [build_cluster $group $cts_gated_leaf_buffer $cts_mid_buffer clk_core_gated]
-    foreach mid $mids { $mid connect $net }
-    lassign [pin_place [lindex $mids 0]] x y
+    set x 0
+    set y 0
+    foreach mid $mids {
+      $mid connect $net
+      lassign [pin_place $mid] mid_x mid_y
+      set x [expr {$x + $mid_x / [llength $mids]}]
+      set y [expr {$y + $mid_y / [llength $mids]}]
+    }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr index
