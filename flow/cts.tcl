@@ -285,13 +285,14 @@ foreach inst $srams {
 # register then sits two buffer levels below the cell that drives the
 # returned input, whatever the size of its group.
 proc build_cluster {pins leaf_master mid_master prefix} {
-  set leaves [lmap group [split_pins $pins $::max_fanout $::cts_leaf_span] {
+  set groups [split_pins $pins $::max_fanout $::cts_leaf_span]
+  # Registers spread wider than the leaf span can need more leaves than one
+  # buffer may drive: those are split by count alone
+  if {[llength $groups] > $::max_fanout} { set groups [split_pins $pins $::max_fanout 1e9] }
+  set leaves [lmap group $groups {
     drive_pins $group $leaf_master ${prefix}_leaf_[incr ::cluster_leaf_count]
   }]
-  # Spread registers can need more leaves than one buffer may drive
-  lmap group [split_pins $leaves $::max_fanout 1e9] {
-    drive_pins $group $mid_master ${prefix}_mid_[incr ::cluster_mid_count]
-  }
+  drive_pins $leaves $mid_master ${prefix}_mid_[incr ::cluster_mid_count]
 }
 
 # Split pins by band, since a wire between bands runs through the centre channel
@@ -336,15 +337,9 @@ foreach gate $gates {
       [$copy findITerm GCLK] connect $net
       incr gate_copies
     }
-    set mids [build_cluster $group $cts_gated_leaf_buffer $cts_mid_buffer clk_core_gated]
-    set x 0
-    set y 0
-    foreach mid $mids {
-      $mid connect $net
-      lassign [pin_place $mid] mid_x mid_y
-      set x [expr {$x + $mid_x / [llength $mids]}]
-      set y [expr {$y + $mid_y / [llength $mids]}]
-    }
+    set mid [build_cluster $group $cts_gated_leaf_buffer $cts_mid_buffer clk_core_gated]
+    $mid connect $net
+    lassign [pin_place $mid] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr index
