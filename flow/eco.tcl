@@ -247,6 +247,36 @@ foreach name [dict get $patch nets_removed] {
 }
 global_connect
 
+# Find the leaf nets below a clock root
+# Buffers are followed down from the root. A clock gate ends the search, so a
+# leaf found from the clock port is ungated. A port drives no leaf, since a
+# leaf needs a driving cell. Nets that feed clock gates are left out, because
+# the tree clocks them early to balance the gated branches.
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        set output [[$iterm getInst] findITerm X]
+        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"
+                && [$master findMTerm GCLK] eq "NULL"} {
+        incr registers
+      }
+    }
+    if {$loads > 0 && $registers == $loads} { lappend leaves $net }
+  }
+  return $leaves
+}
+
 # Set each new cell at the centroid of its neighbours
 # Cells that meet only other new cells are set in later rounds, once those
 # have a place. A centroid over a macro or a cut row moves to the nearest
@@ -274,7 +304,36 @@ proc center {inst} {
 set new_names [dict create]
 foreach inst $new_cells { dict set new_names [$inst getName] 1 }
 set target [dict create]
-set pending $new_cells
+
+# Place each new register behind a clock gate among that gate's registers
+# Placed by its data pins alone, it can land hundreds of um from the gate's
+# leaves, and its clock wire then delays the whole leaf.
+foreach inst $new_registers {
+  set name [$inst getName]
+  if {![dict exists $register_gate $name]} { continue }
+  set gate [find_object Inst [dict get $register_gate $name]]
+  set x 0
+  set y 0
+  set count 0
+  foreach leaf [clock_leaves [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] || [dict exists $new_names [[$iterm getInst] getName]]} { continue }
+      lassign [center [$iterm getInst]] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      incr count
+    }
+  }
+  if {$count == 0} { continue }
+  set master [$inst getMaster]
+  lassign [row_point [expr {$x / $count}] [expr {$y / $count}] [$master getWidth]] x y
+  dict set target $name [list $x $y]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  puts "eco: $name placed among the $count registers of [$gate getName]"
+}
+
+set pending [lmap inst $new_cells { if {[dict exists $target [$inst getName]]} { continue }; set inst }]
 for {set round 1} {$round <= 10 && [llength $pending]} {incr round} {
   set unplaced {}
   foreach inst $pending {
@@ -334,62 +393,6 @@ proc nearest_net {point nets} {
   return $best
 }
 
-# Find the leaf nets below a clock root
-# Buffers are followed down from the root. A clock gate ends the search, so a
-# leaf found from the clock port is ungated. A port drives no leaf, since a
-# leaf needs a driving cell. Nets that feed clock gates are left out, because
-# the tree clocks them early to balance the gated branches.
-proc clock_leaves {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set loads 0
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { continue }
-      incr loads
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_buf_* [$master getName]]} {
-        set output [[$iterm getInst] findITerm X]
-        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-      } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"
-                && [$master findMTerm GCLK] eq "NULL"} {
-        incr registers
-      }
-    }
-    if {$loads > 0 && $registers == $loads} { lappend leaves $net }
-  }
-  return $leaves
-}
-
-# Place each new register behind a clock gate among that gate's registers
-# Placed by its data pins alone, it can land hundreds of um from the gate's
-# leaves, and its clock wire then delays the whole leaf.
-foreach inst $new_registers {
-  set name [$inst getName]
-  if {![dict exists $register_gate $name]} { continue }
-  set gate [find_object Inst [dict get $register_gate $name]]
-  set x 0
-  set y 0
-  set count 0
-  foreach leaf [clock_leaves [[$gate findITerm GCLK] getNet]] {
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal] || [dict exists $new_names [[$iterm getInst] getName]]} { continue }
-      lassign [center [$iterm getInst]] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-      incr count
-    }
-  }
-  if {$count == 0} { continue }
-  set master [$inst getMaster]
-  lassign [row_point [expr {$x / $count}] [expr {$y / $count}] [$master getWidth]] x y
-  dict set target $name [list $x $y]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  puts "eco: $name placed among the $count registers of [$gate getName]"
-}
 
 # Hang each new register on a clock leaf
 set leaves [dict create]
