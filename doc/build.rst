@@ -78,17 +78,25 @@ level and then the project's own checks. The three revisions are signed off
 side by side while the other three levels are laid out, and then the fast
 grade and the two derivatives side by side beside the own checks, with logs
 in ``build/logs/``. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed on
-to ``signoff``. Release 1.6 was recorded in a fresh clone of commit 9bf21bc
-(run signoff-13, ``runs/signoff_13.rst``) with::
+to ``signoff``. Release 1.7 was recorded with::
 
     make signoff SIGNOFF_FLAGS=--record
 
-The run took 243 minutes. It held up to 36.6 GB of the machine's 47 GB
-of memory and wrote 28.2 GB to disk. Four sign-offs side by side had held
-47.3 GB with five levels (signoff-9 and signoff-11), so the six levels run
-in two groups of three. You should run nothing else beside ``make signoff``.
-Run signoff-10 stopped when the disk filled during the DRC check of the
-compact derivative, and signoff-12 when the machine was shut down.
+at commit 5822285 (run signoff-14, ``runs/signoff_14.rst``), in a clone that
+held the layouts of its last layout runs, and the three levels whose
+layouts the final flow changed were signed off again alone (run
+signoff-15). signoff-14 took 105 minutes on top of layouts that were up
+to date. It held up to 36.5 GB of the machine's 47 GB of memory and the build
+folder grew to 29 GB. Four sign-offs side by side had held 47.3 GB with
+five levels (signoff-9 and signoff-11), so the six levels run in two groups
+of three. You should run nothing else beside ``make signoff``. Run
+signoff-10 stopped when the disk filled during the DRC check of the compact
+derivative, and signoff-12 when the machine was shut down.
+
+The layout and sign-off steps are run by several makes at once only in
+separate clones: the source copies of the ECO and metal revisions are
+shared by the later levels, and two makes that remake them at once break
+each other's patches (run repair-1).
 
 Make targets
 ------------
@@ -239,12 +247,12 @@ Known limitations
 - The flow of the compact derivative times with the copy of the platform.
   On the placed design this copy read 840 endpoints 0.000 to 0.259 ns faster
   than the Liberty of the kit (liberty-compare-1). Only the slow corner was
-  compared.
+  compared, on the derivative's layout of release 1.5.
 - The flow of the large-table derivative also times with the copy of the
   platform. At the fast corner on its placed database, the copy read hold on
   602 endpoints 0.000 to 0.025 ns better than the kit's Liberty and never
-  worse (liberty-compare-2). Only that database, before the clock tree, was
-  compared.
+  worse (liberty-compare-2). Only that database of release 1.6, before the
+  clock tree, was compared.
 - The hold guard reads the port budgets at the start of the stage, before
   the balance, and therefore judges port paths about 0.03 ns too harshly. A
   repaired layout has not been taken through sign-off.
@@ -254,3 +262,6 @@ Known limitations
   rules of the kit. A ``--release`` run therefore checks them only through
   the whole sign-off of the same build.
 - The SRAMs are black boxes in DRC and LVS.
+- ``tests/run_bench.sh`` stops at the first failing run whose error list
+  is long, since the pipe that prints the errors ends early, so the runs
+  after it are not run. The script still fails.

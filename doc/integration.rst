@@ -115,15 +115,14 @@ because a session with several corners gives the fast view the slow corner's
 clock-to-output and hides hold misses at the top level.
 
 The Liberty views hold the block's clock insertion in their port arcs, so
-balance your tree to the latency they give. Release 1.1 rebuilt the
-``clk_core`` tree for power, which moved the latest register's clock arrival
-at the slow corner from 1.323 to 1.378 ns and at the fast corner from 0.588
-to 0.598 ns (signoff-5 and signoff-6). Release 1.2 balances the tree again on
-the routed layout, partly with delay buffers ahead of early leaves, which
-moved it to 1.473 ns at the slow corner and 0.676 ns at the fast corner on
-the base revision, and to 1.477 and 0.678 ns on the ECO and metal revisions
-(signoff-7, in the sign-off's extraction). The port delays of the
-constraints below moved with it.
+balance your tree to the latency they give. The tree is balanced again on
+the routed layout, partly with delay buffers ahead of early leaves. On the
+layouts of release 1.7 the latest register's clock arrives at 1.438 ns at
+the slow corner and 0.649 ns at the fast corner on the base revision, and
+at 1.445 and 0.649 ns on the ECO and metal revisions (signoff-14 and
+signoff-15, the project's clock report in the sign-off's extraction). Each
+release that moves the tree moves the port delays of the constraints
+below with it, so take them from the views of the release you integrate.
 
 Speed grade
 -----------
@@ -163,12 +162,14 @@ The top level changes:
   crossing) is 7.5 ns.
 - the timing views, parasitics, netlist, GDS and hand-off constraints,
   which are the fast grade's own. Its clock insertion at the slow corner is
-  1.430 ns and at the fast corner 0.669 ns (signoff-9), so balance the
+  1.459 ns and at the fast corner 0.689 ns (signoff-14), so balance the
   tree to the latency that its Liberty views give.
-- the power figures: 16.52 mW on the workload at the typical corner
-  (signoff-9), against the base revision's 15.32 mW at 8.5 ns.
-- the test patterns, since the chains hold 8,237 flops in chains of 1,164
-  and 1,165 flops on ``clk_core`` and 88 on ``clk_reg``.
+- the power figures: 18.35 mW on the workload at the typical corner
+  (signoff-14), over its goal of 18.1 mW (``signoff/pending``), against the
+  base revision's 15.81 mW at 8.5 ns; 30.83 mW typical and 38.02 mW fast
+  in scan shift.
+- the test patterns, since the chains hold 8,234 flops in chains of 1,163
+  and 1,164 flops on ``clk_core`` and 88 on ``clk_reg``.
 
 The core ports keep 3.4 ns outside the block, so the block takes the whole
 1 ns of the shorter period on its side. The plan's sum for a path across a
@@ -178,8 +179,10 @@ longer fits in 7.5 ns, so agree the cores' side of these paths with the top
 level at 7.5 ns (DR-71).
 
 Fill must keep 2 um clear of the clock wires as on the other revisions.
-Fill everywhere took the fast grade's insertion to 1.495 ns, 0.005 ns under
-its limit, and fill kept clear to 1.437 ns (run fill-2).
+On the fast grade's layout of release 1.4, fill everywhere took its
+insertion to 1.495 ns, 0.005 ns under its limit, and fill kept clear to
+1.437 ns (run fill-2); the fill estimate was not repeated on release 1.7's
+layout.
 
 Compact derivative
 ------------------
@@ -213,21 +216,22 @@ changes:
   TopMetal2 crossings (``signoff/spike_router_compact_power.toml``). Feed
   them as the base revision's.
 - the timing views, parasitics, netlist, GDS and hand-off constraints,
-  which are the derivative's own. Its clock insertion is 1.478 ns at the
+  which are the derivative's own. Its clock insertion is 1.488 ns at the
   slow corner and 0.721 ns at the fast one by the project's clock report
-  (compact-1), so balance the top's tree to the latency that its Liberty
+  (signoff-14), so balance the top's tree to the latency that its Liberty
   views give.
-- the power figures: 14.40 mW on the workload at the typical corner, and
-  30.64 mW typical and 37.77 mW fast in scan shift.
+- the power figures: 15.43 mW on the workload at the typical corner, and
+  30.08 mW typical and 37.08 mW fast in scan shift (signoff-14).
 - the test patterns, for chains of 1,161 and 1,162 flops on ``clk_core``
   and 88 on ``clk_reg``.
 
 It keeps the module name, the ports, the port budgets and the drivers and
 loads they assume, the scan ports and chain count, and ``scan_en`` and
 ``test_mode`` as above. Fill must keep 2 um clear of the clock wires, as on
-the other levels: fill everywhere took the derivative's insertion to
-1.524 ns and its fast-corner skew to 0.205 ns, over their limits, and fill
-kept clear to 1.480 and 0.192 ns (run fill-3).
+the other levels: on the derivative's layout of release 1.5, fill
+everywhere took its insertion to 1.524 ns and its fast-corner skew to
+0.205 ns, over their limits, and fill kept clear to 1.480 and 0.192 ns
+(run fill-3); the estimate was not repeated on release 1.7's layout.
 
 Large-table derivative
 ----------------------
@@ -286,10 +290,10 @@ The top level changes:
 - the timing views, parasitics, netlist, GDS and hand-off constraints,
   which are the derivative's own. Balance the top's tree to the latency that
   its Liberty views give.
-- the power: 15.93 mW on the workload at the typical corner (signoff-13),
-  0.60 mW above the base revision's, of which the SRAMs' larger read and
-  write energy takes 0.44 mW; in scan shift 32.33 mW typical and
-  40.41 mW fast (shift-4).
+- the power: 16.32 mW on the workload at the typical corner (signoff-15),
+  0.51 mW above the base revision's 15.81 mW, of which the SRAMs' larger
+  read and write energy takes 0.52 mW (2.22 against 1.71 mW of macro
+  power); in scan shift 31.57 mW typical and 39.42 mW fast.
   The test patterns for its chains are its own.
 
 It keeps the module name, the ports, the port budgets and the drivers and
@@ -379,7 +383,7 @@ at the block's clock port. Input delays add that register's clock arrival at
 the corner, and output delays subtract it. The late arrival is taken for
 input ``-max`` and output ``-min`` and the early one otherwise, so no check
 gets easier than in sign-off. The delays at the slow corner, from the base
-revision's views of signoff-7, are:
+revision's views of signoff-14, are:
 
 .. list-table::
    :header-rows: 1
@@ -390,28 +394,25 @@ revision's views of signoff-7, are:
      - Output ``-min`` / ``-max`` (ns)
    * - ``core*``
      - ``clk_core``
-     - 1.216 / 4.784
-     - -1.384 / 2.184
+     - 1.205 / 4.773
+     - -1.373 / 2.195
    * - ``link_*``, ``scan_in[0:6]``, ``scan_out[0:6]``
      - ``clk_core``
-     - 1.216 / 5.634
-     - -1.384 / 3.034
+     - 1.205 / 5.623
+     - -1.373 / 3.045
    * - ``reg_*``
      - ``clk_reg``
-     - 0.710 / 18.813
-     - -0.813 / 17.290
+     - 0.700 / 18.787
+     - -0.787 / 17.301
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_reg``
-     - 0.710 / 5.063
-     - -0.813 / 3.540
+     - 0.700 / 5.037
+     - -0.787 / 3.551
 
-The ECO and metal revisions' ``clk_core`` delays differ from these by 5 ps at
-most. Release 1.2's clock balance moved the ``clk_core`` reference arrival
-from 1.205 to 1.216 ns (early) and from 1.372 to 1.384 ns (late) at the slow
-corner against release 1.1, so its input delays grew and its output delays
-shrank by 0.012 ns. The clock arrival shrinks at the faster corners, so take
-each corner's file with that corner's Liberty files and never one file for
-all corners.
+The ECO and metal revisions' ``clk_core`` delays differ from these by
+4.4 ps at most (views of signoff-15). The clock arrival shrinks at the
+faster corners, so take each corner's file with that corner's Liberty files
+and never one file for all corners.
 
 At the top level, you must add what the block can't know:
 
@@ -582,9 +583,10 @@ therefore not checked at the block, and no density figure below is a pass.
 Each revision's views hold ``density.csv`` (``flow/density_table.py``), the
 density of each layer over the die and in the kit's 800 um windows, stepped
 by 400 um with the last windows flush with the far edges. The base
-revision's table of signoff-8 is committed as ``doc/density.csv``. The kit's
-density rules gave the same global figures and the same windows on the GDS
-of signoff-7 (run drc-1), which equals signoff-8's on every layer:
+revision's table of signoff-14 is committed as ``doc/density.csv``. On the
+GDS of signoff-7 the kit's density rules gave the same global figures and
+windows as this table (run drc-1); that comparison was not repeated on
+release 1.7's layouts:
 
 .. list-table::
    :header-rows: 1
@@ -596,38 +598,38 @@ of signoff-7 (run drc-1), which equals signoff-8's on every layer:
      - 800 um windows below the minimum
    * - Activ
      - 35 to 55%, 25 to 65%
-     - 31.1%, windows 23.2 to 34.5%
+     - 31.1%, windows 23.3 to 34.4%
      - 31.1%
-     - 1 of 15, at (1291.84, 0) to (2091.84, 800) um
+     - 1 of 15
    * - GatPoly
      - 15% or more
      - 23.3%
-     - 23.2%
+     - 23.3%
      - none
    * - Metal1
      - 35 to 60%, 25 to 75%
-     - 25.8%, windows 18.4 to 32.4%
-     - 25.8%
+     - 25.6%, windows 18.6 to 32.2%
+     - 25.7%
      - 3 of 15
    * - Metal2
      - as Metal1
-     - 15.3%, windows 11.0 to 25.9%
-     - 15.4%
+     - 15.1%, windows 11.1 to 25.7%
+     - 15.2%
      - 14 of 15
    * - Metal3
      - as Metal1
-     - 18.1%, windows 12.6 to 30.7%
-     - 18.2%
-     - 12 of 15
+     - 18.8%, windows 13.0 to 31.0%
+     - 18.8%
+     - 13 of 15 (ECO and metal 12)
    * - Metal4
      - as Metal1
-     - 18.3%, windows 13.3 to 31.4%
-     - 18.3%
-     - 13 of 15
+     - 18.4%, windows 13.4 to 31.2%
+     - 18.5%
+     - 13 of 15 (ECO and metal 12)
    * - Metal5
      - as Metal1
-     - 9.3%, windows 5.8 to 14.1%
-     - 9.4%
+     - 9.0%, windows 5.8 to 14.2%
+     - 9.0%
      - 15 of 15
    * - TopMetal1
      - 25 to 70%
@@ -716,11 +718,11 @@ crossings have no point there.
 
 The static drop is taken at the power of the functional workload at the
 typical corner (``typ_1p20V_25C``, 1.2 V), as the ``[power]`` table of the
-configuration states. In signoff-7 the base revision took 15.32 mW and gave
-0.088% (1.05 mV) on ``VDD`` at ``input10715`` (1372.87, 14.84 um) and 0.105%
-(1.26 mV) on ``VSS`` at ``input10709`` (1349.94, 11.65 um). The ECO and metal
-revisions gave the same drops at 15.37 mW. Release 1.1 gave 0.108% on
-``VSS`` at 13.75 mW (signoff-6) and release 1.0 about the same at 24.57 mW
+configuration states. In signoff-14 the base revision took 15.81 mW and gave
+0.106% (1.27 mV) on ``VDD`` at ``input10348`` (559.75, 14.84 um) and 0.103%
+(1.24 mV) on ``VSS`` at ``input10340`` (527.70, 11.65 um). The ECO and metal
+revisions gave 0.106% at 15.88 mW. Release 1.1 gave 0.108% on ``VSS`` at
+13.75 mW (signoff-6) and release 1.0 about the same at 24.57 mW
 (signoff-4), because the worst points lie in the rails of the input buffers
 along the south edge.
 

@@ -17,12 +17,15 @@ records are in ``runs/`` (``runs/index.rst``).
 Base revision ``spike_router``
 ------------------------------
 
-The base revision is the frozen design.
+The base revision is the frozen design on which the ECO revision is made.
+Release 1.7 repaired its register port and the gating of its handshake
+outputs (DR-90, DR-91) and laid it out again, and the other five levels with
+it.
 
 .. image:: layout.png
    :alt: Routed spike_router
 
-The picture shows the routed block of the base revision from run signoff-7,
+The picture shows the routed block of the base revision from run signoff-14,
 drawn without signal wires and fill. The macros are shown in green, the
 standard cells in grey and the TopMetal1 straps in blue, and the pin groups
 lie on the north, south and west edges. The axon banks are placed at the
@@ -30,8 +33,8 @@ north-west, the two population rows with the centre channel between them, and
 the sparse banks at the south-west. The empty keep-out (hatched) is at the
 south-east corner. The congestion and placement density maps of the same
 layout are
-`runs/signoff-7_congestion.png <../runs/signoff-7_congestion.png>`__ and
-`runs/signoff-7_density.png <../runs/signoff-7_density.png>`__.
+`runs/signoff-14_congestion.png <../runs/signoff-14_congestion.png>`__ and
+`runs/signoff-14_density.png <../runs/signoff-14_density.png>`__.
 
 ECO revision ``spike_router_eco``
 ---------------------------------
@@ -59,19 +62,19 @@ the top level.
 .. image:: layout_fast.png
    :alt: Routed spike_router_fast
 
-The picture shows the routed block of the fast grade from run signoff-9,
+The picture shows the routed block of the fast grade from run signoff-14,
 drawn the same way. It has the floorplan of the base revision, with the same
 macro places and orientations, channel, keep-out and pin groups. No macro had
 to be moved for 7.5 ns, because repair after the clock tree met every path
 class and the SRAM clock offsets met the reads (``runs/fast_grade.rst``). The
 differences lie inside the rows. The cell count and area are close to those
-of the base revision (33,500 cells and 781,843 um2, against 33,649 and
-780,078). The congestion map
-`runs/signoff-9_congestion.png <../runs/signoff-9_congestion.png>`__ shows
-the spine and the centre channel more congested than in signoff-7 at the same
-scale, where repair at 7.5 ns sized and buffered the deal path and the step
-loop of the walkers. The density map is
-`runs/signoff-9_density.png <../runs/signoff-9_density.png>`__.
+of the base revision (34,443 cells and 783,716 um2, against 34,143 and
+771,271 in signoff-14). The congestion map
+`runs/signoff-14-fast_congestion.png <../runs/signoff-14-fast_congestion.png>`__
+shows the spine and the centre channel more congested than the base
+revision's at the same scale, where repair at 7.5 ns sized and buffered the
+deal path and the step loop of the walkers. The density map is
+`runs/signoff-14-fast_density.png <../runs/signoff-14-fast_density.png>`__.
 
 The fast grade met 7.5 ns in its second layout. In the first layout the SRAM
 clock offsets were chosen before timing repair. They left the sparse banks
@@ -97,7 +100,7 @@ new views of it.
    :alt: Routed spike_router_compact
 
 The picture shows the routed block of the compact derivative from run
-signoff-11, drawn the same way. Its floorplan is described in
+signoff-14, drawn the same way. Its floorplan is described in
 ``runs/compact_floorplan.rst``. Two population banks side by side would leave
 a channel of only 285 um in the 1,852 um core. The banks therefore stand
 upright in two pairs, back to back, beside a spine that runs north to south.
@@ -107,18 +110,17 @@ on Metal5. The axon banks stand upright at the east edge over the columns of
 the keep-out, and the sparse banks lie under the two pairs.
 
 The congestion map of the derivative
-(`runs/signoff-11_congestion.png <../runs/signoff-11_congestion.png>`__) has
-no macro channel, unlike the map of the base revision
-(`runs/signoff-7_congestion.png <../runs/signoff-7_congestion.png>`__). In
+(`runs/signoff-14-compact_congestion.png <../runs/signoff-14-compact_congestion.png>`__)
+has no macro channel, unlike the map of the base revision
+(`runs/signoff-14_congestion.png <../runs/signoff-14_congestion.png>`__). In
 the base revision the congestion gathers in a cross along the centre channel
 and the spine, where every north-south net passes between the population
 rows. In the derivative it spreads over the middle of the spine, where the
-walkers, the crossbar and the population fetch exchange their nets. There the
-final global route left 7 tracks over the reduced capacity of the router. The
+walkers, the crossbar and the population fetch exchange their nets. The
 strips and bands of the derivative read cooler. The whole map reads warmer
 than that of the base revision at the same scale, because the same cells and
 nets fill 80% of the area. The density map is
-`runs/signoff-11_density.png <../runs/signoff-11_density.png>`__.
+`runs/signoff-14-compact_density.png <../runs/signoff-14-compact_density.png>`__.
 
 Large-table derivative ``spike_router_large``
 ---------------------------------------------
@@ -134,7 +136,7 @@ revision and allow a die area of at most 4,750,000 um2.
 .. image:: layout_large.png
    :alt: Routed spike_router_large
 
-The picture shows the routed block of the derivative from run signoff-13,
+The picture shows the routed block of the derivative from run signoff-15,
 drawn as the base revision's. Its floorplan keeps the base revision's rows
 with the taller banks: the lower population row stands on the keep-out, the
 spine is 300 um, and the axon and sparse banks sit back to back with the
@@ -146,14 +148,217 @@ route demand, the SRAM read budget, the clock tree and the power goal, and
 ``runs/large_floorplan.rst`` records each layout run.
 
 The congestion map of the derivative
-(`runs/signoff-13_congestion.png <../runs/signoff-13_congestion.png>`__)
+(`runs/signoff-15-large_congestion.png <../runs/signoff-15-large_congestion.png>`__)
 shows the logic packed into the west half of the channel and the middle of
 the spine, between the axon and sparse banks on the west and the population
 fetch, while the east half of the spine and channel stays cool. In the base
 revision's map
-(`runs/signoff-7_congestion.png <../runs/signoff-7_congestion.png>`__) the
+(`runs/signoff-14_congestion.png <../runs/signoff-14_congestion.png>`__) the
 whole channel, 0.39 to 0.46 mm wide, is the warmest region. The density map
-is `runs/signoff-13_density.png <../runs/signoff-13_density.png>`__.
+is `runs/signoff-15-large_density.png <../runs/signoff-15-large_density.png>`__.
+
+Sign-off of release 1.7
+-----------------------
+
+Release 1.7 repairs the register port and the gating of the handshake
+outputs (DR-90, DR-91) in every level, so every level was laid out again
+(``runs/repair.rst``). ``make signoff SIGNOFF_FLAGS=--record`` ran on the
+six levels at commit 5822285 (run signoff-14, ``runs/signoff_14.rst``). The
+faults that it showed in the large-table derivative's tree and in the ECO
+stage's placement were mended in the flow (commits 54e4ee6 to 348a180). At
+the final flow the base revision, the fast grade and the compact derivative
+were rebuilt from the sources and came out byte for byte as in signoff-14,
+and the ECO and metal revisions and the large-table derivative were laid
+out again and signed off alone (run signoff-15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Checks
+   * - Base revision
+     - signoff-14
+     - ``SIGNOFF PASS``
+     - 29
+   * - ECO revision
+     - signoff-15
+     - ``SIGNOFF PASS``
+     - 30
+   * - Metal revision
+     - signoff-15
+     - ``SIGNOFF PASS``
+     - 30
+   * - Fast grade
+     - signoff-14
+     - ``SIGNOFF FAIL``, on the power goal alone
+     - 28 of 29
+   * - Compact derivative
+     - signoff-14
+     - ``SIGNOFF PASS``
+     - 29
+   * - Large-table derivative
+     - signoff-15
+     - ``SIGNOFF PASS``
+     - 29
+
+The fast grade's workload power goal is not met (``signoff/pending``). The
+workload run loads the tables through the register port before its
+traffic, and the repaired port lowers ``reg_ack`` two ``clk_reg`` cycles
+sooner, so the run is 23.2 us shorter (its steady traffic starts at
+101.7 us instead of 124.9 us) with the same traffic. The power goals are
+averages over the whole run, and each level's average rose: the base
+revision's from 15.32 to 15.81 mW and the fast grade's from 16.52 to
+18.35 mW, against 18.1. The large-table derivative read 16.52 mW in
+signoff-14, over its 16.4 mW, and 16.32 mW on its final layout, whose tree
+takes 0.21 mW less. No power recovery was tried in this release. Every own
+check of the project passed on the six final layouts.
+
+Targets of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+Slack is at the slow corner for setup and the fast corner for hold, with
+5% OCV, in the sign-off's extraction. Insertion delay is the project's
+clock report on the final layout at the slow corner (the fast corner in
+brackets); the other figures are the sign-off's. The figures of the base
+revision, the fast grade and the compact derivative are from signoff-14,
+the others' from signoff-15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Base revision
+     - ECO revision
+     - Metal revision
+     - Fast grade (7.5 ns)
+     - Compact derivative
+     - Large-table derivative
+   * - setup, ``func`` and ``shift``
+     - met
+     - +0.722, +1.170 ns
+     - +0.709, +1.016 ns
+     - +0.709, +1.016 ns
+     - +0.066, +0.973 ns
+     - +0.771, +1.196 ns
+     - +0.379, +1.286 ns
+   * - hold, fast and slow corners
+     - met
+     - +0.094, +0.288 ns
+     - +0.094, +0.288 ns
+     - +0.094, +0.288 ns
+     - +0.097, +0.287 ns
+     - +0.072, +0.184 ns
+     - +0.057, +0.227 ns
+   * - clock skew, sign-off
+     - at most 0.20 ns
+     - 0.139 ns
+     - 0.144 ns
+     - 0.145 ns
+     - 0.135 ns
+     - 0.175 ns
+     - 0.163 ns
+   * - insertion delay, clock report
+     - at most 1.5 ns
+     - 1.438 ns (fast corner 0.649)
+     - 1.445 ns (0.649)
+     - 1.445 ns (0.649)
+     - 1.459 ns (0.689)
+     - 1.488 ns (0.721)
+     - 1.484 ns (0.687)
+   * - port skew; clock slew
+     - port budgets met; at most 150 ps
+     - 0.072 ns; 103 ps
+     - 0.072 ns; 103 ps
+     - 0.072 ns; 103 ps
+     - 0.067 ns; 89 ps
+     - 0.100 ns; 90 ps
+     - 0.106 ns; 99 ps
+   * - workload power, typical corner (goal)
+     - 16.0 mW; fast grade 18.1; large-table 16.4
+     - 15.81 mW (clock 5.58)
+     - 15.88 mW (clock 5.60)
+     - 15.88 mW (clock 5.60)
+     - 18.35 mW (clock 6.57), open
+     - 15.43 mW (clock 5.50)
+     - 16.32 mW (clock 5.82)
+   * - IR drop, workload; scan shift
+     - at most 3%
+     - 0.106%; 0.027%
+     - 0.106%; 0.027%
+     - 0.106%; 0.027%
+     - 0.108%; 0.029%
+     - 0.113%; 0.054%
+     - 0.089%; 0.028%
+   * - scan shift power, typical and fast corners
+     - recorded
+     - 30.70, 37.86 mW
+     - 30.52, 37.62 mW
+     - 30.52, 37.63 mW
+     - 30.83, 38.02 mW
+     - 30.08, 37.08 mW
+     - 31.57, 39.42 mW
+   * - DRC, main and extra rules
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+   * - placed cells; cell area
+     - recorded
+     - 34,143; 771,271 um2
+     - 34,351; 774,217 um2
+     - 34,351; 774,217 um2
+     - 34,443; 783,716 um2
+     - 34,847; 779,972 um2
+     - 34,610; 777,481 um2
+   * - spare cells
+     - 1% to 2%, every cell within 150 um
+     - 612, 1.84%, farthest 148.5 um
+     - 612 unused, 1.82%
+     - 605 unused, 7 in use
+     - 621, 1.85%, farthest 139.6 um
+     - 495, 1.45%, farthest 137.9 um
+     - 656, 1.95%, farthest 149.0 um
+   * - full scan
+     - every flop on a chain
+     - 8,218 flops
+     - 8,232 flops
+     - 8,232 flops
+     - 8,234 flops
+     - 8,220 flops
+     - 8,264 flops
+   * - coverage; mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 100% lines, 98.9% branches; 100%, 100%
+     - the same
+     - the same
+     - the same
+     - the same
+     - the same
+   * - throughput; latency
+     - at least 2.0 entries a cycle; at most 12 cycles
+     - 2.000; 12
+     - 2.000; 12
+     - 2.000; 12
+     - 2.000; 12
+     - 2.000; 12
+     - 2.000; 12
+   * - die area
+     - 3,281,500 um2; compact 2,645,000; large-table 4,750,000
+     - 3,281,469 um2
+     - the same
+     - the same
+     - the same
+     - 2,624,582 um2
+     - 4,720,256 um2
+
+The sections below keep the sign-off of the earlier releases, whose layouts
+release 1.7 replaces.
 
 Sign-off of release 1.6
 -----------------------
@@ -782,59 +987,57 @@ skew and 1.378 ns of insertion delay by its own clock report.
 Known limitations
 -----------------
 
-One item is open in ``signoff/pending``: the spare reach of the large-table
-derivative (see below). The limitations of the build and of the sign-off run
-are listed in :doc:`build`.
+One item is open in ``signoff/pending``: the workload power of the fast
+grade (see Sign-off of release 1.7). The
+limitations of the build and of the sign-off run are listed in
+:doc:`build`.
 
-- The spare clusters of the large-table derivative are laid on the placed
-  cells, not on the empty bands between its macro rows, where timing repair
-  may still put a cell. One scan-out buffer moved there stands 273.7 to
-  281.7 um from the nearest spare of each kind (``signoff/pending``), so a
-  metal change near it must route farther than 150 um.
-- The insertion delay of the large-table derivative, 1.488 ns, is 0.012 ns
-  under its limit. Fill up to its clock wires takes it to 1.544 ns (fill-4),
-  so the top's fill must keep 2 um clear of them.
-- The derivative's worst path, +0.231 ns, is the read of sparse bank 0 into
-  its capture flop. That bank's clock is not delayed, so the margin rests on
-  the SRAM's clock-to-output delay at the slow corner.
-- The review of the derivative's plan was held after its first four
-  layouts, not before them (DR-83 to DR-89, :doc:`design_review`).
-- The two standard-cell Liberty revisions were compared at the fast corner
-  on one placed database of the derivative, before its clock tree
-  (liberty-compare-2).
-
-- The worst path of the fast grade is the read of a sparse bank into its
-  capture flop, at +0.226 ns. Its floor is the clock-to-output delay of the
-  SRAM, so the margin rests on the SRAM clock offsets. Grounded fill up to the
-  clock wires took 0.022 ns of setup and brought the insertion delay to
-  1.495 ns, 0.005 ns under the limit (fill-2). The fill of the top level must
-  keep 2 um clear of the clock wires on every revision.
-- The insertion delay of the compact derivative, 1.478 ns, is 0.022 ns under
-  its limit, and its hold at the fast corner is +0.077 ns. Fill up to its
-  clock wires breaks both the insertion and the fast skew limits (fill-3), so
-  the fill of the top level must keep 2 um clear there too. Its starting
-  utilization is 0.28 points, about 6,800 um2 of cells, above 65%.
-- The route demand of the derivative was counted between units at cut lines.
-  The nets inside the spine, where its global routes were tightest, were
-  therefore not in the estimate.
-- The worst drops of the derivative lie beside the axon banks and at the west
-  edge, for causes that were not traced.
-- The derivative is not pin-compatible with the base revision, so the top
-  level takes its own LEF, views and feed points.
+- The power goals rest on the gate activity of one workload run, averaged
+  over the whole run. About four fifths of the run loads the tables through
+  the register port, so the average follows how long that takes: the
+  repaired port shortened it by 23.2 us and raised every level's average,
+  which took the fast grade over its goal (18.35 mW against 18.1) and left
+  the large-table derivative 0.08 mW under its own (16.32 mW against
+  16.4).
+- The fast grade's setup slack is +0.066 ns at 7.5 ns, against +0.226 ns on
+  the layout of release 1.4. Its worst path is the read of population
+  bank 3 into its capture flop, whose floor is the SRAM's clock-to-output
+  delay, so the margin rests on the SRAM clock offsets.
+- The insertion delay is 0.010 to 0.062 ns under its limit of 1.5 ns on
+  every level (the compact derivative 1.488 ns, the large-table derivative
+  1.484 ns). The routed balance aims at 1.49 ns. Fill up to the clock
+  wires took the earlier layouts over the limit (fill-2 to fill-4, not
+  repeated on release 1.7's layouts), so the top's fill must keep 2 um clear
+  of them on every level.
+- The large-table derivative's worst path, +0.379 ns, is the read of
+  population bank 3 into its capture flop, so the margin rests on the SRAM's
+  clock-to-output delay at the slow corner, and its hold at the fast corner
+  is +0.057 ns.
+- The review of the large-table derivative's plan was held after its first
+  four layouts, not before them (DR-83 to DR-89, :doc:`design_review`), and
+  the register-port and reset faults (DR-90, DR-91) were found after release
+  1.6.
+- The two standard-cell Liberty revisions were compared on the layouts of
+  releases 1.5 and 1.6 (liberty-compare-1, -2), not on release 1.7's.
+- The compact derivative's starting utilization is 0.28 points, about
+  6,800 um2 of cells, above 65%. Its route demand was counted between units
+  at cut lines, so the nets inside the spine, where its global routes were
+  tightest, were not in the estimate.
+- The compact and large-table derivatives are not pin-compatible with the
+  base revision, so the top level takes their own LEF, views and feed
+  points.
 - At 7.5 ns the sum in the plan for a path across a core port no longer fits
   with both sides at 3.4 ns. The top level and the cores must agree that
   split again (DR-71, :doc:`integration`).
-- The insertion delay of the three revisions, 1.473 to 1.477 ns, comes within
-  0.023 ns of its limit, because the balance adds delay ahead of early leaves.
-- The setup slack of the base revision fell from +1.132 to +0.670 ns in 1.2,
-  and its worst path is now the address path of a sparse bank. The worst path
-  of the metal revision, +0.535 ns, runs through its new AND-OR gate into the
-  enables of the axon banks.
+- The ECO patch now adds the bit-32 flops of the core 2 and 3 input FIFOs,
+  which base synthesis drops as unread and the ECO revision's synthesis
+  keeps; they hold the age bits of core packets, which the arbiter replaces,
+  so they change no output (the equivalence proof of the ECO layout covers
+  them).
 - The metal change reroutes its nets on all five metal layers, so it changes
   nine masks. Holding it to Metal3 failed in the router (``runs/metal.rst``).
 - The shift figures rest on random patterns and a static drop, with no peak
   per shift edge. No test patterns and no fault coverage figure are
   delivered.
-- The power goals rest on the gate activity of one workload.
 - Further weaknesses are described in the run records and in the review
   findings DR-42 to DR-77 (:doc:`design_review`).

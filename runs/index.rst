@@ -665,6 +665,68 @@ otherwise.
      - 34,115
      - 772,953
 
+   * - repair-1
+     - 260f66e to 9292ddf
+     - final layout of the six levels from the repaired sources
+     - +0.604 (base, flow), +0.057 (fast, flow), +0.436 (large, flow)
+     - 0
+     - +0.101 (base, fast, flow)
+     - not recorded
+     - 0 router violations
+     - as signoff-14
+     - as signoff-14
+   * - repair-2
+     - 52b611b
+     - ECO layout with its gated registers among their gates' registers
+     - +0.507 (clock report)
+     - 0
+     - +0.075 (fast)
+     - not applicable
+     - 0 router violations
+     - 34,357
+     - 774,310
+   * - repair-3, repair-4
+     - 8b6cfcf (repair-4)
+     - routed balance of the compact and large-table derivatives
+     - +0.931 (compact, flow), +0.366 (large, flow)
+     - 0
+     - +0.100, +0.075 (fast, flow)
+     - not recorded
+     - 0 router violations
+     - 34,187 (compact), 33,641 (large)
+     - 770,193 (compact), 763,701 (large)
+   * - signoff-14
+     - 5822285
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the six levels; base, ECO,
+       metal and compact SIGNOFF PASS, fast and large FAIL
+     - +0.722 (base), +0.066 (fast), +0.349 (large)
+     - 0
+     - +0.094 (base, fast corner)
+     - not applicable
+     - 0, main and extra rules
+     - 34,143 (base)
+     - 771,271 (base)
+   * - repair-5
+     - 45c4152, 348a180
+     - tree stage of the large-table derivative, ECO placement order
+     - +0.398 (large, flow), +0.600 (ECO, flow)
+     - 0
+     - +0.077 (large, fast, flow)
+     - not recorded
+     - 0 router violations
+     - as signoff-15
+     - as signoff-15
+   * - signoff-15
+     - 45c4152 (large), 348a180 (ECO, metal)
+     - ``signoff run --record`` on the three levels whose layouts changed
+     - +0.709 (ECO, metal), +0.379 (large)
+     - 0
+     - +0.094 (ECO, metal, fast corner), +0.057 (large)
+     - not applicable
+     - 0, main and extra rules
+     - 34,351 (ECO, metal), 34,610 (large)
+     - 774,217 (ECO, metal), 777,481 (large)
+
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
 
 Pictures
@@ -692,6 +754,13 @@ final layout of signoff-13 (``doc/layout_large.png``,
 build. They equal, pixel for pixel, the pictures drawn from the build of
 signoff-12. Its logic packs into the west half of the centre channel and the
 spine's middle, and the east half stays cool (``doc/levels.rst``).
+
+``make pictures RUN=signoff-14``, ``make fast-pictures RUN=signoff-14-fast``,
+``make compact-pictures RUN=signoff-14-compact`` and
+``make large-pictures RUN=signoff-15-large`` drew the layouts of release
+1.7 the same way (``doc/layout.png``, ``doc/layout_fast.png``,
+``doc/layout_compact.png``, ``doc/layout_large.png`` and the maps named
+after those runs). The older maps are kept for comparison.
 
 ``make fast-pictures RUN=signoff-9`` drew the fast grade's final layout of
 signoff-9 the same way (``doc/layout_fast.png``,
@@ -736,3 +805,5 @@ Records
    large_floorplan
    large_tapeout
    signoff_13
+   repair
+   signoff_14

@@ -114,3 +114,33 @@ since run large-11, passed on this layout, and its row left
 1.49 ns in their balance (latest 1.461 and 1.484 ns), so the change leaves
 them as they were. The sign-off of these layouts is signoff-14
 (``runs/signoff_14.rst``).
+
+repair-5: faults found by signoff-14, mended in the flow
+--------------------------------------------------------
+
+signoff-14 (``runs/signoff_14.rst``) showed three more faults, each mended
+in its own commit and each rebuilt from the stage that changed:
+
+- The large-table derivative's tree stage put nine leaves under one buffer,
+  over the kit's fanout limit of 8 (electrical check). One gate's registers
+  spread wider than the leaf span. Two buffers under that gate (01128ad,
+  afa3bb9) made the gate the tree's latest sink (1.684 ns at the tree
+  stage against 1.550 ns) and the tree's delay rounds delayed the rest to
+  match, so the routed tree came out at 1.573 to 1.661 ns. The gate now
+  keeps one buffer, and its registers are split by count alone into at
+  most eight leaves (45c4152): registers 1.322 to 1.484 ns at the slow
+  corner, skew 0.162 ns, setup +0.398 ns and hold +0.077 ns at the fast
+  corner in the flow, every own check of ``make large-checks`` passed.
+- A guard in the routed balance keeps a delay removal within the fanout
+  limit (54e4ee6). On the layouts above it refused nothing.
+- On the ECO and metal revisions an inverter that the patch hangs on a new
+  FIFO flop stood 183 to 196 um from the nearest spare of each kind
+  (check_spares). It was placed at the flop's first place, before the
+  flop moved to its clock gate's group; the gated registers now take their
+  place first (348a180).
+
+At commit 45c4152 the base revision, the fast grade and the compact
+derivative were rebuilt from the sources in a clean folder, and each final
+DEF equals signoff-14's byte for byte (SHA-256 4c0e09fe…, 25c5ed96…,
+12e717cd…): none of their gates has more than eight leaves, and their
+balance never reaches a removal.

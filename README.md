@@ -27,68 +27,76 @@ Each level is described in [Levels](doc/levels.rst).
 
 <img src="doc/layout.png" width="360" alt="Routed spike_router">
 
-*The routed base revision (run signoff-7), without signal wires and fill.
+*The routed base revision (run signoff-14), without signal wires and fill.
 [Levels](doc/levels.rst) has the other levels' pictures, the large-table
 derivative's layout and congestion map against the base's among them.*
 
 ## Targets and measured figures
 
-Each figure names the run that made it. The figures of the four levels of
-release 1.4 are from signoff-9 (commit 914d529), and those of the compact
-derivative from signoff-11 (commit 7210618) unless another run is named.
-Those of the large-table derivative are from signoff-13 (commit 9bf21bc),
-which repeated the other levels' figures.
-Setup and hold are in ns, setup at the slow corner with 5% OCV. A dash (—)
-marks a figure not recorded for the level. The full tables in
-[Levels](doc/levels.rst) give each row's specification, and rows for the
-hold guard, size, masks, pins, coverage, equivalence and fill.
+Release 1.7 lays out every level again with the repaired register port and
+reset gating. The figures of the base revision, the fast grade and the
+compact derivative are from signoff-14 (commit 5822285), whose layouts the
+final flow rebuilt byte for byte, and those of the ECO and metal revisions
+and the large-table derivative from signoff-15 (commits 348a180 and
+45c4152). Setup and hold are in ns, setup at the slow corner with
+5% OCV; insertion delay is the latest register's clock arrival at the slow
+corner by the project's clock report. The full tables in
+[Levels](doc/levels.rst) give each row's specification.
 
 | Target (limit) | Base | ECO | Metal | Fast (7.5 ns) | Compact | Large |
 |---|---|---|---|---|---|---|
-| setup `func` / `shift` (≥ 0) | +0.670 / +1.524 (signoff-9) | +0.660 / +0.982 (signoff-9) | +0.535 / +0.982 (signoff-9) | +0.226 / +2.906 (signoff-9) | +0.955 / +2.149 (signoff-11) | +0.231 / +1.275 (signoff-13) |
-| hold fast / slow (≥ 0) | +0.102 / — (signoff-9) | +0.102 / — (signoff-9) | +0.102 / — (signoff-9) | +0.104 / +0.286 (signoff-9) | +0.077 / +0.224 (signoff-11) | +0.076 / +0.275 (signoff-13) |
-| clock skew (≤ 0.20 ns) | 0.151 ns (signoff-9) | 0.150 ns (signoff-9) | 0.150 ns (signoff-9) | 0.139 ns (signoff-9) | 0.189 ns (signoff-11) | 0.175 ns (signoff-13) |
-| insertion delay (≤ 1.5 ns) | 1.473 ns (signoff-9) | 1.477 ns (signoff-9) | 1.477 ns (signoff-9) | 1.430 ns (signoff-9) | 1.478 ns (signoff-11) | 1.488 ns (signoff-13) |
-| port budgets met; port skew | 0.090 ns (signoff-9) | 0.090 ns (signoff-9) | 0.090 ns (signoff-9) | 0.061 ns (signoff-9) | 0.105 ns (signoff-11) | 0.080 ns (signoff-13) |
-| clock slew (≤ 150 ps) | 93 ps (signoff-9) | 94 ps (signoff-9) | 94 ps (signoff-9) | 92 ps (signoff-9) | 95 ps (signoff-11) | 88 ps (signoff-13) |
-| workload power (goal 16.0 mW; fast 18.1; large 16.4) | 15.32 mW (signoff-9) | 15.37 mW (signoff-9) | 15.37 mW (signoff-9) | 16.52 mW (signoff-9) | 14.40 mW (signoff-11) | 15.93 mW (signoff-13) |
-| IR drop, workload (≤ 3%) | 0.105% (signoff-9) | 0.105% (signoff-9) | 0.105% (signoff-9) | 0.106% (signoff-9) | 0.080% (signoff-11) | 0.098% (signoff-13) |
-| IR drop, scan shift (≤ 3%) | 0.027% (signoff-9) | 0.027% (signoff-9) | 0.027% (signoff-9) | 0.039% (signoff-9) | 0.047% (shift-3) | 0.031% (shift-4) |
-| DRC, 862 main and extra rules | clean (signoff-9) | clean (signoff-9) | clean (signoff-9) | clean (signoff-9) | clean (signoff-11) | clean (signoff-13) |
-| spare cells (1% to 2%, ≤ 150 um) | 630, 1.87% (signoff-9) | 630 unused, 1.86% (signoff-9) | 623 unused, 7 in use (signoff-9) | 648, 1.93% (signoff-9) | 486, 1.43% (compact-1) | 648, 1.95%; one cell at 281.7 um, open (signoff-13) |
-| full scan | — | — | — | — | 8,219 flops on chains (compact-1) | 8,263 flops on chains (signoff-13) |
-| throughput / latency (≥ 2.0 entries a cycle, ≤ 12 cycles) | 2.000 / 12 (signoff-9) | 2.000 / 12 (signoff-9) | 2.000 / 12 (signoff-9) | 2.000 / 12 (signoff-9) | 2.000 / 12 (signoff-11) | 2.000 / 12 (signoff-13) |
-| die area (≤ 3,281,500 um2; compact ≤ 2,645,000; large ≤ 4,750,000) / starting utilization | 3,281,469 um2 (signoff-9) | the same (signoff-9) | the same (signoff-9) | the same (signoff-9) | 2,624,582 um2 / 65.28% (signoff-11) | 4,720,256 um2 / 52.00% (signoff-13) |
-| sign-off result | `SIGNOFF PASS`, 29 checks (signoff-11) | `SIGNOFF PASS`, 30 checks (signoff-11) | `SIGNOFF PASS`, 30 checks (signoff-11) | `SIGNOFF PASS`, 29 checks (signoff-11) | `SIGNOFF PASS`, 29 checks (signoff-11); 30 checks (release-6) | `SIGNOFF PASS`, 29 checks (signoff-13); 30 checks (release-7) |
+| setup `func` / `shift` (≥ 0) | +0.722 / +1.170 | +0.709 / +1.016 | +0.709 / +1.016 | +0.066 / +0.973 | +0.771 / +1.196 | +0.379 / +1.286 |
+| hold fast / slow (≥ 0) | +0.094 / +0.288 | +0.094 / +0.288 | +0.094 / +0.288 | +0.097 / +0.287 | +0.072 / +0.184 | +0.057 / +0.227 |
+| clock skew (≤ 0.20 ns) | 0.139 ns | 0.144 ns | 0.145 ns | 0.135 ns | 0.175 ns | 0.163 ns |
+| insertion delay (≤ 1.5 ns) | 1.438 ns | 1.445 ns | 1.445 ns | 1.459 ns | 1.488 ns | 1.484 ns |
+| port budgets met; port skew | 0.072 ns | 0.072 ns | 0.072 ns | 0.067 ns | 0.100 ns | 0.106 ns |
+| clock slew (≤ 150 ps) | 103 ps | 103 ps | 103 ps | 89 ps | 90 ps | 99 ps |
+| workload power (goal 16.0 mW; fast 18.1; large 16.4) | 15.81 mW | 15.88 mW | 15.88 mW | **18.35 mW, open** | 15.43 mW | 16.32 mW |
+| IR drop, workload (≤ 3%) | 0.106% | 0.106% | 0.106% | 0.108% | 0.113% | 0.089% |
+| IR drop, scan shift (≤ 3%) | 0.027% | 0.027% | 0.027% | 0.029% | 0.054% | 0.028% |
+| DRC, 862 main and extra rules | clean | clean | clean | clean | clean | clean |
+| spare cells (1% to 2%, ≤ 150 um) | 612, 1.84% | 612 unused, 1.82% | 605 unused, 7 in use | 621, 1.85% | 495, 1.45% | 656, 1.95% |
+| full scan, flops on 8 chains | 8,218 | 8,232 | 8,232 | 8,234 | 8,220 | 8,264 |
+| throughput / latency (≥ 2.0 entries a cycle, ≤ 12 cycles) | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 |
+| die area (≤ 3,281,500 um2; compact ≤ 2,645,000; large ≤ 4,750,000) | 3,281,469 um2 | the same | the same | the same | 2,624,582 um2 | 4,720,256 um2 |
+| sign-off result | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF FAIL` on the power goal alone (28 checks passed) | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks |
 
 ## Status
 
-Release 1.6 adds the large-table derivative. Its figures come from commit
-9bf21bc (signoff-13, release-7); later commits change only documents, run
-records and `signoff/pending`. All six levels gave `SIGNOFF PASS` in
-signoff-13. Every own check of the project passed except one, the spare
-reach of the large-table derivative, which is open in `signoff/pending`
-after three attempts.
+Release 1.7 repairs two faults in logic that every level shares (DR-90,
+DR-91): a core reset could perform an acknowledged register write a second
+time, and the reset pins drove the handshake outputs between clock edges.
+Its figures come from the flow of commit 348a180 (signoff-14 on commit
+5822285 for the base revision, the fast grade and the compact derivative,
+signoff-15 for the other three); later commits change only documents, run
+records, pictures and `signoff/pending`. Five levels give `SIGNOFF PASS`;
+the fast grade fails its power goal alone.
 
 Open points, described in [Levels](doc/levels.rst) and the
 [Build guide](doc/build.rst):
 
-- Large-table derivative: one scan-out buffer, moved by timing repair into
-  the empty band over population bank 1, stands 273.7 to 281.7 um from the
-  nearest spare of each kind, against 150 um (`signoff/pending`,
-  runs/large_floorplan.rst).
-- The clock margins are thin. The insertion delay is 0.012 to 0.027 ns
-  under its limit on the revisions and both derivatives. The fill of the top
-  level must keep 2 um clear of the clock wires on every level (fill-1 to
-  fill-4).
-- The margin of the fast grade and the large-table derivative rests on the
-  SRAMs' clock-to-output delay and clock offsets. The split of the core port
-  budget at 7.5 ns must be agreed again (DR-71).
+- Workload power of the fast grade: 18.35 mW against its goal of 18.1 mW
+  (`signoff/pending`). The workload run loads the tables through the
+  register port, which the repair made two `clk_reg` cycles faster an
+  access, so the run is 23.2 us shorter with the same traffic and every
+  level's average over it rose (base 15.32 to 15.81 mW). No power recovery
+  was tried; the fast grade's setup slack is +0.066 ns.
+- The clock margins are thin. The insertion delay is 0.012 to 0.062 ns
+  under its limit, and the large-table derivative's hold at the fast corner
+  is +0.057 ns; the fill of the top level must keep 2 um clear of the
+  clock wires on every level (fill-1 to fill-4, made on the layouts of
+  release 1.6 and not repeated).
+- The fast grade's setup margin is +0.066 ns, and its and the large-table
+  derivative's margins rest on the SRAMs' clock-to-output delay and clock
+  offsets. The split of the core port budget at 7.5 ns must be agreed again
+  (DR-71).
 - Layout and sign-off time with different standard-cell Liberty revisions,
-  compared once at each corner (liberty-compare-1, -2).
+  compared once at each corner on the layouts of release 1.6
+  (liberty-compare-1, -2).
 - Density is not checked at the block. The shift figures rest on random
-  patterns and the power goals on one workload. The SRAMs are black boxes in
-  DRC and LVS.
+  patterns and the power goals on one workload run, whose average depends on
+  how long its table loading takes. The SRAMs are black boxes in DRC and
+  LVS.
 - The compact and large-table derivatives are not pin-compatible with the
   base revision.
 
@@ -106,6 +114,7 @@ and runs in the table below.
 | 1.4 | a2ab4f9 (flow and layouts of 914d529) | signoff-9 (commit 914d529), release-5, fast-1, fast-2, fill-2, drc-2, capture-2 | fast grade at 7.5 ns; the three revisions as in 1.3 |
 | 1.5 | 7578929 (flow and layouts of 7210618) | signoff-11 (commit 7210618), release-6, compact-place-1 to compact-place-5, liberty-compare-1, compact-1, so-compact-1, fill-3, shift-3, capture-3; signoff-10 stopped on a full disk | compact derivative at 65.28%; the four levels as in 1.4 |
 | 1.6 | 0b5eb7b (flow and layouts of 9bf21bc) | signoff-13 (commit 9bf21bc), release-7, large-1 to large-11, large-place-2, so-large-try, liberty-compare-2, fill-4, shift-4, capture-4; signoff-12 (commit 1ac4b14) stopped by a machine shutdown | large-table derivative at 52.00%, spare reach open; the five levels as in 1.5 |
+| 1.7 | REL_COMMIT (flow and layouts of 348a180) | signoff-14 (commit 5822285), signoff-15, repair-1 to repair-5 | register-port and reset repair, every level laid out again; the fast grade's power goal open |
 
 ## Usage
 
@@ -117,8 +126,8 @@ is:
 
     make ci
 
-The sign-off run (`make signoff`) took up to 36.6 GB of memory and 28.2 GB
-of disk in signoff-13. The [Build guide](doc/build.rst) describes it, the
+The sign-off run (`make signoff`) took up to 36.5 GB of memory and 29 GB
+of disk in signoff-14. The [Build guide](doc/build.rst) describes it, the
 make targets and the build's limitations. Results go to `build/`, which is
 not committed.
 
