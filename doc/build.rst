@@ -34,8 +34,9 @@ The test command, which CI runs through ``.ci/run``, is::
 It first makes the patched sources of the ECO and metal revisions, the fast
 grade and the two derivatives. It then runs the jobs of every level side
 by side and writes their logs to ``build/logs/``. Through ``.ci/run``, from
-a fresh clone of commit e889979 with an empty home folder and an empty
-``build/``, it took 1,168 s (19.5 minutes) with nothing else running. The jobs of each level are
+a fresh clone of commit 6d635de with an empty home folder and an empty
+``build/``, it took 636 s (10.6 minutes), while the own checks of another
+build ran beside it. The jobs of each level are
 listed below.
 
 .. list-table::

@@ -295,8 +295,8 @@ the others' from signoff-15.
    * - scan shift power, typical and fast corners
      - recorded
      - 30.70, 37.86 mW
+     - 30.51, 37.62 mW
      - 30.52, 37.62 mW
-     - 30.52, 37.63 mW
      - 30.83, 38.02 mW
      - 30.08, 37.08 mW
      - 31.57, 39.42 mW
@@ -319,7 +319,7 @@ the others' from signoff-15.
    * - spare cells
      - 1% to 2%, every cell within 150 um
      - 612, 1.84%, farthest 148.5 um
-     - 612 unused, 1.82%
+     - 612 unused, 1.83%, farthest 148.5 um
      - 605 unused, 7 in use
      - 621, 1.85%, farthest 139.6 um
      - 495, 1.45%, farthest 137.9 um

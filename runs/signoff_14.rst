@@ -75,6 +75,14 @@ sources and equal to signoff-14's byte for byte. Between 45c4152 and
   SIGNOFF PASS spike_router_eco: 30 passed; not applicable: rebuilt, levels, faults, record
   SIGNOFF PASS spike_router_metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The own checks of those three levels then passed in the same clones:
+``make large-checks``, ``make eco-checks`` and ``make metal-checks`` (clock
+report, floorplan, grid, spare count, mix, tie-off and reach, X check, scan
+flush, equivalence of the routed netlist), their shift power
+(``make shift-power-large``, and the shift power inside the ECO and metal
+checks) and ``make views-check`` on their views. The metal revision uses 7
+spares, as before.
+
 At commit 45c4152, in a clean folder, the base revision, the fast grade
 and the compact derivative were rebuilt from the sources, and their final
 DEF files equal signoff-14's (SHA-256 below), so signoff-14's verdicts

@@ -55,11 +55,11 @@ corner by the project's clock report. The full tables in
 | IR drop, workload (≤ 3%) | 0.106% | 0.106% | 0.106% | 0.108% | 0.113% | 0.089% |
 | IR drop, scan shift (≤ 3%) | 0.027% | 0.027% | 0.027% | 0.029% | 0.054% | 0.028% |
 | DRC, 862 main and extra rules | clean | clean | clean | clean | clean | clean |
-| spare cells (1% to 2%, ≤ 150 um) | 612, 1.84% | 612 unused, 1.82% | 605 unused, 7 in use | 621, 1.85% | 495, 1.45% | 656, 1.95% |
+| spare cells (1% to 2%, ≤ 150 um) | 612, 1.84% | 612 unused, 1.83% | 605 unused, 7 in use | 621, 1.85% | 495, 1.45% | 656, 1.95% |
 | full scan, flops on 8 chains | 8,218 | 8,232 | 8,232 | 8,234 | 8,220 | 8,264 |
 | throughput / latency (≥ 2.0 entries a cycle, ≤ 12 cycles) | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 |
 | die area (≤ 3,281,500 um2; compact ≤ 2,645,000; large ≤ 4,750,000) | 3,281,469 um2 | the same | the same | the same | 2,624,582 um2 | 4,720,256 um2 |
-| sign-off result | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF FAIL` on the power goal alone (28 checks passed) | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks |
+| sign-off result | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF FAIL` on the power goal alone (28 checks passed), listed in `signoff/pending` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks |
 
 ## Status
 
@@ -84,15 +84,15 @@ Open points, described in [Levels](doc/levels.rst) and the
 - The clock margins are thin. The insertion delay is 0.012 to 0.062 ns
   under its limit, and the large-table derivative's hold at the fast corner
   is +0.057 ns; the fill of the top level must keep 2 um clear of the
-  clock wires on every level (fill-1 to fill-4, made on the layouts of
-  release 1.6 and not repeated).
+  clock wires on every level (fill-1 to fill-4, made on earlier layouts
+  and not repeated on release 1.7's).
 - The fast grade's setup margin is +0.066 ns, and its and the large-table
   derivative's margins rest on the SRAMs' clock-to-output delay and clock
   offsets. The split of the core port budget at 7.5 ns must be agreed again
   (DR-71).
 - Layout and sign-off time with different standard-cell Liberty revisions,
-  compared once at each corner on the layouts of release 1.6
-  (liberty-compare-1, -2).
+  compared once at each corner on earlier layouts (liberty-compare-1,
+  -2).
 - Density is not checked at the block. The shift figures rest on random
   patterns and the power goals on one workload run, whose average depends on
   how long its table loading takes. The SRAMs are black boxes in DRC and
