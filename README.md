@@ -114,7 +114,7 @@ and runs in the table below.
 | 1.4 | a2ab4f9 (flow and layouts of 914d529) | signoff-9 (commit 914d529), release-5, fast-1, fast-2, fill-2, drc-2, capture-2 | fast grade at 7.5 ns; the three revisions as in 1.3 |
 | 1.5 | 7578929 (flow and layouts of 7210618) | signoff-11 (commit 7210618), release-6, compact-place-1 to compact-place-5, liberty-compare-1, compact-1, so-compact-1, fill-3, shift-3, capture-3; signoff-10 stopped on a full disk | compact derivative at 65.28%; the four levels as in 1.4 |
 | 1.6 | 0b5eb7b (flow and layouts of 9bf21bc) | signoff-13 (commit 9bf21bc), release-7, large-1 to large-11, large-place-2, so-large-try, liberty-compare-2, fill-4, shift-4, capture-4; signoff-12 (commit 1ac4b14) stopped by a machine shutdown | large-table derivative at 52.00%, spare reach open; the five levels as in 1.5 |
-| 1.7 | REL_COMMIT (flow and layouts of 348a180) | signoff-14 (commit 5822285), signoff-15, repair-1 to repair-5 | register-port and reset repair, every level laid out again; the fast grade's power goal open |
+| 1.7 | ec5547d (flow and layouts of 348a180) | signoff-14 (commit 5822285), signoff-15, repair-1 to repair-5 | register-port and reset repair, every level laid out again; the fast grade's power goal open |
 
 ## Usage
 
