@@ -1,5 +1,5 @@
 Layouts of the register-port and reset repair (repair-1 to repair-4)
-=====================================================================
+====================================================================
 
 Commit 260f66e changed ``reg_port`` and the gating of the handshake outputs
 in ``spike_router``, logic that every level shares (DR-90, DR-91). Every
@@ -62,7 +62,7 @@ passed with every logic cell within 148.5 um of each kind, and the metal
 patch passed its own comparison on 18,616 points with 7 spares.
 
 repair-2: ECO registers placed with their gates (52b611b)
---------------------------------------------------------
+---------------------------------------------------------
 
 New registers behind a clock gate are placed at the centre of that gate's
 registers before they take a leaf. The eight FIFO flops came to their
@@ -82,7 +82,7 @@ stopped at exactly 1.500 ns with 0.157 ns of skew, no margin. This state
 was not committed.
 
 repair-4: an insertion aim, and compact route settings (8b6cfcf)
------------------------------------------------------------------
+----------------------------------------------------------------
 
 The balance now works the late end while the latest register is past
 1.49 ns, moving only that end when the skew is on target. The compact
