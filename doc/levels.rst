@@ -213,7 +213,8 @@ revision's from 15.32 to 15.81 mW and the fast grade's from 16.52 to
 18.35 mW, against 18.1. The large-table derivative read 16.52 mW in
 signoff-14, over its 16.4 mW, and 16.32 mW on its final layout, whose tree
 takes 0.21 mW less. No power recovery was tried in this release. Every own
-check of the project passed on the six final layouts.
+check of the project passed on the six final layouts. No ``--release`` run
+was made for release 1.7.
 
 Targets of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~
