@@ -726,9 +726,10 @@ placed later. The covering is mended where a macro or the keep-out takes a
 site and pruned of clusters that serve no cell of their own. In the centre
 column the 40 um bins whose pin count is in the top quarter of the column's
 bins are avoided where the reach allows, because the column carries the
-block's worst routing congestion. The count comes out at 70 clusters of
-nine, 630 cells, about 1.9% of the placed logic cells, counted apart from
-them.
+block's worst routing congestion. The count follows the placement: 70
+clusters of nine, 630 cells, on the base layouts up to release 1.6, and 68,
+612 cells or 1.84% of the placed logic cells, counted apart from them, on
+release 1.7's (signoff-14).
 
 The logic inputs are tied low through two ``sg13g2_tielo`` cells per cluster,
 at most eight loads each, and the outputs are left open. The flop's clock pin
