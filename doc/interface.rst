@@ -473,9 +473,9 @@ Age
 synchronized level advances ``AGE`` by one, modulo 4. After a core reset the
 first synchronized level is taken as the reference, so a high ``age_tick`` at
 reset release is not an edge. A change of ``age_tick`` before the fourth
-rising ``clk_core`` edge after ``rst_core_n`` rises may be taken as the
-reference; every later change advances ``AGE``. A write to ``AGE`` takes effect in the next
-cycle. When the write and an edge fall in the same cycle, the written value
+rising ``clk_core`` edge after ``rst_core_n`` rises (the fifth, where the pin
+rises close to an edge) may be taken as the reference; every later change
+advances ``AGE``. A write to ``AGE`` takes effect in the next cycle. When the write and an edge fall in the same cycle, the written value
 wins and the edge is lost.
 
 Concurrent requests
@@ -538,15 +538,15 @@ is taken and then lost in the reset, as are the packets and entries inside.
        ``KEY_PREFIX``, ``AGE``, ``CORE_DISABLE`` (ECO revision) and the
        population staging register return to their reset values. A register
        access in progress waits and is performed after the reset ends. An
-       access that was performed but whose acknowledge had not reached the
-       register side is performed again after the reset, so a write can take
-       effect twice (a ``CONTROL`` write, for example, sets ``enable``
-       again); an access whose acknowledge has reached it is not. ``reg_ack``
-       can rise up to three ``clk_reg`` cycles after ``rst_core_n`` falls for
-       an access performed before the reset, with its read data intact and
-       its register write, if any, undone by the reset; a later ``reg_ack``
-       belongs to an access performed after the reset. Table contents are
-       kept.
+       access performed before the reset whose ``reg_ack`` had not risen
+       when the pin fell can be performed again after the reset, so its
+       register write can be undone by the reset or take effect again (a
+       ``CONTROL`` write, for example, can set ``enable`` again), and a read
+       returns the data of either. An access whose ``reg_ack`` had risen is
+       not performed again. ``reg_ack`` rises up to three ``clk_reg`` cycles
+       after ``rst_core_n`` falls for an access performed before the reset;
+       a later ``reg_ack`` belongs to an access performed after the reset.
+       Table contents are kept.
    * - ``rst_reg_n``
      - ``reg_ack`` is low from the edge before the register port is reset
        until it leaves reset, and the register port returns to idle. An
