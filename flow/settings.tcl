@@ -102,6 +102,14 @@ set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 set signal_layers Metal2-Metal5
 set max_fanout 8
 set count_exclude {sg13g2_fill_* sg13g2_decap_*}
+# Input FIFOs and their ports, and the box that holds each FIFO at its ports'
+# edge in global placement (depth from the core's edge; 0 for none)
+set input_fifo_ports {
+  g_input[0] core0 g_input[1] core1 g_input[2] core2 g_input[3] core3
+  g_input[4] link_n g_input[5] link_s g_input[6] link_e g_input[7] link_w
+}
+set input_region_depth 0
+set input_region_margin 12.0
 
 # Estimates
 set supply_voltage 1.08

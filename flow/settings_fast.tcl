@@ -10,3 +10,9 @@
 # Every SRAM is therefore clocked at least 0.1 ns ahead, and repair takes the
 # input side.
 set sram_offset_min 0.1
+
+# Input FIFOs at their ports' edge
+# Each input FIFO stands in a box 120 um deep at its input pins (global
+# placement), so that the input data, which the workload moves while valid is
+# low, drives short wires, and the head registers drive the long ones.
+set input_region_depth 120.0
