@@ -16,3 +16,9 @@ set sram_offset_min 0.1
 # placement), so that the input data, which the workload moves while valid is
 # low, drives short wires, and the head registers drive the long ones.
 set input_region_depth 120.0
+
+# Room for the routed balance's larger buffers
+# In the north band, beside the input FIFOs' boxes, the rows hold no room for
+# a larger buffer within the base revision's 20 um of the clock buffers
+# above the latest registers, so the balance may place one up to 40 um away.
+set balance_reach 40.0
