@@ -726,8 +726,72 @@ otherwise.
      - 0, main and extra rules
      - 34,351 (ECO, metal), 34,610 (large)
      - 774,217 (ECO, metal), 777,481 (large)
+   * - fast-power-1, fast-power-2
+     - 6db810d, 9bf21bc
+     - power by group and phase on the base and fast layouts of releases
+       1.6 and 1.7, rebuilt equal to signoff-13's and signoff-14's
+     - as signoff-13, signoff-14
+     - 0
+     - as signoff-13, signoff-14
+     - not applicable
+     - as signoff-13, signoff-14
+     - as signoff-13, signoff-14
+     - as signoff-13, signoff-14
+   * - fast-power-3
+     - ea72e72
+     - ``flow/input_wires.py`` on bad inputs, failing as it should
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - fast-power-4
+     - d5fc871
+     - fast grade with its input FIFOs in boxes at their pins
+     - +0.337
+     - 0
+     - +0.094 (fast corner)
+     - 21 (placement)
+     - 0 router violations
+     - 34,294
+     - 776,895
+   * - signoff-16
+     - d5fc871
+     - ``make signoff SIGNOFF_FLAGS=--record`` from the sources; five
+       levels SIGNOFF PASS as in release 1.7, the fast grade's power goal
+       met and its insertion delay 1.538 ns
+     - as signoff-14 and signoff-15; +0.337 (fast)
+     - 0
+     - as signoff-14 and signoff-15; +0.094 (fast)
+     - not applicable
+     - 0, main and extra rules
+     - as signoff-14 and signoff-15; 34,294 (fast)
+     - as signoff-14 and signoff-15; 776,895 (fast)
+   * - fast-power-5
+     - e78e841
+     - fast grade with the routed balance's reach at 40 um
+     - +0.311
+     - 0
+     - +0.096 (fast corner)
+     - not recorded
+     - 0 router violations
+     - 34,278
+     - 775,743
+   * - signoff-17
+     - e78e841
+     - ``signoff run signoff/spike_router_fast.toml --record``
+     - +0.311
+     - 0
+     - +0.096 (fast corner)
+     - not applicable
+     - 0, main and extra rules
+     - 35,154
+     - 788,723
 
 The ECO stage's trials on these layouts are in :doc:`eco_layout`.
+The fast grade's power runs are in :doc:`fast_power`.
 
 Pictures
 --------
@@ -761,6 +825,12 @@ spine's middle, and the east half stays cool (``doc/levels.rst``).
 1.7 the same way (``doc/layout.png``, ``doc/layout_fast.png``,
 ``doc/layout_compact.png``, ``doc/layout_large.png`` and the maps named
 after those runs). The older maps are kept for comparison.
+
+``make fast-pictures RUN=signoff-17-fast`` drew the fast grade's layout of
+release 1.8 (``doc/layout_fast.png``, ``signoff-17-fast_congestion.png`` and
+``signoff-17-fast_density.png``), in the clone of fast-power-5, whose final
+DEF equals signoff-17's. The density map shows the link FIFOs along the
+south edge and the core FIFOs along the north edge.
 
 ``make fast-pictures RUN=signoff-9`` drew the fast grade's final layout of
 signoff-9 the same way (``doc/layout_fast.png``,
@@ -807,3 +877,5 @@ Records
    signoff_13
    repair
    signoff_14
+   fast_power
+   signoff_16

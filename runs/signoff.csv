@@ -55,19 +55,19 @@ spike_router_fast,bench_entries_per_cycle,2
 spike_router_fast,bench_latency_cycles,12
 spike_router_fast,bench_steady_end_ns,117116
 spike_router_fast,bench_steady_start_ns,101711
-spike_router_fast,cell_area_um2,783716
+spike_router_fast,cell_area_um2,788723
 spike_router_fast,core_area_um2,3.20286e+06
 spike_router_fast,die_area_um2,3.28147e+06
 spike_router_fast,excepted_endpoints,2126
 spike_router_fast,exceptions,14
-spike_router_fast,hold_slack_ns,0.097492
+spike_router_fast,hold_slack_ns,0.096151
 spike_router_fast,max_delays_ns,47.5
 spike_router_fast,period_ns,7.5
-spike_router_fast,power_mw,18.3506
-spike_router_fast,setup_slack_ns,0.065513
+spike_router_fast,power_mw,17.5157
+spike_router_fast,setup_slack_ns,0.311275
 spike_router_fast,synth_cells,22976
-spike_router_fast,timed_endpoints,36828
-spike_router_fast,wire_length_um,3.5334e+06
+spike_router_fast,timed_endpoints,36750
+spike_router_fast,wire_length_um,3.45994e+06
 spike_router_large,bench_entries_per_cycle,2
 spike_router_large,bench_latency_cycles,12
 spike_router_large,bench_steady_end_ns,119166
