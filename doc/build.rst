@@ -34,9 +34,9 @@ The test command, which CI runs through ``.ci/run``, is::
 It first makes the patched sources of the ECO and metal revisions, the fast
 grade and the two derivatives. It then runs the jobs of every level side
 by side and writes their logs to ``build/logs/``. Through ``.ci/run``, from
-a fresh clone of commit 6d635de with an empty home folder and an empty
-``build/``, it took 636 s (10.6 minutes), while the own checks of another
-build ran beside it. The jobs of each level are
+a fresh clone of commit e78e841 with an empty home folder and an empty
+``build/``, it took 800 s (13.3 minutes), while the fast grade's layout ran
+beside it in another clone. The jobs of each level are
 listed below.
 
 .. list-table::
@@ -79,16 +79,16 @@ level and then the project's own checks. The three revisions are signed off
 side by side while the other three levels are laid out, and then the fast
 grade and the two derivatives side by side beside the own checks, with logs
 in ``build/logs/``. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed on
-to ``signoff``. Release 1.7 was recorded with::
+to ``signoff``. Release 1.8 was recorded with::
 
     make signoff SIGNOFF_FLAGS=--record
 
-at commit 5822285 (run signoff-14, ``runs/signoff_14.rst``), in a clone that
-held the layouts of its last layout runs, and the three levels whose
-layouts the final flow changed were signed off again alone (run
-signoff-15). signoff-14 took 105 minutes on top of layouts that were up
-to date. It held up to 36.5 GB of the machine's 47 GB of memory and the build
-folder grew to 29 GB. Four sign-offs side by side had held 47.3 GB with
+at commit d5fc871 (run signoff-16, ``runs/signoff_16.rst``), in a fresh
+clone from the sources, and the fast grade, whose settings changed after
+it, was signed off again alone at commit e78e841 (run signoff-17).
+signoff-16 took 145 minutes from the sources. It held up to 39.0 GB of the
+machine's 47 GB of memory and the build folder grew to 28.9 GB. Four
+sign-offs side by side had held 47.3 GB with
 five levels (signoff-9 and signoff-11), so the six levels run in two groups
 of three. You should run nothing else beside ``make signoff``. Run
 signoff-10 stopped when the disk filled during the DRC check of the compact

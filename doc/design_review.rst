@@ -23,7 +23,8 @@ the derivative's first layouts (runs large-1 to large-4), not before them,
 and it read the figures of those runs that the plan quotes. The register-port
 and reset faults DR-90 and DR-91 were found after release 1.6, in logic that
 every level shares, by working cases through the interface specification and
-the RTL. Each finding below was
+the RTL, and DR-92 after release 1.7, by tracing the fast grade's workload
+power by group and phase (``runs/fast_power.rst``). Each finding below was
 shown with a failing case. The table keeps the finding, its
 severity, the change it made and the testbench run or layout run that covers
 it. Runs are named by their ``+test`` value in the testbench.
@@ -1070,6 +1071,19 @@ it. Runs are named by their ``+test`` value in the testbench.
        Every level was laid out again (run signoff-14).
      - edge watchers in every run; ``core_reset`` and ``reg_reset`` (reset
        pins between edges)
+   * - DR-92
+     - The workload moves bits 8 to 39 of every idle input's data on each
+       cycle. Global placement left the fast grade's link FIFOs 1.2 to
+       1.4 mm from their pins, against the floorplan, so those bits drove
+       51 pF of wire and buffers all through the run and the grade read
+       18.35 mW against its 18.1 mW goal.
+     - moderate
+     - The fast grade holds each input FIFO in a box 120 um deep at its
+       input pins in global placement (17.52 mW, signoff-17). The other
+       levels keep their placement and meet their goals (DR-92 is listed
+       for them in :doc:`levels`).
+     - ``power`` and the power goal in the sign-off;
+       ``flow/input_wires.py``
 
 The cases of the compact derivative's review that held are kept here with
 the figure that was worked and the run that measures it.

@@ -162,14 +162,14 @@ The top level changes:
   crossing) is 7.5 ns.
 - the timing views, parasitics, netlist, GDS and hand-off constraints,
   which are the fast grade's own. Its clock insertion at the slow corner is
-  1.459 ns and at the fast corner 0.689 ns (signoff-14), so balance the
+  1.496 ns and at the fast corner 0.703 ns (signoff-17), so balance the
   tree to the latency that its Liberty views give.
-- the power figures: 18.35 mW on the workload at the typical corner
-  (signoff-14), over its goal of 18.1 mW (``signoff/pending``), against the
-  base revision's 15.81 mW at 8.5 ns; 30.83 mW typical and 38.02 mW fast
+- the power figures: 17.52 mW on the workload at the typical corner
+  (signoff-17), against its goal of 18.1 mW and the base revision's
+  15.81 mW at 8.5 ns; 31.33 mW typical and 38.61 mW fast
   in scan shift.
-- the test patterns, since the chains hold 8,234 flops in chains of 1,163
-  and 1,164 flops on ``clk_core`` and 88 on ``clk_reg``.
+- the test patterns, since the chains hold 8,238 flops in chains of 1,164
+  and 1,165 flops on ``clk_core`` and 88 on ``clk_reg``.
 
 The core ports keep 3.4 ns outside the block, so the block takes the whole
 1 ns of the shorter period on its side. The plan's sum for a path across a
@@ -181,8 +181,9 @@ level at 7.5 ns (DR-71).
 Fill must keep 2 um clear of the clock wires as on the other revisions.
 On the fast grade's layout of release 1.4, fill everywhere took its
 insertion to 1.495 ns, 0.005 ns under its limit, and fill kept clear to
-1.437 ns (run fill-2); the fill estimate was not repeated on release 1.7's
-layout.
+1.437 ns (run fill-2); the fill estimate was not repeated on the layouts of
+releases 1.7 and 1.8. The layout of release 1.8 stands at 1.496 ns without
+fill, 0.004 ns under its limit.
 
 Compact derivative
 ------------------

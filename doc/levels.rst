@@ -62,30 +62,33 @@ the top level.
 .. image:: layout_fast.png
    :alt: Routed spike_router_fast
 
-The picture shows the routed block of the fast grade from run signoff-14,
+The picture shows the routed block of the fast grade from run signoff-17,
 drawn the same way. It has the floorplan of the base revision, with the same
 macro places and orientations, channel, keep-out and pin groups. No macro had
 to be moved for 7.5 ns, because repair after the clock tree met every path
-class and the SRAM clock offsets met the reads (``runs/fast_grade.rst``). The
-differences lie inside the rows. The cell count and area are close to those
-of the base revision (34,443 cells and 783,716 um2, against 34,143 and
-771,271 in signoff-14). The congestion map
-`runs/signoff-14-fast_congestion.png <../runs/signoff-14-fast_congestion.png>`__
-shows the spine and the centre channel more congested than the base
-revision's at the same scale, where repair at 7.5 ns sized and buffered the
-deal path and the step loop of the walkers. The density map is
-`runs/signoff-14-fast_density.png <../runs/signoff-14-fast_density.png>`__.
+class and the SRAM clock offsets met the reads (``runs/fast_grade.rst``).
+Global placement holds each input FIFO's registers and clock gates in a box
+120 um deep at its input pins, as the floorplan places the FIFOs, so that
+the input data, which the workload moves on every cycle in which no packet
+is offered, drives short wires (``runs/fast_power.rst``); the base
+revision's placement has no such boxes. The density map
+`runs/signoff-17-fast_density.png <../runs/signoff-17-fast_density.png>`__
+shows the link FIFOs along the south edge and the core FIFOs along the
+north edge. The cell count and area are close to those of the base revision
+(35,154 cells and 788,723 um2 in signoff-17, against 34,143 and
+771,271 um2). The congestion map is
+`runs/signoff-17-fast_congestion.png <../runs/signoff-17-fast_congestion.png>`__.
 
 The fast grade met 7.5 ns in its second layout. In the first layout the SRAM
 clock offsets were chosen before timing repair. They left the sparse banks
 clocked 0.12 ns after their registers, with their reads at +0.017 ns. A
 minimum offset of 0.1 ns for every SRAM let repair take the input side and
 raised the worst read to +0.226 ns, with every other path class met
-(``runs/fast_grade.rst``). No RTL change, macro move or placement setting was
-needed. The floor of the fast grade, an SRAM read of about 7.5 ns with
-balanced clocks, is derived from the Liberty of the kit in :doc:`plan` (Speed
-grade). What the top level changes and keeps is described in
-:doc:`integration` (Speed grade).
+(``runs/fast_grade.rst``). No RTL change or macro move was needed. The floor
+of the fast grade, an SRAM read of about 7.5 ns with balanced clocks, is
+derived from the Liberty of the kit in :doc:`plan` (Speed grade). What the
+top level changes and keeps is described in :doc:`integration` (Speed
+grade).
 
 Compact derivative ``spike_router_compact``
 -------------------------------------------
@@ -157,19 +160,19 @@ revision's map
 whole channel, 0.39 to 0.46 mm wide, is the warmest region. The density map
 is `runs/signoff-15-large_density.png <../runs/signoff-15-large_density.png>`__.
 
-Sign-off of release 1.7
+Sign-off of release 1.8
 -----------------------
 
-Release 1.7 repairs the register port and the gating of the handshake
-outputs (DR-90, DR-91) in every level, so every level was laid out again
-(``runs/repair.rst``). ``make signoff SIGNOFF_FLAGS=--record`` ran on the
-six levels at commit 5822285 (run signoff-14, ``runs/signoff_14.rst``). The
-faults that it showed in the large-table derivative's tree and in the ECO
-stage's placement were mended in the flow (commits 54e4ee6 to 348a180). At
-the final flow the base revision, the fast grade and the compact derivative
-were rebuilt from the sources and came out byte for byte as in signoff-14,
-and the ECO and metal revisions and the large-table derivative were laid
-out again and signed off alone (run signoff-15).
+Release 1.8 holds the fast grade's input FIFOs at their pins, which brings
+its workload power under its goal (``runs/fast_power.rst``, DR-92), and
+gives its routed clock balance more room. ``make signoff
+SIGNOFF_FLAGS=--record`` ran on the six levels from the sources at commit
+d5fc871 (run signoff-16, ``runs/signoff_16.rst``). The base, ECO and metal
+revisions and the two derivatives came out byte for byte as in release 1.7,
+with the same figures and ``SIGNOFF PASS``. The fast grade met its power
+goal there, and its clock report then showed an insertion delay over the
+plan's; after the mend (commit e78e841) it was laid out again and signed
+off alone (run signoff-17).
 
 .. list-table::
    :header-rows: 1
@@ -179,52 +182,48 @@ out again and signed off alone (run signoff-15).
      - Verdict
      - Checks
    * - Base revision
-     - signoff-14
+     - signoff-16 (as signoff-14)
      - ``SIGNOFF PASS``
      - 29
    * - ECO revision
-     - signoff-15
+     - signoff-16 (as signoff-15)
      - ``SIGNOFF PASS``
      - 30
    * - Metal revision
-     - signoff-15
+     - signoff-16 (as signoff-15)
      - ``SIGNOFF PASS``
      - 30
    * - Fast grade
-     - signoff-14
-     - ``SIGNOFF FAIL``, on the power goal alone
-     - 28 of 29
+     - signoff-17
+     - ``SIGNOFF PASS``
+     - 29
    * - Compact derivative
-     - signoff-14
+     - signoff-16 (as signoff-14)
      - ``SIGNOFF PASS``
      - 29
    * - Large-table derivative
-     - signoff-15
+     - signoff-16 (as signoff-15)
      - ``SIGNOFF PASS``
      - 29
 
-The fast grade's workload power goal is not met (``signoff/pending``). The
-workload run loads the tables through the register port before its
-traffic, and the repaired port lowers ``reg_ack`` two ``clk_reg`` cycles
-sooner, so the run is 23.2 us shorter (its steady traffic starts at
-101.7 us instead of 124.9 us) with the same traffic. The power goals are
-averages over the whole run, and each level's average rose: the base
-revision's from 15.32 to 15.81 mW and the fast grade's from 16.52 to
-18.35 mW, against 18.1. The large-table derivative read 16.52 mW in
-signoff-14, over its 16.4 mW, and 16.32 mW on its final layout, whose tree
-takes 0.21 mW less. No power recovery was tried in this release. Every own
-check of the project passed on the six final layouts. No ``--release`` run
-was made for release 1.7.
+The fast grade reads 17.52 mW on the workload against its goal of 18.1 mW.
+Its input FIFOs stand within 0.13 mm of their pins, and the nets from the
+input pins to the FIFO entries hold 5.95 pF, against 51.38 pF in release
+1.7's layout, where the placer had pulled the link FIFOs 1.2 to 1.4 mm up
+towards the arbiter while the workload moves every idle input's data on
+each cycle. Every own check of the project passed on the six final
+layouts. No ``--release`` run was made for release 1.8.
 
-Targets of release 1.7
+Targets of release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Slack is at the slow corner for setup and the fast corner for hold, with
 5% OCV, in the sign-off's extraction. Insertion delay is the project's
 clock report on the final layout at the slow corner (the fast corner in
-brackets); the other figures are the sign-off's. The figures of the base
-revision, the fast grade and the compact derivative are from signoff-14,
-the others' from signoff-15.
+brackets); the other figures are the sign-off's. The figures of the fast
+grade are from signoff-17. Those of the base revision and the compact
+derivative are from signoff-14 and the others' from signoff-15, whose
+layouts and figures signoff-16 gave again.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +241,7 @@ the others' from signoff-15.
      - +0.722, +1.170 ns
      - +0.709, +1.016 ns
      - +0.709, +1.016 ns
-     - +0.066, +0.973 ns
+     - +0.311, +0.970 ns
      - +0.771, +1.196 ns
      - +0.379, +1.286 ns
    * - hold, fast and slow corners
@@ -250,7 +249,7 @@ the others' from signoff-15.
      - +0.094, +0.288 ns
      - +0.094, +0.288 ns
      - +0.094, +0.288 ns
-     - +0.097, +0.287 ns
+     - +0.096, +0.309 ns
      - +0.072, +0.184 ns
      - +0.057, +0.227 ns
    * - clock skew, sign-off
@@ -258,7 +257,7 @@ the others' from signoff-15.
      - 0.139 ns
      - 0.144 ns
      - 0.145 ns
-     - 0.135 ns
+     - 0.144 ns
      - 0.175 ns
      - 0.163 ns
    * - insertion delay, clock report
@@ -266,7 +265,7 @@ the others' from signoff-15.
      - 1.438 ns (fast corner 0.649)
      - 1.445 ns (0.649)
      - 1.445 ns (0.649)
-     - 1.459 ns (0.689)
+     - 1.496 ns (0.703)
      - 1.488 ns (0.721)
      - 1.484 ns (0.687)
    * - port skew; clock slew
@@ -274,7 +273,7 @@ the others' from signoff-15.
      - 0.072 ns; 103 ps
      - 0.072 ns; 103 ps
      - 0.072 ns; 103 ps
-     - 0.067 ns; 89 ps
+     - 0.061 ns; 86 ps
      - 0.100 ns; 90 ps
      - 0.106 ns; 99 ps
    * - workload power, typical corner (goal)
@@ -282,7 +281,7 @@ the others' from signoff-15.
      - 15.81 mW (clock 5.58)
      - 15.88 mW (clock 5.60)
      - 15.88 mW (clock 5.60)
-     - 18.35 mW (clock 6.57), open
+     - 17.52 mW (clock 7.11)
      - 15.43 mW (clock 5.50)
      - 16.32 mW (clock 5.82)
    * - IR drop, workload; scan shift
@@ -290,7 +289,7 @@ the others' from signoff-15.
      - 0.106%; 0.027%
      - 0.106%; 0.027%
      - 0.106%; 0.027%
-     - 0.108%; 0.029%
+     - 0.075%; 0.032%
      - 0.113%; 0.054%
      - 0.089%; 0.028%
    * - scan shift power, typical and fast corners
@@ -298,7 +297,7 @@ the others' from signoff-15.
      - 30.70, 37.86 mW
      - 30.51, 37.62 mW
      - 30.52, 37.62 mW
-     - 30.83, 38.02 mW
+     - 31.33, 38.61 mW
      - 30.08, 37.08 mW
      - 31.57, 39.42 mW
    * - DRC, main and extra rules
@@ -314,7 +313,7 @@ the others' from signoff-15.
      - 34,143; 771,271 um2
      - 34,351; 774,217 um2
      - 34,351; 774,217 um2
-     - 34,443; 783,716 um2
+     - 35,154; 788,723 um2
      - 34,847; 779,972 um2
      - 34,610; 777,481 um2
    * - spare cells
@@ -322,7 +321,7 @@ the others' from signoff-15.
      - 612, 1.84%, farthest 148.5 um
      - 612 unused, 1.83%, farthest 148.5 um
      - 605 unused, 7 in use
-     - 621, 1.85%, farthest 139.6 um
+     - 657, 1.92%, farthest 147.0 um
      - 495, 1.45%, farthest 137.9 um
      - 656, 1.95%, farthest 149.0 um
    * - full scan
@@ -330,7 +329,7 @@ the others' from signoff-15.
      - 8,218 flops
      - 8,232 flops
      - 8,232 flops
-     - 8,234 flops
+     - 8,238 flops
      - 8,220 flops
      - 8,264 flops
    * - coverage; mutants
@@ -358,8 +357,10 @@ the others' from signoff-15.
      - 2,624,582 um2
      - 4,720,256 um2
 
-The sections below keep the sign-off of the earlier releases, whose layouts
-release 1.7 replaces.
+The sections below keep the sign-off of the earlier releases. Release 1.7
+laid out every level again with the repaired register port and reset gating
+(``runs/repair.rst``, signoff-14 and signoff-15 in ``runs/signoff_14.rst``);
+release 1.8 keeps five of its layouts and replaces the fast grade's.
 
 Sign-off of release 1.6
 -----------------------
@@ -988,28 +989,32 @@ skew and 1.378 ns of insertion delay by its own clock report.
 Known limitations
 -----------------
 
-One item is open in ``signoff/pending``: the workload power of the fast
-grade (see Sign-off of release 1.7). The
-limitations of the build and of the sign-off run are listed in
-:doc:`build`.
+Nothing is open in ``signoff/pending``. The limitations of the build and of
+the sign-off run are listed in :doc:`build`.
 
 - The power goals rest on the gate activity of one workload run, averaged
   over the whole run. About four fifths of the run loads the tables through
-  the register port, so the average follows how long that takes: the
-  repaired port shortened it by 23.2 us and raised every level's average,
-  which took the fast grade over its goal (18.35 mW against 18.1) and left
-  the large-table derivative 0.08 mW under its own (16.32 mW against
-  16.4).
-- The fast grade's setup slack is +0.066 ns at 7.5 ns, against +0.226 ns on
-  the layout of release 1.4. Its worst path is the read of population
-  bank 3 into its capture flop, whose floor is the SRAM's clock-to-output
-  delay, so the margin rests on the SRAM clock offsets.
-- The insertion delay is 0.010 to 0.062 ns under its limit of 1.5 ns on
-  every level (the compact derivative 1.488 ns, the large-table derivative
-  1.484 ns). The routed balance aims at 1.49 ns. Fill up to the clock
-  wires took the earlier layouts over the limit (fill-2 to fill-4, not
-  repeated on release 1.7's layouts), so the top's fill must keep 2 um clear
-  of them on every level.
+  the register port, so the average follows how long that takes; the
+  large-table derivative is 0.08 mW under its goal (16.32 mW against 16.4).
+  The workload moves every idle input's data on each cycle, so the wires
+  between the input pins and the FIFO entries count: in every level but the
+  fast grade, placement leaves the link FIFOs 0.7 to 1.2 mm from their pins
+  (base revision), against the floorplan, and those nets hold 43.3 pF and
+  take 1.23 mW of the base revision's 15.81 mW (``flow/input_wires.py`` on
+  the layout of signoff-14, DR-92).
+- The fast grade's setup slack is +0.311 ns at 7.5 ns. Its worst path is
+  the read of sparse bank 1 into its capture flop, whose floor is the
+  SRAM's clock-to-output delay, so the margin rests on the SRAM clock
+  offsets.
+- The insertion delay is 0.004 to 0.062 ns under its limit of 1.5 ns on
+  every level (the fast grade 1.496 ns, the compact derivative 1.488 ns, the
+  large-table derivative 1.484 ns). The routed balance aims at 1.49 ns.
+  Fill up to the clock wires took the earlier layouts over the limit
+  (fill-2 to fill-4, not repeated on the layouts of releases 1.7 and 1.8),
+  so the top's fill must keep 2 um clear of them on every level.
+- The fast grade's clock tree draws 7.11 mW on the workload, 0.54 mW more
+  than in release 1.7, since it reaches the input FIFOs at both edges; it
+  was not reduced.
 - The large-table derivative's worst path, +0.379 ns, is the read of
   population bank 3 into its capture flop, so the margin rests on the SRAM's
   clock-to-output delay at the slow corner, and its hold at the fast corner

@@ -903,7 +903,11 @@ layout of fast-2 on the sign-off's parasitics, in the flow's timing.
 The power goal keeps the base revision's energy per cycle: 16.0 mW at
 8.5 ns is 18.13 mW at 7.5 ns, so the goal on the workload at the typical
 corner is 18.1 mW. The IR drop limit stays at 3% per rail, on the workload
-and in scan shift.
+and in scan shift. Global placement holds each input FIFO's registers and
+clock gates in a box 120 um deep at its input pins, as the floorplan places
+them, so that the input data, which the workload moves on every cycle in
+which no packet is offered, drives short wires and the head register the
+long ones (``runs/fast_power.rst``).
 
 Compact derivative
 ------------------

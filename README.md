@@ -27,69 +27,68 @@ Each level is described in [Levels](doc/levels.rst).
 
 <img src="doc/layout.png" width="360" alt="Routed spike_router">
 
-*The routed base revision (run signoff-14), without signal wires and fill.
+*The routed base revision (run signoff-14, rebuilt equal in signoff-16), without signal wires and fill.
 [Levels](doc/levels.rst) has the other levels' pictures, the large-table
 derivative's layout and congestion map against the base's among them.*
 
 ## Targets and measured figures
 
-Release 1.7 lays out every level again with the repaired register port and
-reset gating. The figures of the base revision, the fast grade and the
-compact derivative are from signoff-14 (commit 5822285), whose layouts the
-final flow rebuilt byte for byte, and those of the ECO and metal revisions
-and the large-table derivative from signoff-15 (commits 348a180 and
-45c4152). Setup and hold are in ns, setup at the slow corner with
-5% OCV; insertion delay is the latest register's clock arrival at the slow
-corner by the project's clock report. The full tables in
-[Levels](doc/levels.rst) give each row's specification.
+Release 1.8 holds the fast grade's input FIFOs at their pins, which brings
+its workload power under its goal, and keeps the other five levels' layouts
+of release 1.7. signoff-16 (`make signoff` at commit d5fc871) rebuilt those
+five from the sources byte for byte; their figures are from signoff-14
+(base revision and compact derivative, commit 5822285) and signoff-15 (ECO
+and metal revisions, commit 348a180; large-table derivative, 45c4152). The
+fast grade's are from signoff-17 (commit e78e841). Setup and hold are in
+ns, setup at the slow corner with 5% OCV; insertion delay is the latest
+register's clock arrival at the slow corner by the project's clock report.
+The full tables in [Levels](doc/levels.rst) give each row's specification.
 
 | Target (limit) | Base | ECO | Metal | Fast (7.5 ns) | Compact | Large |
 |---|---|---|---|---|---|---|
-| setup `func` / `shift` (≥ 0) | +0.722 / +1.170 | +0.709 / +1.016 | +0.709 / +1.016 | +0.066 / +0.973 | +0.771 / +1.196 | +0.379 / +1.286 |
-| hold fast / slow (≥ 0) | +0.094 / +0.288 | +0.094 / +0.288 | +0.094 / +0.288 | +0.097 / +0.287 | +0.072 / +0.184 | +0.057 / +0.227 |
-| clock skew (≤ 0.20 ns) | 0.139 ns | 0.144 ns | 0.145 ns | 0.135 ns | 0.175 ns | 0.163 ns |
-| insertion delay (≤ 1.5 ns) | 1.438 ns | 1.445 ns | 1.445 ns | 1.459 ns | 1.488 ns | 1.484 ns |
-| port budgets met; port skew | 0.072 ns | 0.072 ns | 0.072 ns | 0.067 ns | 0.100 ns | 0.106 ns |
-| clock slew (≤ 150 ps) | 103 ps | 103 ps | 103 ps | 89 ps | 90 ps | 99 ps |
-| workload power (goal 16.0 mW; fast 18.1; large 16.4) | 15.81 mW | 15.88 mW | 15.88 mW | **18.35 mW, open** | 15.43 mW | 16.32 mW |
-| IR drop, workload (≤ 3%) | 0.106% | 0.106% | 0.106% | 0.108% | 0.113% | 0.089% |
-| IR drop, scan shift (≤ 3%) | 0.027% | 0.027% | 0.027% | 0.029% | 0.054% | 0.028% |
+| setup `func` / `shift` (≥ 0) | +0.722 / +1.170 | +0.709 / +1.016 | +0.709 / +1.016 | +0.311 / +0.970 | +0.771 / +1.196 | +0.379 / +1.286 |
+| hold fast / slow (≥ 0) | +0.094 / +0.288 | +0.094 / +0.288 | +0.094 / +0.288 | +0.096 / +0.309 | +0.072 / +0.184 | +0.057 / +0.227 |
+| clock skew (≤ 0.20 ns) | 0.139 ns | 0.144 ns | 0.145 ns | 0.144 ns | 0.175 ns | 0.163 ns |
+| insertion delay (≤ 1.5 ns) | 1.438 ns | 1.445 ns | 1.445 ns | 1.496 ns | 1.488 ns | 1.484 ns |
+| port budgets met; port skew | 0.072 ns | 0.072 ns | 0.072 ns | 0.061 ns | 0.100 ns | 0.106 ns |
+| clock slew (≤ 150 ps) | 103 ps | 103 ps | 103 ps | 86 ps | 90 ps | 99 ps |
+| workload power (goal 16.0 mW; fast 18.1; large 16.4) | 15.81 mW | 15.88 mW | 15.88 mW | 17.52 mW | 15.43 mW | 16.32 mW |
+| IR drop, workload (≤ 3%) | 0.106% | 0.106% | 0.106% | 0.075% | 0.113% | 0.089% |
+| IR drop, scan shift (≤ 3%) | 0.027% | 0.027% | 0.027% | 0.032% | 0.054% | 0.028% |
 | DRC, 862 main and extra rules | clean | clean | clean | clean | clean | clean |
-| spare cells (1% to 2%, ≤ 150 um) | 612, 1.84% | 612 unused, 1.83% | 605 unused, 7 in use | 621, 1.85% | 495, 1.45% | 656, 1.95% |
-| full scan, flops on 8 chains | 8,218 | 8,232 | 8,232 | 8,234 | 8,220 | 8,264 |
+| spare cells (1% to 2%, ≤ 150 um) | 612, 1.84% | 612 unused, 1.83% | 605 unused, 7 in use | 657, 1.92% | 495, 1.45% | 656, 1.95% |
+| full scan, flops on 8 chains | 8,218 | 8,232 | 8,232 | 8,238 | 8,220 | 8,264 |
 | throughput / latency (≥ 2.0 entries a cycle, ≤ 12 cycles) | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 | 2.000 / 12 |
 | die area (≤ 3,281,500 um2; compact ≤ 2,645,000; large ≤ 4,750,000) | 3,281,469 um2 | the same | the same | the same | 2,624,582 um2 | 4,720,256 um2 |
-| sign-off result | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF FAIL` on the power goal alone (28 checks passed), listed in `signoff/pending` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks |
+| sign-off result | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks |
 
 ## Status
 
-Release 1.7 repairs two faults in logic that every level shares (DR-90,
-DR-91): a core reset could perform an acknowledged register write a second
-time, and the reset pins drove the handshake outputs between clock edges.
-Its figures come from the flow of commit 348a180 (signoff-14 on commit
-5822285 for the base revision, the fast grade and the compact derivative,
-signoff-15 for the other three); later commits change only documents, run
-records, pictures and `signoff/pending`. Five levels give `SIGNOFF PASS`;
-the fast grade fails its power goal alone.
+Release 1.8 mends the fast grade's workload power: global placement had
+pulled its link FIFOs up to 1.4 mm from their pins, and the workload moves
+every idle input's data on each cycle (DR-92, `runs/fast_power.rst`). Its
+figures come from the flow of commit e78e841 (signoff-17 for the fast
+grade; signoff-16 at d5fc871 for the other five levels, whose flow e78e841
+does not change); later commits change only documents, run records and
+pictures. All six levels give `SIGNOFF PASS`, and `signoff/pending` is
+empty.
 
 Open points, described in [Levels](doc/levels.rst) and the
 [Build guide](doc/build.rst):
 
-- Workload power of the fast grade: 18.35 mW against its goal of 18.1 mW
-  (`signoff/pending`). The workload run loads the tables through the
-  register port, which the repair made two `clk_reg` cycles faster an
-  access, so the run is 23.2 us shorter with the same traffic and every
-  level's average over it rose (base 15.32 to 15.81 mW). No power recovery
-  was tried; the fast grade's setup slack is +0.066 ns.
-- The clock margins are thin. The insertion delay is 0.012 to 0.062 ns
-  under its limit, and the large-table derivative's hold at the fast corner
-  is +0.057 ns; the fill of the top level must keep 2 um clear of the
-  clock wires on every level (fill-1 to fill-4, made on earlier layouts
-  and not repeated on release 1.7's).
-- The fast grade's setup margin is +0.066 ns, and its and the large-table
-  derivative's margins rest on the SRAMs' clock-to-output delay and clock
-  offsets. The split of the core port budget at 7.5 ns must be agreed again
-  (DR-71).
+- The clock margins are thin. The insertion delay is 0.004 to 0.062 ns
+  under its limit (the fast grade 1.496 ns), and the large-table
+  derivative's hold at the fast corner is +0.057 ns; the fill of the top
+  level must keep 2 um clear of the clock wires on every level (fill-1 to
+  fill-4, made on earlier layouts and not repeated on the layouts of
+  releases 1.7 and 1.8).
+- The fast grade's and the large-table derivative's margins rest on the
+  SRAMs' clock-to-output delay and clock offsets. The split of the core port
+  budget at 7.5 ns must be agreed again (DR-71).
+- In every level but the fast grade, placement leaves the link FIFOs 0.7
+  to 1.2 mm from their pins, against the floorplan, which costs the base
+  revision about 1.2 mW on the workload; those levels meet their power
+  goals. The fast grade's clock tree draws 0.54 mW more than in release 1.7.
 - Layout and sign-off time with different standard-cell Liberty revisions,
   compared once at each corner on earlier layouts (liberty-compare-1,
   -2).
@@ -99,6 +98,7 @@ Open points, described in [Levels](doc/levels.rst) and the
   LVS.
 - The compact and large-table derivatives are not pin-compatible with the
   base revision.
+- No `--release` run was made for releases 1.7 and 1.8.
 
 ## Releases
 
@@ -115,6 +115,7 @@ and runs in the table below.
 | 1.5 | 7578929 (flow and layouts of 7210618) | signoff-11 (commit 7210618), release-6, compact-place-1 to compact-place-5, liberty-compare-1, compact-1, so-compact-1, fill-3, shift-3, capture-3; signoff-10 stopped on a full disk | compact derivative at 65.28%; the four levels as in 1.4 |
 | 1.6 | 0b5eb7b (flow and layouts of 9bf21bc) | signoff-13 (commit 9bf21bc), release-7, large-1 to large-11, large-place-2, so-large-try, liberty-compare-2, fill-4, shift-4, capture-4; signoff-12 (commit 1ac4b14) stopped by a machine shutdown | large-table derivative at 52.00%, spare reach open; the five levels as in 1.5 |
 | 1.7 | ec5547d (flow and layouts of 348a180) | signoff-14 (commit 5822285), signoff-15, repair-1 to repair-5 | register-port and reset repair, every level laid out again; the fast grade's power goal open |
+| 1.8 | RELEASE_COMMIT (flow of e78e841) | signoff-16 (commit d5fc871), signoff-17 (commit e78e841), fast-power-1 to fast-power-5 | the fast grade's input FIFOs at their pins, its power goal met; the five other levels as in 1.7 |
 
 ## Usage
 
@@ -126,8 +127,8 @@ is:
 
     make ci
 
-The sign-off run (`make signoff`) took up to 36.5 GB of memory and 29 GB
-of disk in signoff-14. The [Build guide](doc/build.rst) describes it, the
+The sign-off run (`make signoff`) took 145 minutes from the sources, up to
+39.0 GB of memory and 28.9 GB of disk in signoff-16. The [Build guide](doc/build.rst) describes it, the
 make targets and the build's limitations. Results go to `build/`, which is
 not committed.
 
