@@ -115,7 +115,7 @@ and runs in the table below.
 | 1.5 | 7578929 (flow and layouts of 7210618) | signoff-11 (commit 7210618), release-6, compact-place-1 to compact-place-5, liberty-compare-1, compact-1, so-compact-1, fill-3, shift-3, capture-3; signoff-10 stopped on a full disk | compact derivative at 65.28%; the four levels as in 1.4 |
 | 1.6 | 0b5eb7b (flow and layouts of 9bf21bc) | signoff-13 (commit 9bf21bc), release-7, large-1 to large-11, large-place-2, so-large-try, liberty-compare-2, fill-4, shift-4, capture-4; signoff-12 (commit 1ac4b14) stopped by a machine shutdown | large-table derivative at 52.00%, spare reach open; the five levels as in 1.5 |
 | 1.7 | ec5547d (flow and layouts of 348a180) | signoff-14 (commit 5822285), signoff-15, repair-1 to repair-5 | register-port and reset repair, every level laid out again; the fast grade's power goal open |
-| 1.8 | RELEASE_COMMIT (flow of e78e841) | signoff-16 (commit d5fc871), signoff-17 (commit e78e841), fast-power-1 to fast-power-5 | the fast grade's input FIFOs at their pins, its power goal met; the five other levels as in 1.7 |
+| 1.8 | a637fc2 (flow and layouts of e78e841) | signoff-16 (commit d5fc871), signoff-17 (commit e78e841), fast-power-1 to fast-power-5 | the fast grade's input FIFOs at their pins, its power goal met; the five other levels as in 1.7 |
 
 ## Usage
 
